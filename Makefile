@@ -20,8 +20,8 @@ mutants:
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
 
-include flow/flow.mk
-include model/protocol/model.mk
+-include flow/flow.mk
+-include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk
 
 clean:
