@@ -2,7 +2,8 @@ Microarchitecture and unit interfaces
 =====================================
 
 This page fixes the module boundaries of the LSU, the signals between units and the
-timing of each exchange. The port-level behaviour is in the interface page. Every
+timing of each exchange. The port-level behaviour is in `Interface
+<interface.html>`__. Every
 module here is one SystemVerilog file in ``rtl/`` with the module's name.
 
 Conventions
@@ -359,10 +360,10 @@ Address Name             Access Reset   Content
                                         bit 2 counter enable
 0x41    SNAPSHOT         RW     0       write: request a snapshot; read bit 0: the holding
                                         register holds the snapshot of the last request
-0x42    SQ_FULL_CYCLES   RO     --      cycles with ``rob_sq_ready`` low, from the snapshot
-0x43    BLOCKED_FWD      RO     --      blocked forwards
-0x44    FALSE_PARTIAL    RO     --      false partial matches
-0x45    ORDER_CLEARS     RO     --      ``rob_violation_`` pulses
+0x42    SQ_FULL_CYCLES   RO     none    cycles with ``rob_sq_ready`` low, from the snapshot
+0x43    BLOCKED_FWD      RO     none    blocked forwards
+0x44    FALSE_PARTIAL    RO     none    false partial matches
+0x45    ORDER_CLEARS     RO     none    ``rob_violation_`` pulses
 ======= ================ ====== ======= ========================================================
 
 The snapshot request is a toggle from the ring domain, synchronized into ``clk``;

@@ -1,0 +1,254 @@
+Design review
+=============
+
+The architecture of the LSU was reviewed against its requirements before design work
+began, by working concrete cases through it and recomputing its budgets. Each
+finding below gives the failing case, its severity, the fix now in the
+specification (or the reason for none), and the testbench run or flow run that
+covers it. A finding stays open until that run exists and passes. Findings R15 to
+R22 were found while the interface and the protocol rules were written, each with
+a failing case worked through in the same way.
+
+The testbench runs are ``test=workload``, ``test=forwarding``,
+``test=store_load_race``, ``test=miss_refill``, ``test=invalidation``,
+``test=bank_conflicts``, ``test=faults``, ``test=flush``, ``test=ring``,
+``test=resets`` and ``test=random``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - An older store reaches ST3 while a younger load to the same bytes is in
+       LS2 to LS4. The load's search finds no address, and the broadcast misses
+       the load because its entry is not yet written or its page is virtual, so
+       the load keeps the old value. Invalidations miss loads in LS3 and LS4 the
+       same way.
+     - The broadcast covers every younger load with a page offset, waiting, in a
+       pipe from LS2 on, or returned. A page-offset match against a virtual page
+       counts. Invalidation and victim searches cover loads from LS3 on.
+     - ``test=store_load_race`` (issue distance -6 to +6 on both pipes),
+       ``test=invalidation`` (invalidation in each of LS2 to LS6), tag pipeline
+       model
+     - open
+   * - R2
+     - high
+     - ``stres_`` reaches the reorder buffer one cycle before the
+       ``rob_violation_`` from the same broadcast, so the store and the stale
+       load retire together.
+     - ``stres_`` is driven in the same cycle as the violation of its own
+       broadcast, and the interface states it.
+     - ``test=store_load_race`` (reorder buffer retiring as early as ``stres_``
+       allows)
+     - open
+   * - R3
+     - high
+     - A drain finds line A in M and waits for its data bank. An invalidation of A
+       writes the line back without the store's bytes and sets it to I, and the
+       drain then writes into an invalid or newly claimed way.
+     - A drain holds its row from the tag check through its data and row writes,
+       and then goes ahead of loads, so the hold is short.
+     - ``test=miss_refill``, ``test=invalidation`` (invalidation and same-set
+       miss in each cycle of the drain window)
+     - open
+   * - R4
+     - high
+     - A clean victim stays valid in its row while refill beat 0 overwrites its
+       data, so a load hits it and returns the new line's bytes, or a drain
+       writes into the new line.
+     - The victim claim sets the way to I and reserves it. A dirty victim is read
+       out before beat 0, and the install follows the last beat. The row lock is
+       not held across the L2 round trip.
+     - ``test=miss_refill``, ``test=invalidation`` (loads and drains to the
+       victim every cycle, beats 0 to 3 cycles apart), tag pipeline model
+     - open
+   * - R5
+     - medium
+     - The cache evicts X, which a returned but unretired load has read. The
+       inclusive L2 then sends no invalidation when another core writes X, and
+       load-to-load order breaks.
+     - The victim claim searches the load queue by line, as an invalidation does.
+     - ``test=invalidation`` (L2 model filtering by presence, eviction forced
+       into the window)
+     - open
+   * - R6
+     - medium
+     - A contained load forwards from a store whose address has arrived but
+       whose data has not, and returns the previous occupant's bytes.
+     - Each entry has a data-valid bit. The load waits on the store's index and
+       wakes when ``sd_`` writes it.
+     - ``test=forwarding`` (``sd_`` from 3 cycles before to 6 after the load's
+       LS2)
+     - open
+   * - R7
+     - high
+     - A spin loop hits the head store's bank every cycle. Drains use only free
+       bank cycles, so the store never drains and two cores waiting on each other
+       spin for ever. A drain in its row write also blocks refills and
+       invalidations in that bank.
+     - Refill writes, invalidations, victim reads, a drain in its row hold and a
+       drain that has waited 16 cycles go ahead of loads. The interface bounds
+       the drain and the invalidation credit to 64 cycles.
+     - ``test=bank_conflicts`` (``rob_sq_empty`` must rise and the invalidation
+       credit return within 64 cycles)
+     - open
+   * - R8
+     - high
+     - A store misses in the DTLB. With no wait state and only a physical page
+       number in its entry, it never completes and the core hangs.
+     - The entry keeps the virtual page number until translated. After
+       ``dtlb_wake`` the store is translated again in a slot that ``st_ready``
+       gives up.
+     - ``test=faults`` (miss answered, wake 20 cycles later)
+     - open
+   * - R9
+     - medium
+     - A load's DTLB miss answer arrives in the cycle of the ``dtlb_wake`` that
+       ends the walk for its page. It becomes a waiter after the wake, no further
+       walk follows, and it waits for ever.
+     - ``dtlb_wake`` also wakes loads in LS3 and LS4, and the interface defines
+       the wake against the DTLB fill.
+     - ``test=faults`` (walk ending -2 to +2 cycles around a second miss, load
+       done within 50 cycles)
+     - open
+   * - R10
+     - medium
+     - During a ring reset, and just after it, packets for this node and for
+       later nodes vanish, and the ring master waits for ever.
+     - The pass-through register has no reset, the node answers only outside
+       reset, and the answering node sets ``ack``, so an unanswered packet
+       returns visibly.
+     - ``test=ring``, ``test=resets`` (ring reset while reads stream to this
+       node and the next, read in the first cycle after release)
+     - open
+   * - R11
+     - high
+     - Two tag banks as a facing pair put 858 nets (521 pins each, one per M4
+       track) through one 15 um channel open only to the south, about 87% of its
+       tracks before logic, straps and hold buffers.
+     - The tag banks stand back to back (left R0, right MY), each opening into
+       the free area beside it.
+     - global route of the first floorplan (zero overflow at the tag banks, trial
+       detailed route without pin-access errors), floorplan check script
+     - open
+   * - R12
+     - medium
+     - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
+       the scan paths adds 5,000 to 10,000 cells and 300 to 700 um2 that no unit
+       or region carried.
+     - The size and area budgets carry them, with room in the bank channels and
+       beside the tag banks. Macro clocks may arrive slightly early within the
+       port skew limit.
+     - clock tree and hold repair run at the fast corner on the first floorplan,
+       buffer count per region against the budget
+     - open
+   * - R13
+     - medium
+     - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
+       19 mV of the 21 mV budget before the mesh adds anything, and a bank that
+       no strap crosses fails the grid check.
+     - M5 straps at about 2 um pitch over every macro, multi-cut via stacks, M8
+       at 10 um or less, sized for 850 MHz. The specification's macro power is
+       added to the Liberty power, which overstates it by up to 2.2 mW but never
+       falls below it.
+     - ``signoff`` grid and ir on the first routed database with the workload at
+       820 MHz, and on the 850 MHz database
+     - open
+   * - R14
+     - medium
+     - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
+       A recount of the per-entry write selects and four searches gives 12,000
+       cells and 11,000 flops, and the size limit had been misread as a ceiling
+       of 100,000.
+     - The unit table reads 12,000 and about 54,000 in all. The limit is 100,000
+       cells, twice the estimate, with 1.5 times that allowed after synthesis.
+       ``SQ_DEPTH`` follows the first synthesis.
+     - per-module cell and flop counts of the first synthesis in ``runs/``,
+       ``signoff`` size
+     - open
+   * - R15
+     - high
+     - The L2 answers a GetS for X and, when another core writes X, sends an
+       invalidation of X on its own channel while fill beats of X are still
+       queued behind exhausted fill credits. The LSU finds X absent,
+       acknowledges without data, then installs the stale fill and serves loads
+       from it.
+     - The L2 sends no invalidation for a line from taking its request until the
+       credit of the fill's last beat has returned, and the LSU returns that
+       credit only after the install and returns fill credits in beat order.
+     - ``test=invalidation``, ``test=miss_refill``, message model
+     - open
+   * - R16
+     - high
+     - The LSU evicts dirty X, and the L2 invalidates X before the eviction's
+       beats have left. If the acknowledgement (kind 3, line absent) went first,
+       the L2 would give the other core its stale copy, and the late eviction
+       would then overwrite the newer data.
+     - An invalidation is not taken while an eviction has beats left to send, so
+       the eviction reaches the L2 first on the same channel.
+     - ``test=invalidation``, message model
+     - open
+   * - R17
+     - high
+     - The LSU evicts clean X and misses on X again. The L2 handles the GetS
+       before the clean eviction, which then clears its record of X, and X is
+       never invalidated again while the cache holds it.
+     - The writeback buffer is released only when every ``l2_wb`` credit is back,
+       the L2 returns a credit only after applying its beat, and a miss to the
+       buffered line waits for the release.
+     - ``test=miss_refill``, message model
+     - open
+   * - R18
+     - medium
+     - An invalidation of X flags a returned load B whose older load A has not
+       yet read X. If the acknowledgement left before the report, the reorder
+       buffer could retire B after the other core's write became visible, and A
+       would then read the new value.
+     - The report of an invalidation's flags comes no later than the first beat
+       of its acknowledgement.
+     - ``test=invalidation``
+     - open
+   * - R19
+     - medium
+     - After both resets the snapshot request and acknowledge are equal, so
+       SNAPSHOT reads 1 at once while the holding register, which has no reset,
+       holds random bits. Software that polls bit 0 before reading the counters
+       reads garbage.
+     - SNAPSHOT bit 0 reads 0 after a ring reset until a requested snapshot has
+       completed, as the register map's reset value states.
+     - ``test=ring``, ``test=resets``
+     - open
+   * - R20
+     - low
+     - ``rob_sq_ready`` is 0 during the 64-cycle tag clear, so SQ_FULL_CYCLES
+       reads about 64 after a reset without a single store.
+     - The counter counts only cycles after the tag clear.
+     - ``test=ring``, ``test=resets``
+     - open
+   * - R21
+     - low
+     - A flush arrives while a removed load is in LS6. Its result is already on
+       ``ldresN_`` from flops, and it cannot be withdrawn in that cycle without a
+       path from ``rob_flush_valid`` to the output, which the 50% and 55% budgets
+       do not allow.
+     - Outputs may name a removed entry in the flush cycle only, and the
+       reorder buffer ignores them. From the next cycle none does.
+     - ``test=flush``
+     - open
+   * - R22
+     - medium
+     - The LS5 margin at 850 MHz was given as about 180 ps against the raw
+       1,176 ps period. After 35.3 ps of uncertainty and the 5% derate, 1,087 ps
+       remain, so a 1,000 ps LS5 leaves about 87 ps for the ECO.
+     - None in the architecture. The first placement measures LS5, and the ECO
+       keeps whitespace and threshold-voltage headroom along the bank row.
+     - placed timing of the first floorplan at the slow corner, then the 850 MHz
+       ECO rounds
+     - open

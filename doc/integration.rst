@@ -1,0 +1,159 @@
+Integration notes
+=================
+
+The LSU is delivered as one hard block, ``lsu``, placed once in each core. It sits
+between the core's scheduler and reorder buffer on the west and south, its DTLB on
+the north and its private L2 on the east, and it talks to all of them on the core
+clock. This page lists what you must provide around it. The port behaviour itself
+is in `Interface <interface.html>`__.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Port
+     - Period
+     - Source
+   * - ``clk``
+     - 1.2195 ns
+     - the core clock that also runs the scheduler, reorder buffer, DTLB and L2.
+       Every interface is timed as a single-cycle path to or from that clock at
+       the block boundary, with the outside shares given in the interface page.
+   * - ``ring_clk``
+     - 10 ns
+     - the register ring's clock, asynchronous to ``clk``. If you derive it by
+       division, deliver the divided clock itself (or its phase) on this port,
+       because the ring ports are timed against it.
+   * - ``scan_clk``
+     - 10 ns
+     - the tester's shift clock. It is used only while ``scan_mode`` is 1.
+
+Each clock enters on the south edge and drives its own tree inside the block. The
+port registers are budgeted with the clock arriving at the same time at the block
+pin and at the registers on the other side of each interface. If your tree
+delivers ``clk`` to the block earlier or later than to its neighbours, take the
+difference out of the interface budgets, and tell the block owner if it exceeds a
+few tens of picoseconds.
+
+Resets
+------
+
+``rst_n`` must be the same reset as the L2's, released in the same ``clk`` cycle.
+The LSU keeps no state across a reset: its cache is cleared, lines in M are lost,
+and its L2 credit counters restart. An L2 that kept its state would record lines
+that the cache no longer holds, and the two sides' credit counts would disagree,
+so a reset of the LSU alone is not supported. The scheduler and reorder buffer
+must be reset with it as well, because both queues restart empty with their
+pointers at 0.
+
+``ring_rst_n`` belongs to the ring and may be asserted on its own at any time. The
+core keeps working, and the control register returns to its reset value (every
+enable set).
+
+Both resets may be asserted asynchronously. Each is synchronized inside the block,
+so hold it low for at least four cycles of its own clock with the clock running.
+After ``rst_n`` is released, the block clears its tag banks for 64 cycles and
+keeps every ready output at 0 until then.
+
+Scan
+----
+
+The block has 16 scan chains of about 690 flops each, with ``scan_in[15:0]`` and
+``scan_out[15:0]`` on the south edge. No chain mixes the two clock domains, and
+the first stages of the synchronizers are not on a chain. The chains are stitched
+in the layout, so the RTL and the synthesized netlist have none.
+
+To enter shift mode, set ``scan_mode`` and ``scan_enable`` to 1 and clock
+``scan_clk``. The clock muxes are plain selects, so switching ``scan_mode`` while a
+clock runs can glitch the trees. This only corrupts state that the shift replaces
+anyway, but stop ``clk`` and ``ring_clk`` first if your tester needs clean edges.
+Scan ports are timed at 40% of ``scan_clk``. Only shift is constrained as a test
+mode. Capture cycles with ``scan_enable`` at 0 are not signed off separately.
+
+To leave scan mode, set ``scan_enable`` and ``scan_mode`` to 0, run both
+functional clocks, and assert both resets. The shift leaves the flops and the tag
+banks in an arbitrary state, and only the reset and its tag clear make the cache
+consistent again.
+
+DTLB
+----
+
+The DTLB must answer each of the three lookups in the next cycle, within 45% of
+the period, with a hit, a fault or a miss, and never with hit and fault together.
+It walks on a miss by itself, and it pulses ``dtlb_wake`` in the first cycle in
+which the walked entry answers lookups. Every miss answer must be followed, in the
+same cycle or later, by a wake once a walk for that page has finished, otherwise
+the load or store that missed waits for ever. The ``store`` bit of each lookup
+lets the DTLB apply the page's write permission, and it reports a violation as a
+fault.
+
+L2
+--
+
+The L2 must be private to this core and inclusive of its cache. It shares
+``rst_n`` and ``clk`` with the LSU. Its channel obligations (fill order and
+interleaving, granted states, when it may invalidate a line, and the order in
+which it handles ``l2_wb`` and ``l2_req``) are listed in the interface page,
+together with the credit counts. The LSU reports every line it replaces, clean or
+dirty, so the L2 can filter its invalidations by presence.
+
+Reorder buffer and scheduler
+----------------------------
+
+The reorder buffer is timed like the scheduler, with 50% of the cycle for its
+inputs and 55% for its outputs. It must treat ``rob_violation_`` as a request to
+flush from the named load, and it must not decide a retirement in the same cycle
+in which it sees the ``stres_`` that permits it. Both hold when it registers these
+outputs before use, which the budget already requires.
+
+Physical data
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - outline
+     - 222.6 x 171.2 um before the first synthesis, recomputed from it and fixed
+       at RTL freeze
+   * - pins
+     - west and east on M4 and M6, north and south on M5 and M7
+   * - routing
+     - signals on M1 to M7. M8 and M9 carry only the power mesh
+   * - supply
+     - fed on the M9 mesh
+   * - static IR drop
+     - 3% of the supply from the block's own supply pins. The core and chip grid
+       above must keep its own drop to those pins within its share of the chip's
+       budget, because the drops add.
+
+The block's area counts sixteen times in the die, once per core.
+
+Timing models and estimates
+---------------------------
+
+The two SRAM macros have typical-only Liberty views (0.7 V, 25 C). Sign-off
+derates them by 10% at the slow and fast corners, but no slow or fast
+characterization exists, so every figure that rests on them is an estimate: the
+LS3 to LS5 stage timing, the hold repair at the macro inputs, the macro power and
+the IR drop. Treat the timing abstract of paths that start or end at a macro the
+same way.
+
+The 850 MHz database
+--------------------
+
+Two databases are delivered. The first stepping ships the signed-off 820 MHz
+database. The 850 MHz database, for the next stepping's top bin, is made from it
+by timing ECO rounds and has its own sign-off configuration
+(``signoff/lsu_850.toml``) with the same limits, a ``[frozen]`` table and a
+period goal of 1.1765 ns. It keeps the RTL, logic function, outline, pins, macro
+placement, power grid and the clock tree above the leaf buffers of the 820 MHz
+database. Each ECO round may resize, swap the threshold voltage of, buffer or move
+cells, touching at most 4% of the instances in all, and each round is proved
+equivalent to the frozen netlist. The two databases therefore have the same LEF,
+and differ only in their timing abstracts, netlists and parasitics.
