@@ -21,7 +21,7 @@ signoff:
 	signoff run $(CONFIG) -j $(JOBS)
 
 -include flow/flow.mk
--include model/protocol/model.mk
+include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk
 
 clean:
