@@ -24,25 +24,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.2195, "target_ns": 1.2195},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.2195,
+      "target_ns": 1.2195
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lsu_tb",
-    "files": ["model/lsu_ref_model.sv", "tb/lsu_tb.sv"],
+    "files": [
+      "model/lsu_ref_model.sv",
+      "tb/lsu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forwarding",
+      "+test=store_load_race",
+      "+test=miss_refill",
+      "+test=invalidation",
+      "+test=bank_conflicts",
+      "+test=faults",
+      "+test=flush",
+      "+test=ring",
+      "+test=resets",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsu_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lsu_func.sdc", "constraints/lsu_shift.sdc"]},
-  "goal": {"figure": "loads_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lsu_func.sdc",
+      "constraints/lsu_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "loads_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

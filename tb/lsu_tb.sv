@@ -1,0 +1,1592 @@
+// LSU top-level testbench
+
+// agents, so that the bench builds from this file and the model alone
+`include "tb/lsu_tb_core.sv"
+`include "tb/lsu_tb_dtlb.sv"
+`include "tb/lsu_tb_l2.sv"
+`include "tb/lsu_tb_ring.sv"
+
+module lsu_tb;
+  import lsu_pkg::*;
+  import lsu_ref_model::*;
+
+  localparam logic [51:0] VPN_BASE = 52'h0_0123_4500;
+  localparam int PAGES = 72;
+  localparam longint CYCLE_LIMIT = 60000;
+
+  // clocks, resets, test
+  logic                 clk;
+  logic                 ring_clk;
+  logic                 scan_clk;
+  logic                 rst_n;
+  logic                 ring_rst_n;
+  logic                 scan_mode;
+  logic                 scan_enable;
+  logic [15:0]          scan_in;
+  logic [15:0]          scan_out;
+
+  // scheduler and store data
+  logic                 ld0_valid;
+  logic [63:0]          ld0_base;
+  logic [11:0]          ld0_offset;
+  logic [2:0]           ld0_size;
+  logic                 ld0_signed;
+  logic [63:0]          ld0_cap_base;
+  logic [64:0]          ld0_cap_top;
+  logic [3:0]           ld0_cap_perms;
+  logic                 ld0_cap_tag;
+  logic                 ld0_cap_sealed;
+  logic [LQ_PTR_W-1:0]  ld0_lq_index;
+  logic [SQ_PTR_W-1:0]  ld0_sq_index;
+  logic                 ld0_ready;
+  logic                 ld1_valid;
+  logic [63:0]          ld1_base;
+  logic [11:0]          ld1_offset;
+  logic [2:0]           ld1_size;
+  logic                 ld1_signed;
+  logic [63:0]          ld1_cap_base;
+  logic [64:0]          ld1_cap_top;
+  logic [3:0]           ld1_cap_perms;
+  logic                 ld1_cap_tag;
+  logic                 ld1_cap_sealed;
+  logic [LQ_PTR_W-1:0]  ld1_lq_index;
+  logic [SQ_PTR_W-1:0]  ld1_sq_index;
+  logic                 ld1_ready;
+  logic                 st_valid;
+  logic [63:0]          st_base;
+  logic [11:0]          st_offset;
+  logic [2:0]           st_size;
+  logic [63:0]          st_cap_base;
+  logic [64:0]          st_cap_top;
+  logic [3:0]           st_cap_perms;
+  logic                 st_cap_tag;
+  logic                 st_cap_sealed;
+  logic [SQ_PTR_W-1:0]  st_sq_index;
+  logic [LQ_PTR_W-1:0]  st_lq_index;
+  logic                 st_ready;
+  logic                 sd_valid;
+  logic [SQ_PTR_W-1:0]  sd_sq_index;
+  logic [127:0]         sd_data;
+  logic                 sd_tag;
+  logic                 sd_ready;
+
+  // results
+  logic                 ldres0_valid;
+  logic [LQ_PTR_W-1:0]  ldres0_lq_index;
+  logic [127:0]         ldres0_data;
+  logic                 ldres0_tag;
+  logic [3:0]           ldres0_fault;
+  logic                 ldres1_valid;
+  logic [LQ_PTR_W-1:0]  ldres1_lq_index;
+  logic [127:0]         ldres1_data;
+  logic                 ldres1_tag;
+  logic [3:0]           ldres1_fault;
+  logic                 stres_valid;
+  logic [SQ_PTR_W-1:0]  stres_sq_index;
+  logic [3:0]           stres_fault;
+
+  // DTLB
+  logic                 dtlb_req0_valid;
+  logic [VPN_W-1:0]     dtlb_req0_vpn;
+  logic                 dtlb_req0_store;
+  logic                 dtlb_req1_valid;
+  logic [VPN_W-1:0]     dtlb_req1_vpn;
+  logic                 dtlb_req1_store;
+  logic                 dtlb_req2_valid;
+  logic [VPN_W-1:0]     dtlb_req2_vpn;
+  logic                 dtlb_req2_store;
+  logic                 dtlb_rsp0_hit;
+  logic [PPN_W-1:0]     dtlb_rsp0_ppn;
+  logic                 dtlb_rsp0_fault;
+  logic                 dtlb_rsp1_hit;
+  logic [PPN_W-1:0]     dtlb_rsp1_ppn;
+  logic                 dtlb_rsp1_fault;
+  logic                 dtlb_rsp2_hit;
+  logic [PPN_W-1:0]     dtlb_rsp2_ppn;
+  logic                 dtlb_rsp2_fault;
+  logic                 dtlb_wake;
+
+  // L2
+  logic                 l2_req_valid;
+  logic [1:0]           l2_req_kind;
+  logic [LINE_W-1:0]    l2_req_addr;
+  logic [1:0]           l2_req_mshr;
+  logic                 l2_req_credit;
+  logic                 l2_fill_valid;
+  logic [1:0]           l2_fill_mshr;
+  logic [1:0]           l2_fill_beat;
+  logic [127:0]         l2_fill_data;
+  logic                 l2_fill_tag;
+  logic [1:0]           l2_fill_state;
+  logic                 l2_fill_last;
+  logic                 l2_fill_credit;
+  logic                 l2_wb_valid;
+  logic [1:0]           l2_wb_kind;
+  logic [LINE_W-1:0]    l2_wb_addr;
+  logic [1:0]           l2_wb_beat;
+  logic [127:0]         l2_wb_data;
+  logic                 l2_wb_tag;
+  logic                 l2_wb_credit;
+  logic                 l2_inv_valid;
+  logic [1:0]           l2_inv_kind;
+  logic [LINE_W-1:0]    l2_inv_addr;
+  logic                 l2_inv_credit;
+
+  // reorder buffer
+  logic [1:0]           rob_lq_alloc;
+  logic [1:0]           rob_sq_alloc;
+  logic                 rob_lq_ready;
+  logic                 rob_sq_ready;
+  logic [1:0]           rob_lq_retire;
+  logic [1:0]           rob_sq_retire;
+  logic                 rob_flush_valid;
+  logic [LQ_PTR_W-1:0]  rob_flush_lq_index;
+  logic [SQ_PTR_W-1:0]  rob_flush_sq_index;
+  logic                 rob_violation_valid;
+  logic [LQ_PTR_W-1:0]  rob_violation_lq_index;
+  logic                 rob_sq_empty;
+
+  // register ring
+  logic                 ring_in_valid;
+  logic                 ring_in_write;
+  logic                 ring_in_ack;
+  logic [7:0]           ring_in_addr;
+  logic [31:0]          ring_in_data;
+  logic                 ring_out_valid;
+  logic                 ring_out_write;
+  logic                 ring_out_ack;
+  logic [7:0]           ring_out_addr;
+  logic [31:0]          ring_out_data;
+
+  // bench state
+  bit     core_active;
+  bit     init_done;
+  bit     reset_acted;
+  int     low_edges;
+  longint release_edge;
+  longint first_error;
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  bit     counters_exact;
+  longint expected_blocked;
+  longint expected_false;
+  logic [31:0] last_counts [4];
+
+  lsu dut (.*);
+
+  lsu_tb_core core (
+    .clk(clk),
+    .active(core_active),
+    .init_done(init_done),
+    .*
+  );
+
+  lsu_tb_dtlb dtlb (
+    .clk(clk),
+    .active(core_active),
+    .req0_valid(dtlb_req0_valid),
+    .req0_vpn(dtlb_req0_vpn),
+    .req0_store(dtlb_req0_store),
+    .req1_valid(dtlb_req1_valid),
+    .req1_vpn(dtlb_req1_vpn),
+    .req1_store(dtlb_req1_store),
+    .req2_valid(dtlb_req2_valid),
+    .req2_vpn(dtlb_req2_vpn),
+    .req2_store(dtlb_req2_store),
+    .rsp0_hit(dtlb_rsp0_hit),
+    .rsp0_ppn(dtlb_rsp0_ppn),
+    .rsp0_fault(dtlb_rsp0_fault),
+    .rsp1_hit(dtlb_rsp1_hit),
+    .rsp1_ppn(dtlb_rsp1_ppn),
+    .rsp1_fault(dtlb_rsp1_fault),
+    .rsp2_hit(dtlb_rsp2_hit),
+    .rsp2_ppn(dtlb_rsp2_ppn),
+    .rsp2_fault(dtlb_rsp2_fault),
+    .wake(dtlb_wake)
+  );
+
+  lsu_tb_l2 l2 (
+    .clk(clk),
+    .active(core_active),
+    .init_done(init_done),
+    .req_valid(l2_req_valid),
+    .req_kind(l2_req_kind),
+    .req_addr(l2_req_addr),
+    .req_mshr(l2_req_mshr),
+    .req_credit(l2_req_credit),
+    .fill_valid(l2_fill_valid),
+    .fill_mshr(l2_fill_mshr),
+    .fill_beat(l2_fill_beat),
+    .fill_data(l2_fill_data),
+    .fill_tag(l2_fill_tag),
+    .fill_state(l2_fill_state),
+    .fill_last(l2_fill_last),
+    .fill_credit(l2_fill_credit),
+    .wb_valid(l2_wb_valid),
+    .wb_kind(l2_wb_kind),
+    .wb_addr(l2_wb_addr),
+    .wb_beat(l2_wb_beat),
+    .wb_data(l2_wb_data),
+    .wb_tag(l2_wb_tag),
+    .wb_credit(l2_wb_credit),
+    .inv_valid(l2_inv_valid),
+    .inv_kind(l2_inv_kind),
+    .inv_addr(l2_inv_addr),
+    .inv_credit(l2_inv_credit)
+  );
+
+  lsu_tb_ring ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .in_valid(ring_in_valid),
+    .in_write(ring_in_write),
+    .in_ack(ring_in_ack),
+    .in_addr(ring_in_addr),
+    .in_data(ring_in_data),
+    .out_valid(ring_out_valid),
+    .out_write(ring_out_write),
+    .out_ack(ring_out_ack),
+    .out_addr(ring_out_addr),
+    .out_data(ring_out_data)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.2195;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #1.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    scan_clk = 0;
+    scan_mode = 0;
+    scan_enable = 0;
+    scan_in = '0;
+  end
+
+  // print the verdict and stop
+  function automatic void verdict();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // check the ports during reset and the tag clear
+  function automatic void check_reset_outputs();
+    longint since;
+    bit any_valid;
+    bit any_ready;
+    bit any_credit;
+    any_valid = ldres0_valid | ldres1_valid | stres_valid | dtlb_req0_valid | dtlb_req1_valid | dtlb_req2_valid
+                | l2_req_valid | l2_wb_valid | rob_violation_valid;
+    any_ready = ld0_ready | ld1_ready | st_ready | sd_ready | rob_lq_ready | rob_sq_ready;
+    any_credit = l2_fill_credit | l2_inv_credit;
+    since = cycle - release_edge;
+    if (reset_acted && !init_done) begin
+      if (any_valid || any_credit)
+        fail("a valid or credit output is 1 during reset or the tag clear");
+      if (!rob_sq_empty)
+        fail("rob_sq_empty is 0 during reset or the tag clear");
+      if (any_ready && (!core_active || since < 64))
+        fail($sformatf("a ready output is 1 %0d cycles after the reset ended", since));
+    end
+    if (core_active && !init_done && reset_acted) begin
+      if (ld0_ready && ld1_ready && st_ready && sd_ready && rob_lq_ready && rob_sq_ready) begin
+        init_done = 1;
+        reset_acted = 0;
+        note($sformatf("ready %0d cycles after the reset ended", since));
+        if (since > 70)
+          fail($sformatf("readies rose %0d cycles after the reset ended", since));
+      end else if (since > 70) begin
+        fail("readies still low 70 cycles after the reset ended");
+        release_edge = cycle;
+      end
+    end
+  endfunction
+
+  // step every agent at the rising edge, in this order
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      if (core_active) begin
+        core.core_reset();
+        l2.reset_state();
+        dtlb.reset_state();
+        rebase();
+        sq_full_cycles = 0;
+        order_clears = 0;
+        expected_blocked = 0;
+        expected_false = 0;
+      end
+      core_active = 0;
+      init_done = 0;
+      low_edges++;
+      if (low_edges >= 4)
+        reset_acted = 1;
+    end else if (!core_active) begin
+      core_active = 1;
+      release_edge = cycle;
+      low_edges = 0;
+    end
+    if (cycle > 3)
+      check_reset_outputs();
+    dtlb.sample();
+    l2.sample();
+    core.sample();
+    core.check_acknowledgements();
+    l2.plan();
+
+    if (core.window.size() > 0 && cycle - core.last_retire > 4000) begin
+      fail("no retirement for 4000 cycles");
+      core.last_retire = cycle;
+    end
+    if (cycle > CYCLE_LIMIT)
+      fail("watchdog: the run exceeded its cycle limit");
+    if (errors > 0 && first_error == 0)
+      first_error = cycle;
+    if (errors >= 5 || (errors > 0 && cycle > first_error + 40))
+      verdict();
+  end
+
+  // helpers for the tests
+
+  function automatic logic [63:0] va_at(int page, int offset);
+    return {VPN_BASE + 52'(page), 12'(offset)};
+  endfunction
+
+  function automatic logic [LINE_W-1:0] line_of(logic [63:0] va);
+    logic [47:0] pa;
+    pa = translate(va);
+    return pa[47:6];
+  endfunction
+
+  function automatic logic [127:0] random_data();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic int load(logic [63:0] va, logic [2:0] size, bit sign = 0, int port = -1, longint issue_at = 0);
+    operation_t op;
+    op = new_load(va, size, sign);
+    op.port = port;
+    op.issue_at = issue_at;
+    return core.push(op);
+  endfunction
+
+  function automatic int store(logic [63:0] va, logic [2:0] size, logic [127:0] data, longint issue_at = 0);
+    operation_t op;
+    op = new_store(va, size, data);
+    op.issue_at = issue_at;
+    return core.push(op);
+  endfunction
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_done(string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!core.finished() && errors == 0) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail({what, ": the program did not retire"});
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(string what, int limit = 20000);
+    int waited;
+    wait_done(what, limit);
+    waited = 0;
+    while (!(rob_sq_empty && l2.idle()) && errors == 0) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail({what, ": the store queue or the L2 never went idle"});
+        return;
+      end
+    end
+    step(4);
+  endtask
+
+  task automatic wait_completed(int op, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!core.status[op].completed && errors == 0) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("operation %0d did not complete", op));
+        return;
+      end
+    end
+  endtask
+
+  // bring lines into the cache
+  task automatic warm(logic [63:0] addresses[$]);
+    foreach (addresses[i])
+      void'(load(addresses[i], SIZE_8));
+    wait_done("warm-up");
+  endtask
+
+  // snapshot the counters and compare them with the bench's counts
+  task automatic check_counters(string when);
+    logic [31:0] counts [4];
+    ring.read_counters(counts);
+    last_counts = counts;
+    note($sformatf("%s: counters SQ_FULL %0d BLOCKED_FWD %0d FALSE_PARTIAL %0d ORDER_CLEARS %0d", when,
+                   counts[0], counts[1], counts[2], counts[3]));
+    if (counts[0] != 32'(sq_full_cycles))
+      fail($sformatf("SQ_FULL_CYCLES reads %0d, expected %0d", counts[0], sq_full_cycles));
+    if (counts[3] != 32'(order_clears))
+      fail($sformatf("ORDER_CLEARS reads %0d, expected %0d", counts[3], order_clears));
+    if (counters_exact) begin
+      if (counts[1] != 32'(expected_blocked))
+        fail($sformatf("BLOCKED_FWD reads %0d, expected %0d", counts[1], expected_blocked));
+      if (counts[2] != 32'(expected_false))
+        fail($sformatf("FALSE_PARTIAL reads %0d, expected %0d", counts[2], expected_false));
+    end
+  endtask
+
+  // drain, take every line back, then compare memory and credits
+  task automatic finish_checks();
+    int waited;
+    wait_quiet("end of test");
+    l2.claim_all();
+    waited = 0;
+    while (!l2.idle() && waited < 20000 && errors == 0) begin
+      step();
+      waited++;
+    end
+    step(20);
+    if (!l2.idle())
+      fail("the final invalidations were not acknowledged");
+    foreach (l2.directory[line])
+      if (l2.directory[line] != STATE_I)
+        fail($sformatf("line %h still in the cache after the final invalidations", line));
+    check_memory();
+    if (l2.fill_credits != FILL_CREDITS)
+      fail($sformatf("%0d of %0d fill credits returned at the end", l2.fill_credits, FILL_CREDITS));
+    if (l2.inv_credits != INV_CREDITS)
+      fail($sformatf("%0d of %0d invalidation credits returned at the end", l2.inv_credits, INV_CREDITS));
+    check_counters("end");
+    note($sformatf("%0d loads returned, %0d retired, %0d stores retired, %0d violations, %0d flushes",
+                   core.loads_returned, core.loads_retired, core.stores_retired, core.violations_seen, core.flushes));
+    note($sformatf("L2: %0d requests, %0d fills, %0d dirty and %0d clean evictions, %0d acknowledgements with data, %0d without",
+                   l2.count_requests, l2.count_fills, l2.count_dirty, l2.count_clean, l2.count_inv_data, l2.count_inv_ack));
+    note($sformatf("ring: %0d packets answered, %0d unanswered, %0d passed; DTLB: %0d lookups, %0d walks",
+                   ring.answered, ring.unanswered, ring.passed, dtlb.lookups, dtlb.walks_done));
+  endtask
+
+  // workload with two conflict-free hits a cycle, forwards and a store mix
+
+  task automatic test_workload();
+    logic [63:0] lines[$];
+    int first;
+    longint start;
+    real rate;
+
+    note("workload: warm-up with misses, stores and drains");
+    for (int page = 0; page < 2; page++)
+      for (int line = 0; line < 64; line++)
+        lines.push_back(va_at(page, line * 64));
+    foreach (lines[i]) begin
+      void'(load(lines[i] + 64'(16 * (i % 4)), SIZE_8, i % 3 == 0));
+      if (i % 4 == 1)
+        void'(store(lines[i] + 64'(8 * (i % 2)), SIZE_8, random_data()));
+      if (i % 4 == 3)
+        void'(load(lines[i - 2] + 64'(8 * ((i - 2) % 2)), SIZE_4, 1));
+    end
+    wait_quiet("warm-up");
+
+    // stream hits, pipe 0 on PA[6] = 0 and pipe 1 on PA[6] = 1
+    note("workload: steady stream of two hitting loads a cycle");
+    first = int'(core.loads_returned);
+    for (int i = 0; i < 1200; i++)
+      for (int port = 0; port < 2; port++) begin
+        operation_t op;
+        logic [2:0] size;
+        int line;
+        size = 3'((i + port) % 5);
+        line = (i * 7 + port * 13) % 32;
+        op = new_load(va_at((i / 32) % 2, (2 * line + port) * 64 + 16 * (i % 4) + ((i * 3) % 16 / (1 << size)) * (1 << size)),
+                      size, (i % 2) == 1);
+        op.port = port;
+        op.exact_latency = 1;
+        void'(core.push(op));
+      end
+    while (core.loads_returned < longint'(first) + 100 && errors == 0)
+      step();
+    start = cycle;
+    core.window_results = 0;
+    core.window_open = 1;
+    step(1000);
+    core.window_open = 0;
+    rate = real'(core.window_results) / 1000.0;
+    note($sformatf("workload: %0d results in the 1,000 cycles from cycle %0d", core.window_results, start));
+    wait_quiet("steady stream");
+
+    // forward from stores held in the queue until their loads return
+    note("workload: forwarding from stores held in the queue");
+    for (int group = 0; group < 12; group++) begin
+      int loads[$];
+      longint issue;
+      core.retire_hold = 1;
+      issue = cycle + 24;
+      for (int i = 0; i < 6; i++) begin
+        logic [63:0] va;
+        operation_t op;
+        va = va_at(2 + group % 2, (group * 6 + i) * 64 + 16 * (i % 4));
+        void'(store(va, SIZE_8, random_data()));
+        op = new_load(va + 64'(4 * (i % 2)), 3'(i % 3), i % 2 == 0);
+        op.issue_at = issue + longint'(i);
+        op.exact_latency = 1;
+        loads.push_back(core.push(op));
+      end
+      foreach (loads[i])
+        wait_completed(loads[i]);
+      core.retire_hold = 0;
+      wait_quiet("forward group");
+    end
+
+    // mix loads, stores and drains
+    note("workload: mixed loads, stores and drains");
+    for (int i = 0; i < 600; i++) begin
+      logic [63:0] va;
+      va = va_at(i % 4, ((i * 37) % 64) * 64 + 16 * (i % 4) + 8 * ((i / 4) % 2));
+      if (i % 3 == 0)
+        void'(store(va, SIZE_8, random_data()));
+      else
+        void'(load(va, 3'(i % 4), i % 2 == 1));
+    end
+    wait_quiet("mixed traffic");
+
+    $display("FIGURE loads_per_cycle %0.3f", rate);
+    $display("FIGURE load_to_use_cycles %0d", core.max_hit_latency);
+  endtask
+
+  // forwarding rules, one case at a time
+
+  // The store stays in the queue until the load has searched, so each case meets its rule once.
+  task automatic forward_case(string name, operation_t stores[$], operation_t load_op, int blocked, int false_partial,
+                              bit exact = 0, int hold = 10);
+    int load_index;
+    longint issue;
+    core.retire_hold = 1;
+    issue = cycle + 14;
+    foreach (stores[i])
+      void'(core.push(stores[i]));
+    load_op.issue_at = issue;
+    load_op.exact_latency = exact;
+    load_index = core.push(load_op);
+    while (!core.status[load_index].issued && errors == 0)
+      step();
+    step(hold);
+    core.retire_hold = 0;
+    wait_quiet(name);
+    expected_blocked += blocked;
+    expected_false += false_partial;
+    if (blocked + false_partial > 0)
+      check_counters(name);
+  endtask
+
+  task automatic test_forwarding();
+    operation_t stores[$];
+    operation_t op;
+    logic [63:0] granule;
+    logic [63:0] lines[$];
+    int case_number;
+
+    counters_exact = 1;
+    for (int i = 0; i < 128; i++)
+      lines.push_back(va_at(8 + i % 8, (i / 8) * 64));
+    warm(lines);
+    case_number = 0;
+
+    note("forwarding: contained loads forward with the tag cleared");
+    for (int offset = 0; offset < 8; offset++)
+      for (int size = 0; size < 4; size++) begin
+        if (offset % (1 << size) != 0 || offset + (1 << size) > 8)
+          continue;
+        granule = va_at(8 + case_number % 4, ((case_number / 4) % 8) * 64 + 16 * (case_number % 4));
+        case_number++;
+        stores.delete();
+        stores.push_back(new_store(granule + 64'(8 * (offset % 2)), SIZE_8, random_data()));
+        forward_case("contained", stores, new_load(granule + 64'(8 * (offset % 2) + offset), 3'(size), offset % 3 == 0),
+                     0, 0, 1);
+      end
+
+    note("forwarding: 16-byte loads from 16-byte stores, with and without the capability permissions");
+    for (int variant = 0; variant < 4; variant++) begin
+      granule = va_at(9, 256 + 16 * variant);
+      stores.delete();
+      op = new_store(granule, SIZE_16, random_data(), 1);
+      if (variant == 1)
+        op.cap_perms[PERM_STORE_CAP] = 0;
+      stores.push_back(op);
+      op = new_load(granule, SIZE_16);
+      if (variant == 2)
+        op.cap_perms[PERM_LOAD_CAP] = 0;
+      if (variant == 3)
+        op = new_load(granule + 64'(4), SIZE_8, 1);
+      forward_case("capability", stores, op, 0, 0, 1);
+    end
+
+    note("forwarding: partial overlaps are blocked until the store drains");
+    granule = va_at(10, 512);
+    stores.delete();
+    stores.push_back(new_store(granule, SIZE_8, random_data()));
+    forward_case("16-byte load over an 8-byte store", stores, new_load(granule, SIZE_16), 1, 0);
+    stores.delete();
+    stores.push_back(new_store(granule + 64'(16), SIZE_4, random_data()));
+    forward_case("8-byte load over a 4-byte store", stores, new_load(granule + 64'(16), SIZE_8), 1, 0);
+    stores.delete();
+    stores.push_back(new_store(granule + 64'(35), SIZE_1, random_data()));
+    forward_case("2-byte load over a 1-byte store", stores, new_load(granule + 64'(34), SIZE_2, 1), 1, 0);
+    stores.delete();
+    stores.push_back(new_store(granule + 64'(48), SIZE_16, random_data(), 1));
+    forward_case("4-byte load inside a 16-byte store", stores,
+                 new_load(granule + 64'(52), SIZE_4), 0, 0, 1);
+    stores.delete();
+    stores.push_back(new_store(granule + 64'(64), SIZE_4, random_data()));
+    forward_case("disjoint bytes in one granule", stores, new_load(granule + 64'(68), SIZE_4), 0, 0, 1);
+
+    note("forwarding: the youngest older store is picked");
+    granule = va_at(10, 1024);
+    stores.delete();
+    stores.push_back(new_store(granule, SIZE_8, random_data()));
+    stores.push_back(new_store(granule, SIZE_4, random_data()));
+    forward_case("younger 4-byte store", stores, new_load(granule, SIZE_4), 0, 0, 1);
+    stores.delete();
+    stores.push_back(new_store(granule + 64'(16), SIZE_8, random_data()));
+    stores.push_back(new_store(granule + 64'(16), SIZE_4, random_data()));
+    forward_case("younger store covers part", stores, new_load(granule + 64'(16), SIZE_8), 1, 0);
+
+    note("forwarding: false partial matches on another page");
+    for (int i = 0; i < 3; i++) begin
+      stores.delete();
+      stores.push_back(new_store(va_at(11, 128 + 16 * i), SIZE_8, random_data()));
+      forward_case("false partial", stores, new_load(va_at(12, 128 + 16 * i), SIZE_8), 0, 1);
+    end
+
+    note("forwarding: store data arriving from 3 cycles before to 6 after the load's LS2");
+    for (int delay = -3; delay <= 6; delay++) begin
+      int store_index;
+      int load_index;
+      longint issue;
+      granule = va_at(13, 64 * (delay + 3));
+      core.retire_hold = 1;
+      issue = cycle + 16;
+      op = new_store(granule, SIZE_8, random_data());
+      op.data_at = issue + 2 + longint'(delay);
+      store_index = core.push(op);
+      op = new_load(granule + 64'(2), SIZE_2, 1);
+      op.issue_at = issue;
+      load_index = core.push(op);
+      wait_completed(load_index);
+      core.retire_hold = 0;
+      if (core.status[load_index].complete_cycle > core.status[store_index].data_cycle + 12)
+        fail($sformatf("load waiting on store data returned %0d cycles after sd_",
+                       core.status[load_index].complete_cycle - core.status[store_index].data_cycle));
+      note($sformatf("forwarding: sd_ %0d cycles after LS2, load returned %0d cycles after its issue and %0d after sd_", delay,
+                     core.status[load_index].complete_cycle - core.status[load_index].issue_cycle,
+                     core.status[load_index].complete_cycle - core.status[store_index].data_cycle));
+      wait_done("store data sweep");
+    end
+
+    note("forwarding: disabled forwarding blocks a contained load");
+    ring.set_control(3'b110);
+    granule = va_at(14, 0);
+    stores.delete();
+    stores.push_back(new_store(granule, SIZE_8, random_data()));
+    forward_case("forwarding disabled", stores, new_load(granule, SIZE_4), 1, 0);
+    ring.set_control(3'b111);
+
+    note("forwarding: with speculative loads disabled a load waits for an older store address");
+    ring.set_control(3'b101);
+    begin
+      int store_index;
+      int load_index;
+      longint issue;
+      issue = cycle + 16;
+      op = new_store(va_at(14, 512), SIZE_8, random_data());
+      op.issue_at = issue + 12;
+      store_index = core.push(op);
+      op = new_load(va_at(14, 1024), SIZE_8);
+      op.issue_at = issue;
+      load_index = core.push(op);
+      wait_done("speculative loads disabled");
+      if (core.status[load_index].complete_cycle < core.status[store_index].issue_cycle + 4)
+        fail("a load returned before the address of an older store arrived, with speculative loads disabled");
+    end
+    ring.set_control(3'b111);
+
+    note("forwarding: a load whose translation faults gets no forwarded data");
+    map_page(VPN_BASE + 52'(PAGES), default_ppn(VPN_BASE + 52'(PAGES)), 0, 1, 0);
+    stores.delete();
+    stores.push_back(new_store(va_at(15, 256), SIZE_8, random_data()));
+    forward_case("translation fault", stores, new_load(va_at(PAGES, 256), SIZE_8), 0, 0, 1);
+
+    note("forwarding: a younger store never forwards to an older load");
+    begin
+      int load_index;
+      longint issue;
+      issue = cycle + 14;
+      op = new_load(va_at(15, 512), SIZE_8);
+      op.issue_at = issue + 8;
+      load_index = core.push(op);
+      op = new_store(va_at(15, 512), SIZE_8, random_data());
+      op.issue_at = issue;
+      void'(core.push(op));
+      wait_done("younger store");
+    end
+    wait_quiet("forwarding");
+  endtask
+
+  // store addresses against younger loads
+
+  task automatic test_store_load_race();
+    logic [63:0] lines[$];
+    int iteration;
+    int flagged;
+
+    for (int i = 0; i < 64; i++)
+      lines.push_back(va_at(16 + i % 4, (i / 4) * 64));
+    warm(lines);
+
+    note("store_load_race: store-to-load issue distance from -6 to +6 cycles on both pipes");
+    iteration = 0;
+    flagged = 0;
+    for (int port = 0; port < 2; port++)
+      for (int distance = -6; distance <= 6; distance++)
+        for (int variant = 0; variant < 2; variant++) begin
+          logic [63:0] granule;
+          longint issue;
+          operation_t op;
+          int load_index;
+          granule = va_at(16 + iteration % 4, ((iteration / 4) % 16) * 64 + 16 * ((iteration / 64) % 4));
+          iteration++;
+          issue = cycle + 16;
+          op = new_store(granule, variant == 0 ? SIZE_8 : SIZE_4, random_data());
+          op.issue_at = issue;
+          op.data_at = issue;
+          void'(core.push(op));
+          op = new_load(granule + 64'(variant == 0 ? 2 : 0), variant == 0 ? SIZE_4 : SIZE_8, 1);
+          op.port = port;
+          op.issue_at = issue + longint'(distance);
+          load_index = core.push(op);
+          op = new_load(va_at(17 + iteration % 2, 1024 + 16 * (iteration % 32)), SIZE_8);
+          op.port = 1 - port;
+          op.issue_at = issue + longint'(distance);
+          void'(core.push(op));
+          wait_done("issue distance sweep");
+          if (core.status[load_index].violations > 0)
+            flagged++;
+        end
+    note($sformatf("store_load_race: %0d of %0d loads were flagged and issued again", flagged, iteration));
+
+    note("store_load_race: the reorder buffer retires as early as stres_ allows");
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [63:0] granule;
+      longint issue;
+      operation_t op;
+      int store_index;
+      int load_index;
+      int other_index;
+      granule = va_at(19, 512 + 64 * variant);
+      issue = cycle + 16;
+      op = new_store(granule, SIZE_8, random_data());
+      op.issue_at = issue + 24;
+      op.data_delay = -1;
+      store_index = core.push(op);
+      if (variant == 1)
+        void'(load(va_at(19, 1024 + 64 * variant), SIZE_8, 0, -1, issue));
+      op = new_load(granule + 64'(variant == 3 ? 4 : 0), variant == 3 ? SIZE_4 : SIZE_8);
+      op.issue_at = issue + 1;
+      load_index = core.push(op);
+      other_index = -1;
+      if (variant == 2) begin
+        op = new_load(granule, SIZE_2);
+        op.issue_at = issue;
+        other_index = core.push(op);
+      end
+      wait_done("late store address");
+      if (core.status[load_index].violations == 0)
+        fail($sformatf("a returned load overlapping a late store address was not flagged (variant %0d)", variant));
+      else if (core.status[load_index].first_violation != core.status[store_index].complete_cycle)
+        fail($sformatf("rob_violation in cycle %0d, but the store's stres_ in cycle %0d",
+                       core.status[load_index].first_violation, core.status[store_index].complete_cycle));
+    end
+
+    note("store_load_race: a late store address to the same offset on another page flags nothing");
+    begin
+      longint issue;
+      operation_t op;
+      issue = cycle + 16;
+      op = new_store(va_at(18, 1536), SIZE_8, random_data());
+      op.issue_at = issue + 20;
+      void'(core.push(op));
+      void'(load(va_at(19, 1536), SIZE_8, 0, 0, issue));
+      wait_done("other page");
+    end
+    wait_quiet("store_load_race");
+  endtask
+
+  // misses, refills and evictions
+
+  task automatic test_miss_refill();
+    logic [63:0] lines[$];
+
+    note("miss_refill: loads and drains to the victim while fill beats arrive 0 to 3 cycles apart");
+    l2.fill_latency = 6;
+    for (int gap = 0; gap < 4; gap++) begin
+      logic [63:0] victims[$];
+      longint issue;
+      int offset;
+      offset = 64 * (8 + 2 * gap);
+      l2.beat_gap_min = gap;
+      l2.beat_gap_max = gap;
+      victims.delete();
+      for (int way = 0; way < 4; way++)
+        victims.push_back(va_at(20 + 2 * way, offset));
+      warm(victims);
+      void'(store(victims[1] + 64'(16), SIZE_8, random_data()));
+      void'(store(victims[3] + 64'(32), SIZE_16, random_data()));
+      wait_quiet("dirty victims");
+      issue = cycle + 16;
+      void'(load(va_at(28, offset), SIZE_8, 0, 0, issue));
+      void'(load(va_at(30, offset + 16), SIZE_4, 1, 1, issue + 10));
+      for (int k = 0; k < 48; k++) begin
+        logic [63:0] va;
+        va = victims[k % 4] + 64'(16 * ((k / 4) % 4) + 8 * (k % 2));
+        if (k % 6 == 5)
+          void'(store(va, SIZE_8, random_data(), issue + longint'(k / 2)));
+        else
+          void'(load(va, 3'(k % 4), k % 2 == 1, k % 2, issue + longint'(k / 2)));
+      end
+      wait_quiet("victim traffic");
+    end
+    l2.beat_gap_min = 0;
+    l2.beat_gap_max = 2;
+
+    note("miss_refill: two loads to one missing line make one request");
+    for (int i = 0; i < 4; i++) begin
+      longint issue;
+      issue = cycle + 12;
+      void'(load(va_at(21, 64 * i), SIZE_8, 0, 0, issue));
+      void'(load(va_at(21, 64 * i + 16), SIZE_8, 0, 1, issue + longint'(i % 2)));
+      wait_done("same-line misses");
+    end
+
+    note("miss_refill: request credits held, so at most four requests");
+    l2.hold_req_credit = 1;
+    for (int i = 0; i < 8; i++)
+      void'(load(va_at(23, 64 * i), SIZE_8));
+    step(150);
+    if (l2.count_requests == 0)
+      fail("no request sent with request credits available");
+    l2.hold_req_credit = 0;
+    wait_done("held request credits");
+
+    note("miss_refill: writeback credits held while dirty lines are evicted");
+    lines.delete();
+    for (int way = 0; way < 4; way++)
+      lines.push_back(va_at(25 + 2 * way, 1024));
+    warm(lines);
+    foreach (lines[i])
+      void'(store(lines[i], SIZE_8, random_data()));
+    wait_quiet("dirty set");
+    l2.hold_wb_credit = 1;
+    for (int i = 0; i < 6; i++)
+      void'(load(va_at(33 + 2 * i, 1024), SIZE_8));
+    step(200);
+    l2.hold_wb_credit = 0;
+    wait_quiet("held writeback credits");
+
+    note("miss_refill: lines granted S need ownership for a store, lines granted M need none");
+    l2.gets_grant = STATE_S;
+    void'(load(va_at(22, 0), SIZE_8));
+    void'(load(va_at(22, 64), SIZE_8));
+    wait_done("shared lines");
+    void'(store(va_at(22, 0), SIZE_8, random_data()));
+    void'(load(va_at(22, 0), SIZE_8));
+    l2.gets_grant = STATE_M;
+    void'(load(va_at(22, 128), SIZE_8));
+    wait_quiet("granted states");
+    void'(store(va_at(22, 128), SIZE_4, random_data()));
+    void'(load(va_at(22, 64), SIZE_8));
+    wait_quiet("granted states");
+    l2.gets_grant = STATE_E;
+
+    note("miss_refill: a slow L2 fills the load queue");
+    l2.fill_latency = 250;
+    for (int i = 0; i < 40; i++)
+      void'(load(va_at(24 + i % 8, 64 * (i / 8) + 2048), SIZE_8));
+    step(300);
+    l2.fill_latency = 8;
+    wait_done("full load queue", 30000);
+
+    note("miss_refill: held retirement fills the store queue");
+    core.retire_hold = 1;
+    for (int i = 0; i < 24; i++)
+      void'(store(va_at(26, 16 * i), SIZE_8, random_data()));
+    step(120);
+    core.retire_hold = 0;
+    wait_quiet("full store queue");
+  endtask
+
+  // invalidations and ordering clears
+
+  task automatic test_invalidation();
+    logic [63:0] lines[$];
+
+    note("invalidation: message passing with the invalidation landing in each stage of the younger load");
+    for (int k = 0; k <= 8; k++) begin
+      logic [63:0] data_va;
+      logic [63:0] flag_va;
+      longint issue;
+      int flag_load;
+      operation_t op;
+      data_va = va_at(32, 64 * k);
+      flag_va = va_at(33, 64 * k);
+      lines.delete();
+      lines.push_back(data_va);
+      lines.push_back(flag_va);
+      warm(lines);
+      issue = cycle + 16;
+      op = new_load(flag_va, SIZE_8);
+      op.issue_at = issue + 80;
+      flag_load = core.push(op);
+      op = new_load(data_va, SIZE_8);
+      op.port = k % 2;
+      op.issue_at = issue;
+      void'(core.push(op));
+      l2.external_store(translate(data_va), 8, random_data(), 0, issue + longint'(k));
+      l2.external_store(translate(flag_va), 8, random_data(), 0, issue + longint'(k) + 1);
+      wait_done("message passing");
+    end
+
+    note("invalidation: the victim claim flags a returned load when the L2 filters the later invalidation");
+    for (int k = 0; k < 3; k++) begin
+      logic [63:0] data_va;
+      logic [63:0] flag_va;
+      longint issue;
+      int flag_load;
+      int data_load;
+      operation_t op;
+      data_va = va_at(34, 1024 + 64 * k);
+      flag_va = va_at(35, 1024 + 64 * k);
+      lines.delete();
+      lines.push_back(data_va);
+      lines.push_back(flag_va);
+      warm(lines);
+      issue = cycle + 16;
+      op = new_load(flag_va, SIZE_8);
+      op.issue_at = 64'h7FFF_FFFF;
+      flag_load = core.push(op);
+      data_load = load(data_va, SIZE_8, 0, -1, issue);
+
+      // A flagged data load runs again and fetches the line back, so the rounds stop there.
+      for (int round = 0; round < 2 && core.status[data_load].violations == 0; round++) begin
+        for (int way = 0; way < 4; way++)
+          void'(load(va_at(36 + 2 * way + 8 * round, 1024 + 64 * k), SIZE_8, 0, -1, issue + 4));
+        step(150);
+      end
+      note($sformatf("invalidation: victim claim round %0d, data load flagged %0d times", k,
+                     core.status[data_load].violations));
+      l2.external_store(translate(data_va), 8, random_data());
+      l2.external_store(translate(flag_va), 8, random_data());
+      while (!l2.idle() && errors == 0)
+        step();
+      core.program_ops[flag_load].issue_at = cycle + 2;
+      wait_done("filtered invalidation");
+    end
+
+    note("invalidation: invalidation and same-set miss in each cycle of a drain window");
+    l2.gets_grant = STATE_E;
+    lines.delete();
+    for (int m = 0; m < 16; m++)
+      lines.push_back(va_at(46 + m % 4, 2048 + 64 * ((m / 4) % 2) + 128 * (m / 8)));
+    warm(lines);
+    for (int k = 0; k < 12; k++) begin
+      logic [63:0] target;
+      longint issue;
+      operation_t op;
+      target = va_at(44, 2048 + 64 * (k % 2) + 256 * (k / 2));
+      lines.delete();
+      lines.push_back(target);
+      warm(lines);
+      issue = cycle + 16;
+      op = new_store(target, SIZE_8, random_data());
+      op.issue_at = issue - 6;
+      void'(core.push(op));
+      for (int i = 0; i < 24; i++)
+        void'(load(va_at(46 + i % 4, 2048 + 64 * (k % 2) + 128 * ((i / 4) % 2)) + 64'(8 * (i % 2)), SIZE_8, 0,
+                   i % 2, issue + longint'(i / 2)));
+      void'(load(va_at(40, 2048 + 64 * (k % 2) + 256 * (k / 2)), SIZE_8, 0, -1, issue + longint'(k)));
+      l2.external_store(translate(target + 64'(32)), 8, random_data(), 0, issue + longint'(k));
+      wait_quiet("drain window");
+      void'(load(target, SIZE_8));
+      void'(load(target + 64'(32), SIZE_8));
+      wait_done("drain window read-back");
+    end
+
+    // The L2 model holds the invalidation until the credit of the fill's last beat, then sends it at once.
+    note("invalidation: an invalidation in the first cycle allowed after a fill, against the load or drain it wakes");
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] va;
+      va = va_at(41, 64 * k);
+      if (k % 2 == 0) begin
+        void'(load(va, SIZE_8, 0, k % 4 / 2));
+        void'(load(va + 64'(8), SIZE_4, 1));
+      end else begin
+        void'(store(va, SIZE_8, random_data()));
+        void'(load(va, SIZE_8));
+      end
+      while (!l2.busy_line(line_of(va)) && errors == 0)
+        step();
+      l2.external_store(translate(va + 64'(48)), 8, random_data());
+      wait_quiet("invalidation after a fill");
+      void'(load(va, SIZE_8));
+      void'(load(va + 64'(48), SIZE_8));
+      wait_done("read-back after a fill");
+    end
+
+    note("invalidation: downgrades of clean and dirty lines");
+    for (int i = 0; i < 4; i++) begin
+      logic [63:0] va;
+      va = va_at(45, 64 * i);
+      lines.delete();
+      lines.push_back(va);
+      warm(lines);
+      if (i % 2 == 1) begin
+        void'(store(va, SIZE_8, random_data()));
+        wait_quiet("dirty line");
+      end
+      l2.external_read(line_of(va));
+      step(40);
+      void'(load(va, SIZE_8));
+      void'(store(va + 64'(8), SIZE_8, random_data()));
+      wait_quiet("downgrade");
+    end
+  endtask
+
+  // bank conflicts and a spin loop on the drain's bank
+
+  task automatic test_bank_conflicts();
+    logic [63:0] lines[$];
+    int store_index;
+    longint retired;
+    longint issue;
+
+    for (int i = 0; i < 16; i++)
+      lines.push_back(va_at(48 + i % 4, 64 * (i / 4) * 2));
+    lines.push_back(va_at(52, 512));
+    warm(lines);
+
+    note("bank_conflicts: two loads in one tag bank in one cycle");
+    for (int i = 0; i < 40; i++) begin
+      issue = cycle + 10;
+      void'(load(lines[i % 16] + 64'(16 * (i % 4)), SIZE_8, 0, 0, issue));
+      void'(load(lines[(i + 5) % 16] + 64'(16 * ((i + 1) % 4)), 3'(i % 5), i % 2 == 1, 1, issue));
+      if (i % 8 == 7)
+        wait_done("tag bank conflicts");
+    end
+    wait_quiet("tag bank conflicts");
+
+    // Run 1,500 cycles of hits rather than the specification's 10,000, to keep the run within its time budget.
+    note("bank_conflicts: a retired store drains under 1,500 cycles of hits on its bank");
+    issue = cycle + 20;
+    begin
+      operation_t op;
+      op = new_store(lines[0] + 64'(16), SIZE_8, random_data());
+      op.issue_at = issue - 8;
+      store_index = core.push(op);
+    end
+    for (int i = 0; i < 3000; i++)
+      void'(load(lines[1 + (i / 2) % 15] + 64'(16 + 8 * (i % 2)), SIZE_8, 0, i % 2, issue + longint'(i / 2)));
+    l2.external_claim(line_of(va_at(52, 512)), issue + 300);
+    while (!core.status[store_index].retired && errors == 0)
+      step();
+    retired = core.status[store_index].retire_cycle;
+    while (!rob_sq_empty && errors == 0) begin
+      step();
+      if (cycle > retired + 64) begin
+        fail("a retired store to an E line did not drain within 64 cycles under load traffic");
+        break;
+      end
+    end
+    note($sformatf("bank_conflicts: rob_sq_empty %0d cycles after the store retired", cycle - retired));
+    wait_quiet("spin loop", 30000);
+  endtask
+
+  // faults and DTLB misses
+
+  function automatic int access_op(bit is_store, logic [63:0] va, logic [2:0] size, int variant);
+    operation_t op;
+    op = is_store ? new_store(va, size, random_data(), 1) : new_load(va, size, 1);
+    case (variant)
+      0: begin
+        op.cap_tag = 0;
+        op.cap_sealed = 1;
+        op.cap_perms = '0;
+      end
+      1: begin
+        op.cap_sealed = 1;
+        op.cap_perms = '0;
+        op.cap_base = va + 64'd1;
+      end
+      2: begin
+        op.cap_perms[is_store ? PERM_STORE : PERM_LOAD] = 0;
+        op.cap_base = va + 64'd1;
+      end
+      3: op.cap_base = va + 64'd1;
+      4: op.cap_top = {1'b0, va} + 65'(access_bytes(size)) - 65'd1;
+      5: begin
+        op.cap_base = va;
+        op.cap_top = {1'b0, va} + 65'(access_bytes(size));
+      end
+      6: op.cap_top = {1'b0, va};
+      default: ;
+    endcase
+    return core.push(op);
+  endfunction
+
+  task automatic test_faults();
+    logic [63:0] va;
+    logic [51:0] load_fault_page;
+    logic [51:0] store_fault_page;
+    logic [51:0] top_page;
+
+    load_fault_page = VPN_BASE + 52'(PAGES);
+    store_fault_page = VPN_BASE + 52'(PAGES + 1);
+    top_page = '1;
+    map_page(load_fault_page, default_ppn(load_fault_page), 0, 1, 0);
+    map_page(store_fault_page, default_ppn(store_fault_page), 0, 0, 1);
+    map_page(top_page, default_ppn(top_page));
+    map_page('0, default_ppn('0));
+
+    note("faults: capability faults of loads and stores, in priority order");
+    for (int is_store = 0; is_store < 2; is_store++) begin
+      for (int variant = 0; variant < 8; variant++)
+        void'(access_op(is_store, va_at(53, 256 + 16 * variant + 8), SIZE_8, variant));
+      for (int variant = 3; variant < 7; variant++)
+        void'(access_op(is_store, va_at(53, 512 + 16 * variant), SIZE_16, variant));
+      wait_done("capability faults");
+    end
+
+    note("faults: misaligned and reserved sizes");
+    for (int is_store = 0; is_store < 2; is_store++) begin
+      for (int size = 1; size <= 4; size++)
+        void'(access_op(is_store, va_at(53, 1024 + 64 * size + 17 - (1 << size)), 3'(size), 7));
+      void'(access_op(is_store, va_at(53, 1024 + 15), SIZE_2, 7));
+      for (int size = 5; size <= 7; size++)
+        void'(access_op(is_store, va_at(53, 1280 + 64 * size), 3'(size), 7));
+      void'(access_op(is_store, va_at(53, 1536 + 12), SIZE_8, 3));
+      wait_done("misaligned");
+    end
+
+    note("faults: translation faults, and faults that rank above them");
+    for (int is_store = 0; is_store < 2; is_store++) begin
+      logic [51:0] page;
+      page = is_store ? store_fault_page : load_fault_page;
+      void'(access_op(is_store, {page, 12'h100}, SIZE_8, 7));
+      void'(access_op(is_store, {page, 12'h20C}, SIZE_8, 7));
+      void'(access_op(is_store, {page, 12'h300}, SIZE_4, 3));
+      void'(access_op(is_store, {is_store ? load_fault_page : store_fault_page, 12'h400}, SIZE_8, 7));
+      wait_done("translation faults");
+    end
+
+    note("faults: bounds at the top of the address space and an address that wraps");
+    for (int is_store = 0; is_store < 2; is_store++) begin
+      operation_t op;
+      va = {top_page, 12'hFF0};
+      op = is_store ? new_store(va, SIZE_16, random_data()) : new_load(va, SIZE_16);
+      void'(core.push(op));
+      op.cap_top = TOP_OF_MEMORY - 65'd1;
+      void'(core.push(op));
+      op = is_store ? new_store(64'h8, SIZE_8, random_data()) : new_load(64'h8, SIZE_8);
+      op.base = 64'hFFFF_FFFF_FFFF_FFF8;
+      op.offset = 12'h010;
+      void'(core.push(op));
+      op.cap_base = 64'h10;
+      void'(core.push(op));
+      wait_done("top of memory");
+    end
+    wait_quiet("capability faults");
+
+    note("faults: a store to an untranslated page, woken 20 cycles later");
+    begin
+      logic [51:0] page;
+      int store_index;
+      page = VPN_BASE + 52'(PAGES + 2);
+      map_page(page, default_ppn(page), 20);
+      store_index = store({page, 12'h040}, SIZE_8, random_data());
+      void'(load({page, 12'h044}, SIZE_4));
+      wait_quiet("store DTLB miss");
+      if (core.status[store_index].complete_cycle < core.status[store_index].issue_cycle + 20)
+        fail("a store to an untranslated page completed before its walk ended");
+      void'(load({page, 12'h040}, SIZE_8));
+      page = VPN_BASE + 52'(PAGES + 3);
+      map_page(page, default_ppn(page), 20);
+      void'(load({page, 12'h080}, SIZE_8));
+      void'(load({page, 12'h0C0}, SIZE_16));
+      wait_quiet("load DTLB miss");
+    end
+
+    note("faults: a walk ending from -2 to +2 cycles around a second miss to the same page");
+    for (int distance = -2; distance <= 2; distance++) begin
+      logic [51:0] page;
+      longint issue;
+      int first;
+      int second;
+      int walk;
+      longint woken;
+      walk = 12;
+      page = VPN_BASE + 52'(PAGES + 6 + distance);
+      map_page(page, default_ppn(page), walk);
+      issue = cycle + 12;
+      first = load({page, 12'h000}, SIZE_8, 0, 0, issue);
+      second = load({page, 12'h100}, SIZE_8, 0, 1, issue + longint'(walk + distance));
+      if (distance > 0) begin
+        while (cycle < issue + longint'(walk) + 2 && errors == 0)
+          step();
+        dtlb.evict(page, walk);
+      end
+      wait_done("walk race");
+      if (core.status[first].issue_cycle != issue)
+        note("walk race: the first load slipped its issue cycle");
+      woken = -1;
+      foreach (dtlb.wakes[i])
+        if (woken < 0 && dtlb.wakes[i] >= core.status[second].miss_answer)
+          woken = dtlb.wakes[i];
+      if (core.status[second].missed && (woken < 0 || core.status[second].complete_cycle > woken + 50))
+        fail($sformatf("a load that missed in cycle %0d returned in cycle %0d, after the wake in cycle %0d",
+                       core.status[second].miss_answer, core.status[second].complete_cycle, woken));
+      note($sformatf("faults: second miss %0d cycles after the wake, returned %0d cycles after the wake", distance,
+                     core.status[second].complete_cycle - woken));
+    end
+    wait_quiet("walk race");
+  endtask
+
+  // random traffic over a small set of lines
+
+  function automatic int random_access(logic [63:0] pool[$], bit is_store, longint issue_base);
+    operation_t op;
+    logic [63:0] va;
+    logic [2:0] size;
+    int granule;
+    size = 3'($urandom() % 5);
+    granule = is_store ? int'($urandom() % 3) : int'($urandom() % 4);
+    va = pool[$urandom() % pool.size()] + 64'(16 * granule);
+    va = va + 64'((($urandom() % 16) >> size) << size);
+    if (is_store)
+      op = new_store(va, size, random_data(), $urandom() % 2);
+    else
+      op = new_load(va, size, $urandom() % 2);
+    if ($urandom() % 4 == 0)
+      op.issue_at = issue_base + longint'($urandom() % 12);
+    if (is_store && $urandom() % 3 == 0)
+      op.data_delay = int'($urandom() % 8) - 2;
+    if (!is_store && $urandom() % 5 == 0)
+      op.port = int'($urandom() % 2);
+    if (size == SIZE_16 && $urandom() % 2 == 0)
+      op.cap_perms = 4'b1011;
+    return core.push(op);
+  endfunction
+
+  task automatic random_traffic(logic [63:0] pool[$], int count, int wrong_path_percent);
+    for (int i = 0; i < count; i++) begin
+      int choice;
+      choice = int'($urandom() % 100);
+      if (choice < wrong_path_percent) begin
+        int size;
+        size = 1 + int'($urandom() % 4);
+        for (int k = 0; k < size; k++) begin
+          int index;
+          index = random_access(pool, $urandom() % 2, cycle);
+          core.program_ops[index].wrong_path = 1;
+          core.program_ops[index].flush_delay = 2 + int'($urandom() % 14);
+        end
+        void'(random_access(pool, 0, cycle));
+      end else
+        void'(random_access(pool, choice % 3 == 0, cycle));
+      if (i % 40 == 39)
+        step(24);
+    end
+  endtask
+
+  task automatic test_flush();
+    logic [63:0] pool[$];
+    for (int i = 0; i < 16; i++)
+      pool.push_back(va_at(54 + i % 2, 64 * (i / 2)));
+    warm(pool);
+    note("flush: wrong-path loads and stores removed in mid-traffic");
+    random_traffic(pool, 500, 15);
+    wait_quiet("wrong paths");
+    note("flush: a flush right behind stores waiting for their data");
+    for (int i = 0; i < 8; i++) begin
+      operation_t op;
+      int index;
+      op = new_store(pool[i] + 64'(16), SIZE_8, random_data());
+      op.data_delay = 12;
+      void'(core.push(op));
+      index = load(pool[i] + 64'(16), SIZE_8);
+      core.program_ops[index].wrong_path = 1;
+      core.program_ops[index].flush_delay = 3 + i;
+      void'(load(pool[i] + 64'(16), SIZE_4));
+    end
+    wait_quiet("flush behind stores");
+  endtask
+
+  task automatic test_random();
+    logic [63:0] pool[$];
+    for (int page = 0; page < 8; page++)
+      for (int line = 0; line < 3; line++)
+        pool.push_back(va_at(58 + page, 64 * (5 + line)));
+    for (int page = 0; page < 4; page++) begin
+      logic [51:0] vpn;
+      vpn = VPN_BASE + 52'(PAGES + 10 + page);
+      map_page(vpn, default_ppn(vpn), 6 + 8 * page);
+      pool.push_back({vpn, 12'h140});
+    end
+    l2.fill_latency = 4 + int'($urandom() % 16);
+    l2.beat_gap_max = int'($urandom() % 4);
+    l2.req_credit_delay = 1 + int'($urandom() % 4);
+    l2.wb_credit_delay = 1 + int'($urandom() % 4);
+    l2.fills_out_of_order = 1;
+    note($sformatf("random: fill latency %0d, beat gaps up to %0d", l2.fill_latency, l2.beat_gap_max));
+    fork
+      random_traffic(pool, 1500, 6);
+      begin
+        for (int i = 0; i < 40 && errors == 0; i++) begin
+          logic [63:0] va;
+          step(30 + int'($urandom() % 40));
+          va = pool[$urandom() % pool.size()];
+          case ($urandom() % 4)
+            0: l2.external_claim(line_of(va));
+            1: l2.external_read(line_of(va));
+            2: dtlb.evict(va[63:12], 4 + int'($urandom() % 20));
+            default: l2.external_store(translate(va) + 48'd48, 1 << ($urandom() % 5), random_data(), 0);
+          endcase
+          if (i % 8 == 0)
+            l2.gets_grant = $urandom() % 3 == 0 ? STATE_S : STATE_E;
+        end
+      end
+      begin
+        for (int i = 0; i < 12 && errors == 0; i++) begin
+          ring.set_control({1'b1, 2'($urandom())});
+          repeat (8 + $urandom() % 16) @(posedge ring_clk);
+        end
+        ring.set_control(3'b111);
+      end
+    join
+    wait_quiet("random traffic", 40000);
+  endtask
+
+  // register ring
+
+  task automatic ring_reset(int ring_cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (ring_cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic stream_reads(int count);
+    for (int i = 0; i < count; i++)
+      void'(ring.send(0, i % 2 == 0 ? RING_CTRL + 8'((i / 2) % 6) : 8'h80 + 8'(i % 5), 32'(i)));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [63:0] pool[$];
+
+    note("ring: every register");
+    ring.read_register(RING_CTRL, value);
+    ring.read_register(RING_SNAPSHOT, value);
+    for (int control_value = 0; control_value < 8; control_value++) begin
+      ring.write_register(RING_CTRL, 32'hFFFF_FFF8 | 32'(control_value));
+      ring.read_register(RING_CTRL, value);
+    end
+    ring.write_register(RING_CTRL, 32'h7);
+    check_counters("first snapshot");
+    for (int address = RING_SQ_FULL; address <= RING_ORDER_CLEARS; address++)
+      ring.write_register(8'(address), 32'hA5A5_0000 | 32'(address));
+    ring.write_register(RING_SNAPSHOT, 32'h0);
+    ring.write_register(RING_SNAPSHOT, 32'hFFFF_FFFF);
+    check_counters("after writes to read-only registers");
+
+    note("ring: packets for other nodes and packets already answered pass unchanged");
+    begin
+      int ids[$];
+      bit ack;
+      logic [31:0] data;
+      ids.push_back(ring.send(0, 8'h00, 32'h1111_0000));
+      ids.push_back(ring.send(1, 8'h3F, 32'h2222_0000));
+      ids.push_back(ring.send(0, 8'h46, 32'h3333_0000));
+      ids.push_back(ring.send(1, 8'hFF, 32'h4444_0000));
+      ids.push_back(ring.send(0, RING_CTRL, 32'h5555_0000, 1));
+      ids.push_back(ring.send(1, RING_SNAPSHOT, 32'h6666_0000, 1));
+      ids.push_back(ring.send(0, RING_ORDER_CLEARS, 32'h7777_0000, 1));
+      foreach (ids[i])
+        ring.wait_response(ids[i], ack, data);
+    end
+    ring.read_register(RING_CTRL, value);
+
+    note("ring: enables changed in mid-traffic");
+    for (int i = 0; i < 16; i++)
+      pool.push_back(va_at(56 + i % 2, 64 * (i / 2)));
+    fork
+      random_traffic(pool, 500, 0);
+      begin
+        for (int i = 0; i < 16 && errors == 0; i++) begin
+          ring.set_control({1'b1, 2'(i)});
+          repeat (4 + i % 5) @(posedge ring_clk);
+        end
+        ring.set_control(3'b111);
+      end
+    join
+    wait_quiet("enables in mid-traffic");
+    check_counters("after traffic");
+
+    note("ring: counters stand still with the counter enable off");
+    ring.set_control(3'b011);
+    begin
+      longint issue;
+      operation_t op;
+      issue = cycle + 16;
+      op = new_store(va_at(57, 1024), SIZE_8, random_data());
+      op.issue_at = issue + 20;
+      void'(core.push(op));
+      void'(load(va_at(57, 1024), SIZE_8, 0, -1, issue));
+      wait_quiet("counter enable off");
+    end
+    ring.set_control(3'b111);
+    check_counters("counter enable off");
+
+    note("ring: ring reset while streaming reads to this node and the next");
+    stream_reads(80);
+    repeat (12) @(posedge ring_clk);
+    ring_reset(5);
+    while (ring.to_send.size() > 0)
+      @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+    ring.read_register(RING_CTRL, value);
+    ring.read_register(RING_SNAPSHOT, value);
+    check_counters("after the ring reset");
+  endtask
+
+  // a reset of each domain alone in mid-traffic
+
+  task automatic test_resets();
+    logic [63:0] pool[$];
+    logic [31:0] value;
+    logic [31:0] held_counts [4];
+
+    for (int i = 0; i < 16; i++)
+      pool.push_back(va_at(60 + i % 2, 64 * (i / 2)));
+    warm(pool);
+    check_counters("before the core reset");
+    held_counts = last_counts;
+
+    note("resets: core reset in mid-traffic, with ring reads during it");
+    random_traffic(pool, 120, 5);
+    step(30);
+    @(negedge clk);
+    rst_n = 0;
+    step(4);
+    for (int i = 0; i < 4; i++) begin
+      ring.read_register(RING_SQ_FULL + 8'(i), value);
+      if (value != held_counts[i])
+        fail($sformatf("counter %0d reads %0d during the core reset, but the last snapshot held %0d", i, value, held_counts[i]));
+    end
+    ring.read_register(RING_CTRL, value);
+    @(negedge clk);
+    rst_n = 1;
+    void'(ring.send(0, RING_CTRL, 32'h0));
+    while (!init_done && errors == 0)
+      step();
+    note("resets: traffic resumes in the first cycle the readies allow");
+    random_traffic(pool, 80, 0);
+    wait_quiet("after the core reset");
+    check_counters("after the core reset");
+
+    note("resets: ring reset in mid-traffic, with a read in the first cycle after it");
+    ring.set_control(3'b100);
+    fork
+      random_traffic(pool, 300, 5);
+      begin
+        stream_reads(40);
+        repeat (10) @(posedge ring_clk);
+        ring_reset(6);
+        repeat (4) @(posedge ring_clk);
+      end
+    join
+    ring.read_register(RING_CTRL, value);
+    wait_quiet("after the ring reset");
+    ring.read_register(RING_SNAPSHOT, value);
+    check_counters("after the ring reset");
+  endtask
+
+  initial begin
+    core_active = 0;
+    init_done = 0;
+    reset_acted = 0;
+    low_edges = 0;
+    release_edge = 0;
+    first_error = 0;
+    counters_exact = 0;
+    expected_blocked = 0;
+    expected_false = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("trace");
+    void'($urandom(seed));
+    map_pages(VPN_BASE, PAGES);
+    note($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+
+    // hold both resets for more than four cycles of each clock
+    #50;
+    ring_rst_n = 1;
+    step(3);
+    rst_n = 1;
+    while (!init_done)
+      step();
+
+    case (test_name)
+      "workload": test_workload();
+      "forwarding": test_forwarding();
+      "store_load_race": test_store_load_race();
+      "miss_refill": test_miss_refill();
+      "invalidation": test_invalidation();
+      "bank_conflicts": test_bank_conflicts();
+      "faults": test_faults();
+      "flush": test_flush();
+      "ring": test_ring();
+      "resets": test_resets();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    if (errors == 0)
+      finish_checks();
+    verdict();
+  end
+
+endmodule

@@ -1,0 +1,625 @@
+// Private L2 model with credits
+module lsu_tb_l2
+  import lsu_pkg::*;
+  import lsu_ref_model::*;
+(
+  input  logic              clk,
+  input  logic              active,
+  input  logic              init_done,
+  input  logic              req_valid,
+  input  logic [1:0]        req_kind,
+  input  logic [LINE_W-1:0] req_addr,
+  input  logic [1:0]        req_mshr,
+  output logic              req_credit,
+  output logic              fill_valid,
+  output logic [1:0]        fill_mshr,
+  output logic [1:0]        fill_beat,
+  output logic [127:0]      fill_data,
+  output logic              fill_tag,
+  output logic [1:0]        fill_state,
+  output logic              fill_last,
+  input  logic              fill_credit,
+  input  logic              wb_valid,
+  input  logic [1:0]        wb_kind,
+  input  logic [LINE_W-1:0] wb_addr,
+  input  logic [1:0]        wb_beat,
+  input  logic [127:0]      wb_data,
+  input  logic              wb_tag,
+  output logic              wb_credit,
+  output logic              inv_valid,
+  output logic [1:0]        inv_kind,
+  output logic [LINE_W-1:0] inv_addr,
+  input  logic              inv_credit
+);
+
+  localparam int EXT_WRITE = 0;
+  localparam int EXT_READ = 1;
+  localparam int EXT_CLAIM = 2;
+
+  typedef struct {
+    logic [LINE_W-1:0] line;
+    logic [1:0] kind;
+    logic [1:0] mshr;
+    longint arrived;
+  } request_t;
+
+  typedef struct {
+    int kind;
+    logic [47:0] pa;
+    int bytes;
+    logic [127:0] data;
+    bit tag;
+    longint earliest;
+  } external_t;
+
+  typedef struct {
+    logic [LINE_W-1:0] line;
+    logic [1:0] kind;
+    longint sent;
+    int ordinal;
+    external_t operation;
+  } invalidation_t;
+
+  // knobs
+  int fill_latency = 8;
+  int beat_gap_min = 0;
+  int beat_gap_max = 0;
+  logic [1:0] gets_grant = STATE_E;
+  int req_credit_delay = 1;
+  int wb_credit_delay = 1;
+  bit hold_req_credit = 0;
+  bit hold_wb_credit = 0;
+  bit fills_out_of_order = 0;
+  int random_seed = 1;
+
+  // directory of this cache, as the inclusive L2 records it
+  logic [1:0] directory [logic [LINE_W-1:0]];
+  longint last_beat_credit [logic [LINE_W-1:0]];
+  longint evicted [logic [LINE_W-1:0]];
+  longint invalidated [logic [LINE_W-1:0]];
+  longint upgraded [logic [LINE_W-1:0]];
+
+  // requests and fills
+  request_t requests[$];
+  bit mshr_busy [4];
+  logic [LINE_W-1:0] mshr_line [4];
+  bit fill_active;
+  request_t fill_request;
+  logic [1:0] fill_grant;
+  int fill_next_beat;
+  longint fill_next_cycle;
+  int fill_credits;
+  longint fill_beats_sent;
+  longint fill_credits_back;
+
+  // writeback assembly
+  bit wb_open;
+  logic [1:0] wb_open_kind;
+  logic [LINE_W-1:0] wb_open_line;
+  int wb_beats;
+  logic [511:0] wb_line_data;
+  logic [3:0] wb_line_tags;
+
+  // credits as the LSU holds them
+  int lsu_req_credits;
+  int lsu_wb_credits;
+  longint wb_full_start;
+  longint wb_full_start_before;
+  bit wb_full_planned;
+  longint req_credit_due[$];
+  longint wb_credit_due[$];
+
+  // invalidations, and the first beats of their acknowledgements for the flag check (a downgrade leaves values valid)
+  external_t externals[$];
+  longint acknowledgements[$];
+  logic [LINE_W-1:0] acknowledged_lines[$];
+  invalidation_t pending[$];
+  int inv_credits;
+  int inv_sent;
+  int inv_credits_back;
+  longint inv_sent_cycle[$];
+  longint inv_hold_start[$];
+  logic [LINE_W-1:0] inv_credit_line[$];
+  longint last_wb_hold;
+
+  // next-cycle outputs
+  bit next_req_credit;
+  bit next_wb_credit;
+  bit next_fill_valid;
+  logic [1:0] next_fill_mshr;
+  logic [1:0] next_fill_beat;
+  logic [127:0] next_fill_data;
+  bit next_fill_tag;
+  logic [1:0] next_fill_state;
+  bit next_fill_last;
+  bit next_inv_valid;
+  logic [1:0] next_inv_kind;
+  logic [LINE_W-1:0] next_inv_addr;
+
+  // statistics
+  int count_requests;
+  int count_fills;
+  int count_dirty;
+  int count_clean;
+  int count_inv_data;
+  int count_inv_ack;
+
+  initial begin
+    reset_state();
+    count_requests = 0;
+    count_fills = 0;
+    count_dirty = 0;
+    count_clean = 0;
+    count_inv_data = 0;
+    count_inv_ack = 0;
+    req_credit = 0;
+    wb_credit = 0;
+    fill_valid = 0;
+    fill_mshr = '0;
+    fill_beat = '0;
+    fill_data = '0;
+    fill_tag = 0;
+    fill_state = '0;
+    fill_last = 0;
+    inv_valid = 0;
+    inv_kind = '0;
+    inv_addr = '0;
+  end
+
+  // The L2 shares rst_n, so a core reset clears its records of this cache.
+  function automatic void reset_state();
+    directory.delete();
+    last_beat_credit.delete();
+    requests.delete();
+    for (int m = 0; m < 4; m++) begin
+      mshr_busy[m] = 0;
+      mshr_line[m] = '0;
+    end
+    fill_active = 0;
+    fill_next_beat = 0;
+    fill_next_cycle = 0;
+    fill_credits = FILL_CREDITS;
+    fill_beats_sent = 0;
+    fill_credits_back = 0;
+    wb_open = 0;
+    wb_beats = 0;
+    lsu_req_credits = REQ_CREDITS;
+    lsu_wb_credits = WB_CREDITS;
+    wb_full_start = cycle;
+    wb_full_start_before = cycle;
+    wb_full_planned = 1;
+    acknowledgements.delete();
+    req_credit_due.delete();
+    wb_credit_due.delete();
+    foreach (pending[i])
+      apply_external(pending[i].operation);
+    pending.delete();
+    inv_credits = INV_CREDITS;
+    inv_sent = 0;
+    inv_credits_back = 0;
+    inv_sent_cycle.delete();
+    inv_hold_start.delete();
+    inv_credit_line.delete();
+    last_wb_hold = -1000;
+    next_req_credit = 0;
+    next_wb_credit = 0;
+    next_fill_valid = 0;
+    next_fill_mshr = '0;
+    next_fill_beat = '0;
+    next_fill_data = '0;
+    next_fill_tag = 0;
+    next_fill_state = '0;
+    next_fill_last = 0;
+    next_inv_valid = 0;
+    next_inv_kind = '0;
+    next_inv_addr = '0;
+  endfunction
+
+  function automatic logic [1:0] state_of(logic [LINE_W-1:0] line);
+    return directory.exists(line) ? directory[line] : STATE_I;
+  endfunction
+
+  function automatic bit holds(logic [LINE_W-1:0] line);
+    return state_of(line) != STATE_I;
+  endfunction
+
+  function automatic bit busy_line(logic [LINE_W-1:0] line);
+    foreach (requests[i])
+      if (requests[i].line == line)
+        return 1;
+    if (fill_active && fill_request.line == line)
+      return 1;
+    return 0;
+  endfunction
+
+  // From taking a request until the credit of its fill's last beat returns, no invalidation of the line.
+  function automatic bit fill_open(logic [LINE_W-1:0] line);
+    if (busy_line(line))
+      return 1;
+    return last_beat_credit.exists(line) && fill_credits_back < last_beat_credit[line];
+  endfunction
+
+  function automatic bit idle();
+    return requests.size() == 0 && !fill_active && externals.size() == 0 && pending.size() == 0 && !wb_open;
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom(random_seed++) % (high - low + 1));
+  endfunction
+
+  // other cores' traffic
+
+  function automatic void external_store(logic [47:0] pa, int bytes, logic [127:0] data, bit tag = 0, longint earliest = 0);
+    external_t operation;
+    operation.kind = EXT_WRITE;
+    operation.pa = pa;
+    operation.bytes = bytes;
+    operation.data = data;
+    operation.tag = tag;
+    operation.earliest = earliest;
+    externals.push_back(operation);
+  endfunction
+
+  function automatic void external_read(logic [LINE_W-1:0] line, longint earliest = 0);
+    external_t operation;
+    operation.kind = EXT_READ;
+    operation.pa = {line, 6'd0};
+    operation.bytes = 0;
+    operation.data = '0;
+    operation.tag = 0;
+    operation.earliest = earliest;
+    externals.push_back(operation);
+  endfunction
+
+  function automatic void external_claim(logic [LINE_W-1:0] line, longint earliest = 0);
+    external_t operation;
+    operation.kind = EXT_CLAIM;
+    operation.pa = {line, 6'd0};
+    operation.bytes = 0;
+    operation.data = '0;
+    operation.tag = 0;
+    operation.earliest = earliest;
+    externals.push_back(operation);
+  endfunction
+
+  // invalidate every line that this cache holds
+  function automatic void claim_all();
+    foreach (directory[line])
+      if (directory[line] != STATE_I)
+        external_claim(line);
+  endfunction
+
+  function automatic void apply_external(external_t operation);
+    if (operation.kind == EXT_WRITE)
+      external_write(operation.pa, operation.bytes, operation.data, operation.tag);
+  endfunction
+
+  // the line held by the L2 must be consistent with the stores drained so far
+  function automatic void check_l2_line(logic [LINE_W-1:0] line, string what);
+    logic [511:0] data;
+    logic [3:0] tags;
+    string problem;
+    for (int g = 0; g < 4; g++) begin
+      data[128*g +: 128] = l2_read_granule({line, 2'(g)});
+      tags[g] = l2_read_tag({line, 2'(g)});
+    end
+    problem = check_line(line, data, tags);
+    if (problem != "")
+      fail({what, ": ", problem});
+  endfunction
+
+  function automatic void take_line(logic [LINE_W-1:0] line, string what);
+    string problem;
+    problem = check_line(line, wb_line_data, wb_line_tags);
+    if (problem != "")
+      fail({what, ": ", problem});
+    for (int g = 0; g < 4; g++)
+      l2_write_granule({line, 2'(g)}, wb_line_data[128*g +: 128], wb_line_tags[g]);
+  endfunction
+
+  function automatic int pending_index(logic [LINE_W-1:0] line);
+    foreach (pending[i])
+      if (pending[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  // a complete writeback message
+  function automatic void finish_writeback();
+    logic [LINE_W-1:0] line;
+    logic [1:0] state;
+    int index;
+    line = wb_open_line;
+    state = state_of(line);
+    index = pending_index(line);
+    trace($sformatf("l2 writeback kind %0d line %h (state %0d)", wb_open_kind, line, state));
+    case (wb_open_kind)
+      WB_DIRTY: begin
+        count_dirty++;
+        if (state != STATE_E && state != STATE_M)
+          fail($sformatf("dirty eviction of line %h, which the L2 records in state %0d", line, state));
+        take_line(line, $sformatf("dirty eviction of line %h", line));
+        directory[line] = STATE_I;
+        evicted[line] = cycle;
+      end
+      WB_CLEAN: begin
+        count_clean++;
+        if (state == STATE_I || state == STATE_M)
+          fail($sformatf("clean eviction of line %h, which the L2 records in state %0d", line, state));
+        check_l2_line(line, $sformatf("clean eviction of line %h", line));
+        directory[line] = STATE_I;
+        evicted[line] = cycle;
+      end
+      WB_INV_DATA, WB_INV_ACK: begin
+        if (wb_open_kind == WB_INV_DATA)
+          count_inv_data++;
+        else
+          count_inv_ack++;
+        if (index < 0) begin
+          fail($sformatf("acknowledgement kind %0d for line %h, which has no invalidation outstanding", wb_open_kind, line));
+          return;
+        end
+        if (wb_open_kind == WB_INV_DATA) begin
+          if (state != STATE_E && state != STATE_M)
+            fail($sformatf("acknowledgement with data for line %h in state %0d", line, state));
+          take_line(line, $sformatf("acknowledgement with data for line %h", line));
+        end else begin
+          if (state == STATE_M)
+            fail($sformatf("acknowledgement without data for line %h, which was granted M", line));
+          check_l2_line(line, $sformatf("acknowledgement without data for line %h", line));
+        end
+        // An upgrade already released the shared copy, and its fill sets the state.
+        if (busy_line(line))
+          ;
+        else if (pending[index].kind == INV_DOWNGRADE && state != STATE_I)
+          directory[line] = STATE_S;
+        else
+          directory[line] = STATE_I;
+        apply_external(pending[index].operation);
+        pending.delete(index);
+      end
+    endcase
+  endfunction
+
+  // sample the cycle that ends at this edge
+  function automatic void sample();
+    if (!active)
+      return;
+
+    // take writeback beats before requests of the same cycle
+    if (wb_valid) begin
+      if (!init_done)
+        fail("l2_wb_valid before the tag clear has finished");
+      if (lsu_wb_credits <= 0)
+        fail("l2_wb beat sent without a writeback credit");
+      lsu_wb_credits--;
+      wb_credit_due.push_back(cycle + longint'(wb_credit_delay));
+      if (!wb_open) begin
+        wb_open = 1;
+        wb_open_kind = wb_kind;
+        wb_open_line = wb_addr;
+        wb_beats = 0;
+        wb_line_data = '0;
+        wb_line_tags = '0;
+        if ((wb_kind == WB_INV_DATA || wb_kind == WB_INV_ACK) && pending_index(wb_addr) >= 0
+            && pending[pending_index(wb_addr)].kind == INV_INVALIDATE) begin
+          acknowledgements.push_back(pending[pending_index(wb_addr)].sent);
+          acknowledged_lines.push_back(wb_addr);
+        end
+      end else if (wb_kind != wb_open_kind || wb_addr != wb_open_line)
+        fail($sformatf("writeback beat of kind %0d line %h inside a message of kind %0d line %h",
+                       wb_kind, wb_addr, wb_open_kind, wb_open_line));
+      if (wb_beat != 2'(wb_beats))
+        fail($sformatf("writeback beat %0d, expected %0d", wb_beat, wb_beats));
+      wb_line_data[128*wb_beats +: 128] = wb_data;
+      wb_line_tags[wb_beats] = wb_tag;
+      wb_beats++;
+      if (wb_beats == ((wb_open_kind == WB_DIRTY || wb_open_kind == WB_INV_DATA) ? 4 : 1)) begin
+        wb_open = 0;
+        finish_writeback();
+      end
+    end
+
+    if (req_valid) begin
+      request_t request;
+      logic [1:0] state;
+      count_requests++;
+      if (!init_done)
+        fail("l2_req_valid before the tag clear has finished");
+      if (lsu_req_credits <= 0)
+        fail("l2_req sent without a request credit");
+      lsu_req_credits--;
+      req_credit_due.push_back(cycle + longint'(req_credit_delay));
+      state = state_of(req_addr);
+      if (req_kind != REQ_GETS && req_kind != REQ_GETM)
+        fail($sformatf("l2_req_kind %0d", req_kind));
+      if (mshr_busy[req_mshr])
+        fail($sformatf("request on MSHR %0d, which still waits for its fill", req_mshr));
+      if (busy_line(req_addr))
+        fail($sformatf("second request for line %h", req_addr));
+      if (wb_open && wb_open_line == req_addr)
+        fail($sformatf("request for line %h while its eviction is on l2_wb", req_addr));
+      if (evicted.exists(req_addr)
+          && (wb_full_start < cycle ? wb_full_start : wb_full_start_before) <= evicted[req_addr])
+        fail($sformatf("request for line %h before every l2_wb credit of its eviction came back", req_addr));
+      if (state != STATE_I && !(req_kind == REQ_GETM && state == STATE_S))
+        fail($sformatf("request kind %0d for line %h, which the cache holds in state %0d", req_kind, req_addr, state));
+      trace($sformatf("l2 request kind %0d line %h mshr %0d", req_kind, req_addr, req_mshr));
+      if (req_kind == REQ_GETM && state == STATE_S)
+        upgraded[req_addr] = cycle;
+      request.line = req_addr;
+      request.kind = req_kind;
+      request.mshr = req_mshr;
+      request.arrived = cycle;
+      requests.push_back(request);
+      mshr_busy[req_mshr] = 1;
+      mshr_line[req_mshr] = req_addr;
+    end
+
+    if (fill_credit) begin
+      if (!init_done)
+        fail("l2_fill_credit before the tag clear has finished");
+      fill_credits_back++;
+      fill_credits++;
+      if (fill_credits_back > fill_beats_sent)
+        fail("more fill credits returned than beats sent");
+    end
+
+    if (inv_credit) begin
+      if (!init_done)
+        fail("l2_inv_credit before the tag clear has finished");
+      inv_credits_back++;
+      inv_credits++;
+      if (inv_credits_back > inv_sent)
+        fail("more invalidation credits returned than invalidations sent");
+    end
+
+    // expect each invalidation credit within 64 cycles while l2_wb has credit and no fill of its line runs
+    if (hold_wb_credit || lsu_wb_credits <= 0)
+      last_wb_hold = cycle;
+    while (inv_sent_cycle.size() > 0 && inv_credits_back > inv_sent - inv_sent_cycle.size()) begin
+      void'(inv_sent_cycle.pop_front());
+      void'(inv_hold_start.pop_front());
+      void'(inv_credit_line.pop_front());
+    end
+    if (inv_sent_cycle.size() > 0) begin
+      longint start;
+      start = inv_hold_start[0] > last_wb_hold ? inv_hold_start[0] : last_wb_hold;
+      if (cycle - start > 64) begin
+        fail($sformatf("invalidation sent in cycle %0d has not returned its credit", inv_sent_cycle[0]));
+        inv_hold_start[0] = cycle;
+      end
+    end
+  endfunction
+
+  // plan the outputs of the next cycle
+  function automatic void plan();
+    longint now;
+    now = cycle + 1;
+    next_req_credit = 0;
+    next_wb_credit = 0;
+    next_fill_valid = 0;
+    next_fill_last = 0;
+    next_inv_valid = 0;
+    if (!active)
+      return;
+
+    if (!hold_req_credit && req_credit_due.size() > 0 && req_credit_due[0] < now) begin
+      void'(req_credit_due.pop_front());
+      lsu_req_credits++;
+      next_req_credit = 1;
+    end
+    if (!hold_wb_credit && wb_credit_due.size() > 0 && wb_credit_due[0] < now) begin
+      void'(wb_credit_due.pop_front());
+      lsu_wb_credits++;
+      next_wb_credit = 1;
+    end
+    if (lsu_wb_credits == WB_CREDITS && !wb_full_planned) begin
+      wb_full_start_before = wb_full_start;
+      wb_full_start = now;
+    end
+    wb_full_planned = lsu_wb_credits == WB_CREDITS;
+
+    // send fills one at a time, in request order unless told otherwise
+    if (!fill_active && requests.size() > 0 && requests[0].arrived + longint'(fill_latency) <= now) begin
+      int pick;
+      pick = 0;
+      if (fills_out_of_order)
+        pick = random_between(0, requests.size() - 1);
+      fill_request = requests[pick];
+      requests.delete(pick);
+      fill_active = 1;
+      fill_next_beat = 0;
+      fill_next_cycle = now;
+      if (fill_request.kind == REQ_GETM)
+        fill_grant = STATE_M;
+      else
+        fill_grant = gets_grant;
+    end
+    if (fill_active && fill_next_cycle <= now && fill_credits > 0) begin
+      logic [47:4] granule;
+      granule = {fill_request.line, 2'(fill_next_beat)};
+      next_fill_valid = 1;
+      next_fill_mshr = fill_request.mshr;
+      next_fill_beat = 2'(fill_next_beat);
+      next_fill_data = l2_read_granule(granule);
+      next_fill_tag = l2_read_tag(granule);
+      next_fill_state = fill_grant;
+      next_fill_last = fill_next_beat == 3;
+      fill_credits--;
+      fill_beats_sent++;
+      if (fill_next_beat == 0) begin
+        trace($sformatf("l2 fill line %h mshr %0d state %0d", fill_request.line, fill_request.mshr, fill_grant));
+        directory[fill_request.line] = fill_grant;
+      end
+      if (fill_next_beat == 3) begin
+        fill_active = 0;
+        last_beat_credit[fill_request.line] = fill_beats_sent;
+        mshr_busy[fill_request.mshr] = 0;
+        count_fills++;
+      end
+      fill_next_beat++;
+      fill_next_cycle = now + 1 + longint'(random_between(beat_gap_min, beat_gap_max));
+    end
+
+    // apply other cores' accesses in order, invalidating only lines that this cache holds
+    while (externals.size() > 0 && externals[0].earliest <= now) begin
+      logic [LINE_W-1:0] line;
+      line = externals[0].pa[47:6];
+      if (pending_index(line) >= 0)
+        break;
+
+      // Another core's stores become visible in order, so a write waits for earlier invalidations.
+      if (externals[0].kind == EXT_WRITE && pending.size() > 0)
+        break;
+      if (fill_open(line))
+        break;
+      if (!holds(line)) begin
+        apply_external(externals.pop_front());
+        continue;
+      end
+      if (externals[0].kind == EXT_READ && state_of(line) == STATE_S) begin
+        void'(externals.pop_front());
+        continue;
+      end
+      if (inv_credits > 0 && !next_inv_valid) begin
+        invalidation_t invalidation;
+        invalidation.line = line;
+        invalidation.kind = externals[0].kind == EXT_READ ? INV_DOWNGRADE : INV_INVALIDATE;
+        invalidation.sent = now;
+        invalidation.ordinal = inv_sent;
+        invalidation.operation = externals.pop_front();
+        pending.push_back(invalidation);
+        inv_credits--;
+        inv_sent++;
+        inv_sent_cycle.push_back(now);
+        inv_hold_start.push_back(now);
+        inv_credit_line.push_back(line);
+        invalidated[line] = now;
+        trace($sformatf("l2 invalidation kind %0d line %h", invalidation.kind, line));
+        next_inv_valid = 1;
+        next_inv_kind = invalidation.kind;
+        next_inv_addr = line;
+      end
+      break;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    req_credit <= next_req_credit;
+    wb_credit <= next_wb_credit;
+    fill_valid <= next_fill_valid;
+    fill_mshr <= next_fill_mshr;
+    fill_beat <= next_fill_beat;
+    fill_data <= next_fill_data;
+    fill_tag <= next_fill_tag;
+    fill_state <= next_fill_state;
+    fill_last <= next_fill_last;
+    inv_valid <= next_inv_valid;
+    inv_kind <= next_inv_kind;
+    inv_addr <= next_inv_addr;
+  end
+
+endmodule
