@@ -310,24 +310,108 @@ For each pipe ``p``, ``lsu_cache`` ports:
    output logic [41:0]        line_search_line,
    output logic               init_done,
 
-Pipe 0 wins a tag bank over pipe 1. Refill writes, invalidations, victim reads and
-claims, a drain in its row hold, and a drain that has waited 16 cycles take a bank
-ahead of both pipes, and ``lsu_cache`` decides that from its own flops at the start of
-the cycle. A load whose tag row is written by another agent between its read and its
-compare gets ``ls4_retry`` rather than a miss. ``mshr_done[m]`` is pulsed in the cycle
-after the install's row write, and an MSHR that pulses ``mshr_done`` still matches
-its line in that cycle, so a load that misses in that cycle still sees the pulse.
-The line search covers loads from LS3 on, and the load queue's returned loads.
+Pipe 0 wins a tag bank over pipe 1. ``lsu_cache`` orders each bank from its own
+flops at the start of the cycle, so no load address reaches the arbitration. The rules
+below follow the LSU rules of `Protocol models <protocol.html>`__, with the one
+exception noted.
+
+.. list-table:: Tag bank order in a cycle
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Order
+     - Requester
+   * - 1
+     - the row write of a read-modify-write that has started
+   * - 2
+     - a load that has lost its tag read, retried or missed three times without a
+       hit in between (see below)
+   * - 3
+     - the miss unit's install or claim
+   * - 4
+     - the drain head's tag read, once the head has waited 16 cycles
+   * - 5
+     - the miss unit's invalidation
+   * - 6
+     - loads, pipe 0 first
+   * - 7
+     - the drain head's tag read, in a cycle that no load wants
+
+.. list-table:: Data bank order in a cycle
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Order
+     - Requester
+   * - 1
+     - refill beat write, which never waits
+   * - 2
+     - line read of a dirty victim or of an M line being invalidated or downgraded
+       (the four banks of one half)
+   * - 3
+     - the drain's read or write during its row hold
+   * - 4
+     - loads
+
+A line read waits while a refill beat writes its half. A drain access also waits for
+a refill write or line read in any bank, because the banks share one write bus and
+the line read and the drain read share one half select.
+
+The cache follows one load that keeps losing, known by its line and granule. Once it
+has lost its tag read, retried or missed three times, new read-modify-writes in its
+tag bank wait from its latest loss until its next compare, for at most 16 cycles. A
+miss ends the wait, because the load then waits for its MSHR. An exact count for every
+load would need a port from the load queue.
+
+Install, claim, invalidation and the drain's tag check are row read-modify-writes.
+Each holds its tag row from its read to its write, and only one is in flight per tag
+bank. An install, a claim and an invalidation of an S or E line write the row two
+cycles after the read. An invalidation of either kind of an M line writes its row in
+the cycle after its line read, so the data is out before the way changes. A load
+whose LS4 compare falls in a row write cycle of its row gets ``ls4_retry`` and never
+reports a miss from the old row.
+
+The miss unit issues one row operation at a time, an install first, then an
+invalidation, then a claim. An invalidation that waits for a protected line (below)
+lets claims pass. The LSU rules of the protocol models place claims ahead of
+invalidations. The RTL reverses the two, because a stream of misses would otherwise
+hold an invalidation past the 64 cycles that `Interface <interface.html>`__ allows
+for its credit.
+
+A claim sets its way to I. An MSHR holds its way from the claim until the end of its
+protection (below), and a held way stays out of every victim choice. A claim takes
+the missing line's own way when the line is in the row, which is an upgrade from S
+and sends no eviction. Otherwise it takes the first invalid way that no MSHR holds,
+or else the next way of the set's round robin that no MSHR holds. A dirty victim is
+read out completely before the request is sent, so no fill beat can overwrite it. A
+claim of a valid way, and an invalidation (not a downgrade) of a line in the row,
+search the load queue and the pipes by line in the cycle after their row write, or in
+the row write cycle of an invalidation of an M line. The search covers loads from LS3
+on and the load queue's returned loads.
+
+Refill beats are written into the claimed way as they arrive. The install reads the
+row after the last beat has been written and writes the granted state, the tag and
+the four granule tags. ``mshr_done[m]`` is pulsed in the cycle after the install's
+row write, and an MSHR that pulses ``mshr_done`` still matches its line in that
+cycle, so a load that misses in that cycle still sees the pulse. The MSHR then
+protects its line until a load or the drain hits the line's way. During the
+protection the MSHR is not free and matches no miss, and an invalidation of the line
+waits before its row read. The protection also ends after 32 cycles, because the
+cache cannot see that a waiting load has been flushed. ``miss_event`` pulses in the
+first cycle in which an MSHR is free again, and when the writeback buffer is
+released.
 
 Drain
 -----
 
-``lsu_drain`` reads the head's tag row, checks the state (E or M, else asks the miss
-unit for ownership with a GetM and retries after ``mshr_done``), holds the row, writes
-the data bank (read-modify-write unless all 16 bytes are written), writes the tag row
-when the state goes E to M or the granule tag changes, releases the row and pulses
-``drain_done``. Drains use bank cycles that no load uses, and go ahead of loads once
-the head has waited 16 cycles or once the row hold has started.
+``lsu_drain`` reads the head's tag row, which starts its row hold. With the line in E
+or M it writes the tag row when the state goes from E to M or the granule tag
+changes, writes the data bank (read-modify-write unless all 16 bytes are written),
+releases the row and pulses ``drain_done``. With the line in S or absent it releases
+the row, asks the miss unit for ownership with a GetM, and reads the row again after
+that MSHR's ``mshr_done``. The head's wait is counted from the cycle in which
+``drain_valid`` rises until ``drain_done``. Once the count reaches 16, the tag read
+moves up in the tag bank order above.
 
 L2 protocol
 -----------
@@ -345,6 +429,42 @@ the sender holds a counter, the receiver returns one credit per pulse of
 reset values when ``init_done`` rises, and the LSU returns ``l2_fill`` and ``l2_inv``
 credits only after ``init_done``, one per beat or message it has consumed. The L2's
 counters start at 8 and 2 when it leaves reset, which it shares with ``rst_n``.
+
+Every replaced valid line is reported, a line in M by kind 0 and a line in S or E by
+kind 1. An invalidation acts on the tag row as it stands and never waits for an
+outstanding miss.
+
+.. list-table:: Invalidation outcomes
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Line state
+     - Acknowledgement
+     - After invalidate
+     - After downgrade
+   * - M
+     - kind 2
+     - I
+     - S
+   * - E or S
+     - kind 3
+     - I
+     - S
+   * - not in the row, also in the writeback buffer or with a miss outstanding
+     - kind 3
+     - unchanged
+     - unchanged
+
+The writeback buffer holds one message, eviction or acknowledgement, and sends its
+beats in order. It is released only after its last beat has been sent and the
+``l2_wb`` credit counter is back at 8, so the L2 has applied the message. Claims and
+invalidations start only with the buffer empty. Messages therefore leave one at a
+time in the order in which they were created, and an invalidation is taken from
+``l2_inv``, with its credit returned, only when no message has beats left to send. A
+request for a line in the writeback buffer waits until the buffer is released.
+
+Fill credits are returned in beat order, each once its beat has been captured, except
+the credit of a fill's last beat, which waits for the install's row write.
 
 Register ring
 -------------

@@ -88,6 +88,7 @@ module lsu_cache
   logic [1:0]            op_way;
   logic [1:0]            op_state;
   logic [3:0]            op_granule_tags;
+  logic                  op_release;
   logic                  op_grant;
   logic                  op_result_hit;
   logic [1:0]            op_result_way;
@@ -97,8 +98,7 @@ module lsu_cache
   logic [MSHRS-1:0]      reserved_valid;
   logic [MSHRS-1:0][6:0] reserved_set;
   logic [MSHRS-1:0][1:0] reserved_way;
-  logic                  protect_valid;
-  logic [LINE_W-1:0]     protect_line;
+  logic [MSHRS-1:0]      reserved_hit;
 
   // refill writes and line reads
   logic              fill_valid;
@@ -150,6 +150,7 @@ module lsu_cache
     .op_way                (op_way),
     .op_state              (op_state),
     .op_granule_tags       (op_granule_tags),
+    .op_release            (op_release),
     .op_grant              (op_grant),
     .op_result_hit         (op_result_hit),
     .op_result_way         (op_result_way),
@@ -159,8 +160,7 @@ module lsu_cache
     .reserved_valid        (reserved_valid),
     .reserved_set          (reserved_set),
     .reserved_way          (reserved_way),
-    .protect_valid         (protect_valid),
-    .protect_line          (protect_line),
+    .reserved_hit          (reserved_hit),
     .check_valid           (check_valid),
     .check_overdue         (check_overdue),
     .check_pa              (drain_pa),
@@ -223,6 +223,7 @@ module lsu_cache
     .op_way                (op_way),
     .op_state              (op_state),
     .op_granule_tags       (op_granule_tags),
+    .op_release            (op_release),
     .op_grant              (op_grant),
     .op_result_hit         (op_result_hit),
     .op_result_way         (op_result_way),
@@ -232,8 +233,7 @@ module lsu_cache
     .reserved_valid        (reserved_valid),
     .reserved_set          (reserved_set),
     .reserved_way          (reserved_way),
-    .protect_valid         (protect_valid),
-    .protect_line          (protect_line),
+    .reserved_hit          (reserved_hit),
     .fill_valid            (fill_valid),
     .fill_bank             (fill_bank),
     .fill_row              (fill_row),

@@ -31,6 +31,7 @@ module lsu_miss_unit
   output logic [1:0]              op_way,
   output logic [1:0]              op_state,
   output logic [3:0]              op_granule_tags,
+  output logic                    op_release,
   input  logic                    op_grant,
   input  logic                    op_result_hit,
   input  logic [1:0]              op_result_way,    // holds until the next operation's row arrives
@@ -40,8 +41,7 @@ module lsu_miss_unit
   output logic [MSHRS-1:0]        reserved_valid,
   output logic [MSHRS-1:0][6:0]   reserved_set,
   output logic [MSHRS-1:0][1:0]   reserved_way,
-  input  logic                    protect_valid,
-  input  logic [LINE_W-1:0]       protect_line,
+  input  logic [MSHRS-1:0]        reserved_hit,
 
   // data banks
   output logic                    fill_valid,
@@ -92,6 +92,7 @@ module lsu_miss_unit
   localparam logic [2:0] MSHR_FILL = 3'd3;
   localparam logic [2:0] MSHR_INSTALL = 3'd4;
   localparam logic [2:0] MSHR_DONE = 3'd5;
+  localparam logic [2:0] MSHR_PROTECT = 3'd6;
 
   localparam logic [1:0] KIND_CLAIM = 2'd2;
   localparam logic [1:0] KIND_INSTALL = 2'd3;
@@ -116,6 +117,11 @@ module lsu_miss_unit
   logic [MSHRS-1:0][1:0]        mshr_grant_state;
   logic [MSHRS-1:0][3:0]        mshr_granule_tags;
   logic [MSHRS-1:0]             mshr_free;
+  logic [MSHRS-1:0]             mshr_busy;
+  logic [MSHRS-1:0]             mshr_protect;
+  logic [MSHRS-1:0][4:0]        protect_count;
+  logic [MSHRS-1:0]             protect_end;
+  logic [MSHRS-1:0]             inv_protected;
   logic [MSHRS-1:0]             allocate;
   logic [MSHRS-1:0][LINE_W-1:0] allocate_line;
   logic [MSHRS-1:0]             claim_ready;
@@ -158,6 +164,8 @@ module lsu_miss_unit
   logic [LINE_W-1:0] result_line;
   logic              claim_finish;
   logic              install_finish;
+  logic              inv_dirty;
+  logic              search_start;
   logic              search_clk;
 
   // installs in fill order
@@ -210,13 +218,16 @@ module lsu_miss_unit
   logic                   inv_credit_q;
 
   // find free MSHRs and line matches
+  // An MSHR that protects its installed line no longer matches, since its line is in the cache.
   always_comb begin
     for (int m = 0; m < MSHRS; m++) begin
       mshr_free[m] = mshr_step[m] == MSHR_FREE;
+      mshr_protect[m] = mshr_step[m] == MSHR_PROTECT;
+      mshr_busy[m] = !mshr_free[m] && !mshr_protect[m];
       claim_ready[m] = mshr_step[m] == MSHR_CLAIM;
-      match[0][m] = !mshr_free[m] && mshr_line[m] == miss_line[0];
-      match[1][m] = !mshr_free[m] && mshr_line[m] == miss_line[1];
-      own_match[m] = !mshr_free[m] && mshr_line[m] == own_line;
+      match[0][m] = mshr_busy[m] && mshr_line[m] == miss_line[0];
+      match[1][m] = mshr_busy[m] && mshr_line[m] == miss_line[1];
+      own_match[m] = mshr_busy[m] && mshr_line[m] == own_line;
     end
 
     first_free_exists = 1'b0;
@@ -295,7 +306,7 @@ module lsu_miss_unit
     assign mshr_getm[m] = getm;
   end
 
-  // step each MSHR through claim, request, fill and install
+  // step each MSHR through claim, request, fill, install and protection
   always_ff @(posedge clk) begin
     for (int m = 0; m < MSHRS; m++) begin
       if (!rst_n) begin
@@ -327,6 +338,14 @@ module lsu_miss_unit
               mshr_step[m] <= MSHR_DONE;
             end
           end
+          MSHR_DONE: begin
+            mshr_step[m] <= MSHR_PROTECT;
+          end
+          MSHR_PROTECT: begin
+            if (protect_end[m]) begin
+              mshr_step[m] <= MSHR_FREE;
+            end
+          end
           default: begin
             mshr_step[m] <= MSHR_FREE;
           end
@@ -352,10 +371,30 @@ module lsu_miss_unit
   assign mshr_done[2] = mshr_step[2] == MSHR_DONE;
   assign mshr_done[3] = mshr_step[3] == MSHR_DONE;
 
-  // report claimed ways to the victim choice
+  // protect the installed line until a load or the drain hits it
+  // The MSHR stays allocated meanwhile, so its way stays out of the victim choice. The cache cannot
+  // see a waiting load that is flushed, so the protection also ends after 32 cycles.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MSHRS; m++) begin
+      if (mshr_done[m]) begin
+        protect_count[m] <= 5'd0;
+      end else if (mshr_protect[m]) begin
+        protect_count[m] <= protect_count[m] + 5'd1;
+      end
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < MSHRS; m++) begin
-      reserved_valid[m] = mshr_step[m] == MSHR_REQUEST || mshr_step[m] == MSHR_FILL || mshr_step[m] == MSHR_INSTALL;
+      protect_end[m] = mshr_protect[m] && (reserved_hit[m] || protect_count[m] == 5'd31);
+      inv_protected[m] = (mshr_done[m] || mshr_protect[m]) && mshr_line[m] == inv_line[inv_head];
+    end
+  end
+
+  // report the claimed and protected ways to the victim choice
+  always_comb begin
+    for (int m = 0; m < MSHRS; m++) begin
+      reserved_valid[m] = !mshr_free[m] && !claim_ready[m];
       reserved_set[m] = mshr_line[m][6:0];
       reserved_way[m] = mshr_way[m];
     end
@@ -363,7 +402,8 @@ module lsu_miss_unit
 
   // pick the next row operation: install, invalidation, then claim
   // Claims and invalidations start only with an empty writeback buffer, since either may need it.
-  // An invalidation of the line that the last install protects waits for that protection to end.
+  // Invalidations go ahead of claims, because a stream of misses would otherwise hold an invalidation
+  // past its 64-cycle credit bound. An invalidation of a protected line waits, and claims pass it.
   always_comb begin
     claim_mshr = 2'd0;
     for (int m = MSHRS - 1; m >= 0; m--) begin
@@ -375,8 +415,8 @@ module lsu_miss_unit
 
   assign pick_install = op_step == OP_IDLE && install_count != 3'd0;
   assign pick_inv = op_step == OP_IDLE && install_count == 3'd0 && inv_count != 2'd0 && wb_step == WB_EMPTY
-    && !(protect_valid && inv_line[inv_head] == protect_line);
-  assign pick_claim = op_step == OP_IDLE && install_count == 3'd0 && inv_count == 2'd0 && |claim_ready && wb_step == WB_EMPTY;
+    && !(|inv_protected);
+  assign pick_claim = op_step == OP_IDLE && install_count == 3'd0 && !pick_inv && |claim_ready && wb_step == WB_EMPTY;
 
   always_ff @(posedge clk) begin
     if (pick_install) begin
@@ -414,6 +454,7 @@ module lsu_miss_unit
   assign op_way = mshr_way[op_mshr_q];
   assign op_state = mshr_grant_state[op_mshr_q];
   assign op_granule_tags = mshr_granule_tags[op_mshr_q];
+  assign op_release = op_step == OP_CAPTURE;
 
   // act on the row that the operation read
   // A claim that finds the line itself in S releases it without a message, as the upgrade's GetM follows.
@@ -422,6 +463,7 @@ module lsu_miss_unit
   assign inv_hit = inv_result && op_result_hit;
   assign victim_valid = claim_result && !op_result_hit && op_result_state != STATE_I;
   assign dirty = op_result_state == STATE_M && (victim_valid || inv_hit);
+  assign inv_dirty = inv_hit && op_result_state == STATE_M;
   assign message = victim_valid || inv_result;
   assign search = (claim_result && op_result_state != STATE_I) || (inv_hit && op_kind_q == INV_INVALIDATE);
   assign result_line = {claim_result ? op_result_tag : op_line_q[LINE_W-1:7], op_line_q[6:0]};
@@ -474,18 +516,21 @@ module lsu_miss_unit
   assign line_read_row = {op_line_q[6:1], op_result_way};
 
   // search the load queue by line
-  // The search leaves from flops one cycle before the first acknowledgement beat can.
+  // The search leaves from flops in the cycle after the row write, or in the row write cycle of an
+  // invalidation of an M line, and so always one cycle before the first beat of its message can.
+  assign search_start = search && (inv_dirty ? line_read_valid : op_step == OP_RESULT);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_search_valid <= 1'b0;
     end else begin
-      line_search_valid <= op_step == OP_RESULT && search;
+      line_search_valid <= search_start;
     end
   end
 
   lsu_clock_gate u_search_gate (
     .clk        (clk),
-    .enable     (op_step == OP_RESULT && search),
+    .enable     (search_start),
     .test_enable(test_enable),
     .gated_clk  (search_clk)
   );
@@ -684,7 +729,7 @@ module lsu_miss_unit
     if (!rst_n) begin
       miss_event <= 1'b0;
     end else begin
-      miss_event <= |mshr_done || wb_release;
+      miss_event <= |protect_end || wb_release;
     end
   end
 

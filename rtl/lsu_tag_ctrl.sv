@@ -32,6 +32,7 @@ module lsu_tag_ctrl
   input  logic [1:0]             op_way,
   input  logic [1:0]             op_state,
   input  logic [3:0]             op_granule_tags,
+  input  logic                   op_release,
   output logic                   op_grant,
   output logic                   op_result_hit,
   output logic [1:0]             op_result_way,
@@ -41,8 +42,7 @@ module lsu_tag_ctrl
   input  logic [MSHRS-1:0]       reserved_valid,
   input  logic [MSHRS-1:0][6:0]  reserved_set,
   input  logic [MSHRS-1:0][1:0]  reserved_way,
-  output logic                   protect_valid,
-  output logic [LINE_W-1:0]      protect_line,
+  output logic [MSHRS-1:0]       reserved_hit,
 
   // drain check and row hold
   input  logic                   check_valid,
@@ -89,6 +89,7 @@ module lsu_tag_ctrl
   logic             op_hit_q;
   logic [1:0]       op_way_q;
   logic             op_write_q;
+  logic             op_wait_q;
   logic             check_writable_q;
   logic [1:0]       check_way_q;
   logic             check_write_q;
@@ -97,6 +98,7 @@ module lsu_tag_ctrl
 
   // arbitration
   logic [1:0] locked;
+  logic [1:0] boosted;
   logic [1:0] taken;
   logic       op_ready;
   logic       check_ready;
@@ -127,8 +129,6 @@ module lsu_tag_ctrl
   // victim choice
   logic [3:0]        reserved_ways;
   logic [3:0]        reserved_ways_q;
-  logic [3:0]        protect_ways_q;
-  logic [3:0]        avoid_ways;
   logic [1:0]        replace_pointer_q;
   logic [3:0]        free_ways;
   logic [1:0]        first_free_way;
@@ -143,13 +143,20 @@ module lsu_tag_ctrl
   way_field_t        check_field;
   way_field_t        result_field;
 
-  // protection of the last installed line
-  logic             protect_q;
-  logic [6:0]       protect_set;
-  logic [TAG_W-1:0] protect_tag;
-  logic [1:0]       protect_way;
-  logic [4:0]       protect_count;
-  logic             protect_end;
+  // load that keeps losing its tag read
+  logic [1:0]       lost_q;
+  logic [1:0]       attempt;
+  logic [1:0]       missed;
+  logic [1:0]       loss;
+  logic [1:0]       seen;
+  logic             track_valid;
+  logic [TAG_W-1:0] track_tag;
+  logic [12:4]      track_index;
+  logic [1:0]       track_count;
+  logic             track_retry;
+  logic [7:0]       track_age;
+  logic             track_pipe;
+  logic             boost;
 
   // instantiate the banks
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -186,12 +193,15 @@ module lsu_tag_ctrl
     end
   end
 
-  assign op_write_now = op_phase == 2'd2 && op_write_q;
+  assign op_write_now = op_phase == 2'd2 && op_write_q && (!op_wait_q || op_release);
   assign check_write_now = check_phase == 2'd2 && check_write_q;
 
-  // arbitrate from flops: row writes, then installs and claims, an overdue drain, invalidations
-  assign op_ready = op_valid && init_done && !locked[op_bank];
-  assign check_ready = check_valid && init_done && !locked[check_bank];
+  // arbitrate from flops: row writes, a boosted load, installs and claims, an overdue drain,
+  // invalidations
+  assign boosted[0] = boost && !track_index[6];
+  assign boosted[1] = boost && track_index[6];
+  assign op_ready = op_valid && init_done && !locked[op_bank] && !boosted[op_bank];
+  assign check_ready = check_valid && init_done && !locked[check_bank] && !boosted[check_bank];
   assign op_start = op_ready && !(!op_kind[1] && check_ready && check_overdue && check_bank == op_bank);
   assign check_free = check_ready && !(op_start && op_bank == check_bank);
   assign check_first = check_free && check_overdue;
@@ -354,19 +364,16 @@ module lsu_tag_ctrl
     end
   end
 
-  // look up the set's claimed ways and pointer while its row is read
+  // look up the set's held ways and pointer while its row is read
   always_ff @(posedge clk) begin
     if (op_start) begin
       reserved_ways_q <= reserved_ways;
-      protect_ways_q <= 4'(protect_q && protect_set == op_set) << protect_way;
       replace_pointer_q <= replace_q[op_set];
     end
   end
 
-  // avoid the protected way unless every other way is claimed
-  assign avoid_ways = &(reserved_ways_q | protect_ways_q) ? reserved_ways_q : reserved_ways_q | protect_ways_q;
-
   // choose a victim: the line itself, a free way, then round robin
+  // At most three other MSHRs hold a way, so the rotation always finds one.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       free_ways[w] = bank_fields[op_bank][w].state == STATE_I && !reserved_ways_q[w];
@@ -381,7 +388,7 @@ module lsu_tag_ctrl
 
     rotate_way = replace_pointer_q;
     for (int k = 3; k >= 0; k--) begin
-      if (!avoid_ways[replace_pointer_q + 2'(k)]) begin
+      if (!reserved_ways_q[replace_pointer_q + 2'(k)]) begin
         rotate_way = replace_pointer_q + 2'(k);
       end
     end
@@ -417,11 +424,13 @@ module lsu_tag_ctrl
     endcase
   end
 
+  // An invalidation of an M line writes its row only after the miss unit has read the line out.
   always_ff @(posedge clk) begin
     if (op_phase == 2'd1) begin
       op_hit_q <= hit_any[op_bank];
       op_way_q <= op_way_next;
       op_write_q <= op_write_next;
+      op_wait_q <= !op_kind[1] && hit_any[op_bank] && hit_field[op_bank].state == STATE_M;
     end
   end
 
@@ -477,8 +486,10 @@ module lsu_tag_ctrl
       op_phase <= 2'd0;
     end else if (op_phase == 2'd0) begin
       op_phase <= op_start ? 2'd1 : 2'd0;
-    end else begin
-      op_phase <= op_phase == 2'd1 ? 2'd2 : 2'd0;
+    end else if (op_phase == 2'd1) begin
+      op_phase <= 2'd2;
+    end else if (!op_wait_q || op_release) begin
+      op_phase <= 2'd0;
     end
   end
 
@@ -495,38 +506,68 @@ module lsu_tag_ctrl
     end
   end
 
-  // protect the last installed line until a load hits it or the drain checks its set
-  // A load or drain woken by the install would otherwise lose the line again to an invalidation or
-  // a claim before its compare. The cache cannot see whether anyone waits, so the protection also
-  // ends after 32 cycles, which bounds the delay of an invalidation.
-  assign protect_end = protect_count == 5'd31
-    || (check_phase == 2'd2 && check_pa[12:6] == protect_set)
-    || (ls4_hit[0] && ls4_index_q[0][12:6] == protect_set && ls4_way[0] == protect_way)
-    || (ls4_hit[1] && ls4_index_q[1][12:6] == protect_set && ls4_way[1] == protect_way);
+  // report hits on the ways that MSHRs hold, which end an install's protection
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MSHRS; m++) begin
+      reserved_hit[m] <= (ls4_hit[0] && ls4_index_q[0][12:6] == reserved_set[m] && ls4_way[0] == reserved_way[m])
+        || (ls4_hit[1] && ls4_index_q[1][12:6] == reserved_set[m] && ls4_way[1] == reserved_way[m])
+        || (check_phase == 2'd1 && hit_any[check_bank_q] && check_pa[12:6] == reserved_set[m]
+            && hit_way[check_bank_q] == reserved_way[m]);
+    end
+  end
+
+  // count the tag read losses and misses of one load, known by its line and granule
+  // A load that has lost or missed three times holds off new read-modify-writes in its bank until it
+  // has compared again. The cache cannot tell when the load returns from the load queue, so the hold
+  // lasts from its last loss until that compare, for at most 16 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_q <= '0;
+    end else begin
+      lost_q <= ls3_valid & ~ls3_grant;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      attempt[p] = lost_q[p] || ls4_valid[p];
+      missed[p] = ls4_valid[p] && ls4_read_q[p] && !row_written[p] && !ls4_bank_lost[p] && !hit_any[ls4_bank[p]];
+      loss[p] = lost_q[p] || ls4_retry[p] || missed[p];
+      seen[p] = track_valid && attempt[p] && ls4_tag[p] == track_tag && ls4_index_q[p] == track_index;
+    end
+  end
+
+  assign track_pipe = !(seen[0] || (!track_valid && loss[0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      protect_q <= 1'b0;
-    end else if (op_phase == 2'd2 && op_kind == OP_INSTALL) begin
-      protect_q <= 1'b1;
-    end else if (protect_end) begin
-      protect_q <= 1'b0;
+      track_valid <= 1'b0;
+    end else if (seen[track_pipe] && !loss[track_pipe]) begin
+      track_valid <= 1'b0;
+    end else if (track_valid && !seen[track_pipe] && track_age == 8'hff) begin
+      track_valid <= 1'b0;
+    end else if (loss[track_pipe]) begin
+      track_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_phase == 2'd2 && op_kind == OP_INSTALL) begin
-      protect_set <= op_set;
-      protect_tag <= op_tag;
-      protect_way <= op_way_q;
-      protect_count <= 5'd0;
-    end else if (protect_q) begin
-      protect_count <= protect_count + 5'd1;
+    if (loss[track_pipe] && (seen[track_pipe] || !track_valid)) begin
+      track_tag <= ls4_tag[track_pipe];
+      track_index <= ls4_index_q[track_pipe];
+      if (!track_valid) begin
+        track_count <= 2'd1;
+      end else if (track_count != 2'd3) begin
+        track_count <= track_count + 2'd1;
+      end
+      track_retry <= !missed[track_pipe];
+      track_age <= 8'd0;
+    end else if (track_valid && track_age != 8'hff) begin
+      track_age <= track_age + 8'd1;
     end
   end
 
-  assign protect_valid = protect_q;
-  assign protect_line = {protect_tag, protect_set};
+  assign boost = track_valid && track_count == 2'd3 && track_retry && track_age < 8'd16;
 
   // keep one round-robin pointer per set
   // The tag clear also clears the pointers, through their own clock gates.
