@@ -774,6 +774,9 @@ The L2 must guarantee the following.
 * It sends an invalidation only for a line that it records in this cache. From
   the cycle in which it takes a request for a line until the LSU has returned the
   credit of that fill's last beat, it sends no invalidation for that line.
+* It takes a request for a line only when no invalidation of that line to this
+  LSU is waiting for its acknowledgement. A request that arrives earlier waits in
+  the L2 until the acknowledgement has been received.
 * It returns an ``l2_wb`` credit only after it has applied that beat, so a message
   whose credits are all back has taken effect in the L2.
 
@@ -1011,9 +1014,9 @@ Where requests meet
    * - an invalidation of a line in the cache
      - applied after any drain that holds the row. Loads to the line that have
        not returned replay. Returned loads to the line that are not retired are
-       flagged, and the report comes no later than the first beat of the
-       acknowledgement. The acknowledgement carries the drained bytes when the
-       line was in M.
+       flagged, including loads that forwarded from a store, and the report comes
+       no later than the first beat of the acknowledgement. The acknowledgement
+       carries the drained bytes when the line was in M.
    * - an invalidation of a line with a miss outstanding that the L2 has not yet
        taken
      - acknowledged at once with kind 3, because the line is absent (a line in S
@@ -1040,7 +1043,8 @@ Where requests meet
        old line's data after it is fetched again, and never the new line's bytes.
    * - the victim claim and returned loads to the victim line
      - the claim searches the load queue by line as an invalidation does, so
-       returned and unretired loads to the victim are flagged.
+       returned and unretired loads to the victim are flagged, including loads
+       that forwarded from a store.
 
 .. list-table:: Flush against operations in flight
    :header-rows: 1
@@ -1054,7 +1058,8 @@ Where requests meet
      - its entry is freed and it is never flagged.
    * - store address in ST0 to ST5, or waiting for its retry
      - dropped without ``stres_`` and without broadcast effects. A violation
-       that only its broadcast caused is not reported.
+       that only its broadcast caused is not reported. Its DTLB lookup, first or
+       retried, can still go out in the flush cycle, and the answer is ignored.
    * - ``sd_`` data already written
      - discarded with the entry.
    * - miss with an outstanding request

@@ -387,7 +387,8 @@ read out completely before the request is sent, so no fill beat can overwrite it
 claim of a valid way, and an invalidation (not a downgrade) of a line in the row,
 search the load queue and the pipes by line in the cycle after their row write, or in
 the row write cycle of an invalidation of an M line. The search covers loads from LS3
-on and the load queue's returned loads.
+on and the load queue's returned loads, and it flags a returned load whether it read
+the cache or forwarded from a store.
 
 Refill beats are written into the claimed way as they arrive. The install reads the
 row after the last beat has been written and writes the granted state, the tag and

@@ -735,7 +735,7 @@ module lsu_load_pipe
                                   && sq_in_range(ls5_link[SQ_PTR_W-2:0], bcast_sq_index, ls5_sq_index);
 
   assign violation_valid = ls5_live && ls5_returned && ls5_fault == FAULT_NONE
-                           && ((ls5_store_hit && !forwarded_from_younger) || (ls5_line_hit && !ls5_forwarded));
+                           && ((ls5_store_hit && !forwarded_from_younger) || ls5_line_hit);
   assign violation_index = ls5_lq_index[INDEX_W-1:0];
 
   // report the outcome

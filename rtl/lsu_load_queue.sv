@@ -352,8 +352,8 @@ module lsu_load_queue
     assign store_flag[i] = store_overlap && state == ENTRY_RETURNED && !forwarded_from_younger;
 
     // match the line search
-    // A forwarded load read only its own store's bytes, so no other agent can change its value.
-    assign line_flag[i] = line_search_valid && state == ENTRY_RETURNED && !forwarded
+    // A load that forwarded is flagged as well, so every returned load of the line is reported.
+    assign line_flag[i] = line_search_valid && state == ENTRY_RETURNED
                           && {page[PPN_W-1:0], offset[11:6]} == line_search_line;
 
     // wake a waiting load

@@ -86,11 +86,10 @@ module lsu_store_pipe
     return valid && younger;
   endfunction
 
-  // hold back a retry whose entry is still in the pipe
-  // A wake that comes while the entry's previous pass is in flight would otherwise start a
-  // second pass of the same store. That wake can be dropped, because the pass in flight
-  // either looks up the DTLB in or after the wake cycle, or gets its miss answer together
-  // with the wake, which the store queue counts as woken.
+  // hold back the offer of the entry that the last retry took
+  // The store queue's offer is one cycle old, so in the cycle after a take it can still
+  // name the taken entry. From then on the queue keeps that entry out of its offers until
+  // the pass writes it again.
   logic     st1_valid;
   logic     st2_valid;
   logic     st3_valid;
@@ -100,18 +99,18 @@ module lsu_store_pipe
   logic     retry_busy;
   logic     retry_ready;
 
-  assign retry_busy = (st1_valid && st1_sq_index == retry_index)
-                   || (st2_valid && st2_sq_index == retry_index)
-                   || (st3_valid && st3_sq_index == retry_index);
+  assign retry_busy = st1_valid && st1_sq_index == retry_index;
   assign retry_ready = retry_valid && !retry_busy;
 
   // give up an issue slot for each retry
   // The slot alternates with issue, so a burst of woken stores cannot hold st_ready low.
+  // No slot is reserved in a flush cycle, because the store queue withdraws its offer then
+  // and the slot would go unused.
   logic retry_slot_q;
   logic retry_slot_next;
   logic st_ready_q;
 
-  assign retry_slot_next = retry_ready && !retry_slot_q;
+  assign retry_slot_next = retry_ready && !retry_slot_q && !flush_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -357,15 +357,20 @@ module lsu_store_queue
   // The state has no reset and a store removed by a flush while in ST3 still writes its
   // entry. Both are harmless, because every reader is limited to allocated entries and
   // allocation clears the state.
+  // A retried entry ignores wakes until its pass writes it again, and that write also clears
+  // the mark of a pass that a flush dropped. The pass looks up the DTLB in or after the
+  // cycle of such a wake, and a second offer would waste the st_ready slot given up for it.
   entry_vector_t retry_clear;
+  entry_vector_t entry_retrying;
 
   assign retry_clear = retry_take ? retry_pick_q : '0;
 
   always_ff @(posedge clk) begin
     entry_addr_known <= (entry_addr_known | address_write) & ~allocate;
     entry_data_valid <= (entry_data_valid | data_write) & ~allocate;
+    entry_retrying <= (entry_retrying | retry_clear) & ~address_write;
     entry_woken <= (address_write & {SQ_DEPTH{dtlb_wake}})
-                 | (~address_write & ~retry_clear & (entry_woken | {SQ_DEPTH{dtlb_wake}}));
+                 | (~address_write & ~retry_clear & (entry_woken | ({SQ_DEPTH{dtlb_wake}} & ~entry_retrying)));
   end
 
   // read the head entry
