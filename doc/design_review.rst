@@ -252,3 +252,16 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
      - open
+   * - R23
+     - high
+     - A line search flags two returned loads in one cycle. The report names the
+       older one, which the reorder buffer retires in that cycle and so ignores,
+       and the acknowledgement beat leaves in the same cycle. The younger load is
+       never reported and retires with a stale value (random run, seeds 121, 125
+       and 128 of the sweep over seeds 1 to 140).
+     - The interface now requires the reorder buffer to flush from the oldest
+       load that it does not retire when a report names a load retired in that
+       cycle. The load queue keeps reporting the oldest flagged load.
+     - ``test=random`` seed sweep; the bench's reorder buffer must follow the
+       new rule
+     - open

@@ -576,8 +576,9 @@ cycle are dropped.
 
 ``rob_violation_`` names a returned load that may have read a stale value. You
 flush from that load (or an older one) before you retire it, and issue it again.
-A report can repeat, and a report naming a load that you retire in the same cycle
-can be ignored. The rules that flag a load are in the tables below.
+A report can repeat. When a report names a load that you retire in the same
+cycle, a younger load may be flagged too and is not reported again, so flush
+from the oldest load that you do not retire in that cycle. The rules that flag a load are in the tables below.
 
 DTLB
 ----
