@@ -6,8 +6,12 @@ JOBS ?= 8
 
 .PHONY: test ci bench mutants early signoff clean
 
-# CI entry: sources, bench, flow through global placement, early sign-off, floorplan check
-test ci: bench flow-ci check-floorplan
+# CI entry: lock, sources, bench and mutants, the flow through global
+# placement with its constraint checks and early sign-off, and the
+# floorplan check. CI places for wire length only; make place is the
+# timing-driven placement.
+test ci: export GPL_TIMING_DRIVEN = 0
+test ci: mutants flow-ci check-floorplan check-floorplan-selftest xcheck-selftest
 
 # bench and lock on the RTL
 bench:
@@ -20,7 +24,7 @@ mutants:
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
 
--include flow/flow.mk
+include flow/flow.mk
 include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk
 

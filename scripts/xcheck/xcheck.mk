@@ -1,7 +1,10 @@
 # Four-state check of the control outputs
 
 XCHECK_WORK ?= build/xcheck
-XCHECK_FRONT ?= icarus
+# Icarus 13 cannot elaborate the variable indices into multi-dimensional
+# arrays in the queue and tag control, so Yosys elaborates the RTL and
+# Icarus simulates the result in four states.
+XCHECK_FRONT ?= yosys
 XCHECK_CASE := tests/cases/xcheck_unknown_output
 PYTHON ?= python3
 

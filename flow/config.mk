@@ -1,0 +1,68 @@
+# Ouse-LSU flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# design
+export DESIGN_NAME = lsu
+export DESIGN_NICKNAME = lsu
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/lsu_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/lsu_shift.sdc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# synthesis
+# LVT gives the flops and clock buffers. SLVT stays out of synthesis and
+# placement, so that its share is left for the 850 MHz ECO, and RVT must
+# be loaded because every input is driven by BUFx2_ASAP7_75t_R.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1219.5
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2.16
+
+# macro placement
+export DATA_BANK_MASTER = fakeram_256x128
+export TAG_BANK_MASTER = fakeram7_64x256
+export DATA_BANK_CHANNEL = 15
+export MACRO_HALO = 2
+export MIN_MACRO_GAP = 14
+
+# pins
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_LAYERS_VERTICAL = M5 M7
+export PINS_WEST = ld0_* ld1_* st_* sd_* ldres0_* ldres1_* stres_*
+export PINS_NORTH = dtlb_*
+export PINS_EAST = l2_*
+export PINS_SOUTH = rob_* ring_* scan_* clk rst_n
+
+# scan flop replacement
+export SCAN_FLOP_MASTER = SDFH
+export SCAN_SKIP_PATTERN = *stage1_reg*
+
+# power grid
+export MACRO_STRAP_PITCH = 2.0
+export MACRO_M8_PITCH = 10.0
+export MESH_PITCH = 10.0
+
+# taps
+export TAP_DISTANCE = 25
+
+# placement and routing layers
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN ?= 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,128 @@
+# Ouse-LSU physical flow targets
+
+FLOW_SAVED_GOAL := $(.DEFAULT_GOAL)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
+FLOW_WORK := $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lsu/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/lsu/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/lsu/base
+
+# Eight threads, fixed, so that placement repeats from run to run.
+FLOW_THREADS := 8
+
+# The platform sets its own DONT_USE_CELLS, so this list goes on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_PLATFORM_SHELL=1 \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest
+
+synth:
+	$(FLOW_ORFS) synth
+	$(FLOW_STAGE) $(FLOW_REPORTS)/synth_modules.txt
+
+floorplan: synth
+	$(FLOW_STAGE) $(FLOW_RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(FLOW_STAGE) $(FLOW_RESULTS)/3_place.odb
+
+route-trial: place
+	$(FLOW_STAGE) $(FLOW_REPORTS)/route_trial.txt
+
+# The check holds the design that CI places. Give FLOORPLAN_DB to check
+# another one, such as 3_place.odb.
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_2_place_gp.odb
+
+check-floorplan: floorplan
+	$(FLOW_STAGE) $(FLOORPLAN_DB)
+	$(FLOW_STAGE) check-floorplan-run FLOORPLAN_DB=$(FLOORPLAN_DB)
+
+flow-ci: floorplan
+	$(FLOW_STAGE) $(FLOW_RESULTS)/3_2_place_gp.odb
+	$(FLOW_STAGE) flow-ci-checks
+	cd $(FLOW_PROJECT) && signoff run signoff/lsu.toml --early $(FLOW_RESULTS)/3_2_place_gp.odb
+
+check-floorplan-selftest: floorplan
+	$(FLOW_STAGE) $(FLOW_RESULTS)/3_2_place_gp.odb
+	$(FLOW_STAGE) check-floorplan-selftest-run
+
+# Leave the including Makefile's default target alone.
+.DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
+
+# Stage rules, run in a sub-make that has the platform's variables
+ifdef FLOW_PLATFORM_SHELL
+
+include $(FLOW_DIR)/config.mk
+include $(FLOW_HOME)/scripts/variables.mk
+
+FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+$(shell mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS))
+
+$(FLOW_REPORTS)/synth_modules.txt: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth_report.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/1_3_synth_report.log $(FLOW_DIR)/synth_report.tcl
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/config.mk
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+$(FLOW_RESULTS)/2_2_macros.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_DIR)/macro_place.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_2_macros.log $(FLOW_DIR)/macro_place.tcl
+
+$(FLOW_RESULTS)/2_3_pdn.odb: $(FLOW_RESULTS)/2_2_macros.odb $(FLOW_DIR)/pdn.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_3_pdn.log $(FLOW_DIR)/pdn.tcl
+
+$(FLOW_RESULTS)/2_4_tapcell.odb: $(FLOW_RESULTS)/2_3_pdn.odb $(FLOW_DIR)/tapcell.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_4_tapcell.log $(FLOW_DIR)/tapcell.tcl
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_tapcell.odb $(FLOW_DIR)/pin_place.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_5_pins.log $(FLOW_DIR)/pin_place.tcl
+
+$(FLOW_RESULTS)/3_1_scan.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan_replace.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_1_scan.log $(FLOW_DIR)/scan_replace.tcl
+
+$(FLOW_RESULTS)/3_2_place_gp.odb: $(FLOW_RESULTS)/3_1_scan.odb $(FLOW_DIR)/global_place.tcl $(SDC_FILE)
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_2_place_gp.log $(FLOW_DIR)/global_place.tcl
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_place_gp.odb $(FLOW_DIR)/detail_place.tcl $(SDC_FILE)
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_3_place_dp.log $(FLOW_DIR)/detail_place.tcl
+
+$(FLOW_REPORTS)/route_trial.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/route_trial.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_route_trial.log $(FLOW_DIR)/route_trial.tcl
+
+.PHONY: flow-ci-checks check-floorplan-run check-floorplan-selftest-run
+
+flow-ci-checks:
+	CHECK_DB=$(FLOW_RESULTS)/3_2_place_gp.odb CHECK_SDC=$(SDC_FILE) \
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_ci_check_func.log $(FLOW_DIR)/ci_check.tcl
+	CHECK_DB=$(FLOW_RESULTS)/3_2_place_gp.odb CHECK_SDC=$(SHIFT_SDC_FILE) \
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_ci_check_shift.log $(FLOW_DIR)/ci_check.tcl
+
+check-floorplan-run:
+	FLOORPLAN_START_DB=$(FLOW_RESULTS)/3_1_scan.odb FLOORPLAN_DB=$(FLOORPLAN_DB) \
+	$(FLOW_OPENROAD) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+
+# Each case writes a bad design, which the check must refuse.
+check-floorplan-selftest-run:
+	mkdir -p $(FLOW_WORK)/selftest
+	for case in $(FLOW_PROJECT)/tests/cases/floorplan_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  echo "check-floorplan-selftest: $$name"; \
+	  CASE_INPUT=$(FLOW_RESULTS)/3_2_place_gp.odb CASE_OUTPUT=$(FLOW_WORK)/selftest/$$name.odb \
+	    $(FLOW_OPENROAD) $$case > $(FLOW_WORK)/selftest/$$name.log 2>&1 || exit 1; \
+	  if FLOORPLAN_START_DB=$(FLOW_RESULTS)/3_1_scan.odb FLOORPLAN_DB=$(FLOW_WORK)/selftest/$$name.odb \
+	    $(FLOW_OPENROAD) $(FLOW_PROJECT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/selftest/$$name.check 2>&1; then \
+	    echo "check-floorplan-selftest: $$name passed the check, which must refuse it"; exit 1; \
+	  fi; \
+	  grep "check_floorplan: FAIL" $(FLOW_WORK)/selftest/$$name.check; \
+	done
+	@echo "check-floorplan-selftest: every bad case refused"
+
+endif

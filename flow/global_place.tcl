@@ -1,0 +1,85 @@
+# Ouse-LSU global placement
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_1_scan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Release the scan enable, because repair_design leaves a constant net
+# unbuffered and this one reaches every scan flop.
+unset_case_analysis [get_ports scan_enable]
+
+# Buffer every port. buffer_ports skips inputs under case analysis, so
+# the scan controls get their buffers one by one.
+set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+buffer_ports -buffer_cell $port_buffer
+foreach name {scan_mode scan_enable} {
+  insert_buffer -net [get_nets $name] -buffer_cell $port_buffer -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# Place for timing. Wire length alone left -157 ps after repair, against
+# -7 ps here (runs/timing_driven_placement.rst). CI places for wire
+# length only (GPL_TIMING_DRIVEN = 0), because it judges constraints and
+# the floorplan and not slack, and the timing passes take half an hour.
+if {$::env(GPL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+# Move each port buffer beside its pin, so that the weak outside driver
+# and the outside load see a short wire. Wire length placement leaves
+# these two-pin nets anywhere along their path. Buffers whose pin lies
+# over a macro stay where they are.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set blocked 0
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x + [$master getWidth] > $x0 && $x < $x1 && $y + [$master getHeight] > $y0 && $y < $y1} {
+      set blocked 1
+    }
+  }
+  if {$blocked} continue
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "global_place: $moved port buffers moved beside their pins"
+
+# repair slew, capacitance, fanout and long wires
+estimate_parasitics -placement
+repair_design
+
+# connect the new cells to the grid
+global_connect
+
+# report in the functional mode
+set_case_analysis 0 [get_ports scan_enable]
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $::env(RESULTS_DIR)/3_2_place_gp.odb
