@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
