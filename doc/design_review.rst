@@ -7,7 +7,9 @@ finding below gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the testbench run or flow run that
 covers it. A finding stays open until that run exists and passes. Findings R15 to
 R22 were found while the interface and the protocol rules were written, each with
-a failing case worked through in the same way.
+a failing case worked through in the same way, and R23 by a sweep of the random
+run's seeds. A status of "passes" names the commit at which every run that covers
+the finding passed.
 
 The testbench runs are ``test=workload``, ``test=forwarding``,
 ``test=store_load_race``, ``test=miss_refill``, ``test=invalidation``,
@@ -37,7 +39,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - ``test=store_load_race`` (issue distance -6 to +6 on both pipes),
        ``test=invalidation`` (invalidation in each of LS2 to LS6), tag pipeline
        model
-     - open
+     - passes at 90be9d5
    * - R2
      - high
      - ``stres_`` reaches the reorder buffer one cycle before the
@@ -47,7 +49,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        broadcast, and the interface states it.
      - ``test=store_load_race`` (reorder buffer retiring as early as ``stres_``
        allows)
-     - open
+     - passes at 90be9d5
    * - R3
      - high
      - A drain finds line A in M and waits for its data bank. An invalidation of A
@@ -57,7 +59,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        and then goes ahead of loads, so the hold is short.
      - ``test=miss_refill``, ``test=invalidation`` (invalidation and same-set
        miss in each cycle of the drain window)
-     - open
+     - passes at 90be9d5
    * - R4
      - high
      - A clean victim stays valid in its row while refill beat 0 overwrites its
@@ -68,7 +70,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        not held across the L2 round trip.
      - ``test=miss_refill``, ``test=invalidation`` (loads and drains to the
        victim every cycle, beats 0 to 3 cycles apart), tag pipeline model
-     - open
+     - passes at 90be9d5
    * - R5
      - medium
      - The cache evicts X, which a returned but unretired load has read. The
@@ -77,7 +79,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - The victim claim searches the load queue by line, as an invalidation does.
      - ``test=invalidation`` (L2 model filtering by presence, eviction forced
        into the window)
-     - open
+     - passes at 90be9d5
    * - R6
      - medium
      - A contained load forwards from a store whose address has arrived but
@@ -86,7 +88,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        wakes when ``sd_`` writes it.
      - ``test=forwarding`` (``sd_`` from 3 cycles before to 6 after the load's
        LS2)
-     - open
+     - passes at 90be9d5
    * - R7
      - high
      - A spin loop hits the head store's bank every cycle. Drains use only free
@@ -98,7 +100,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the drain and the invalidation credit to 64 cycles.
      - ``test=bank_conflicts`` (``rob_sq_empty`` must rise and the invalidation
        credit return within 64 cycles)
-     - open
+     - passes at 90be9d5
    * - R8
      - high
      - A store misses in the DTLB. With no wait state and only a physical page
@@ -107,7 +109,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        ``dtlb_wake`` the store is translated again in a slot that ``st_ready``
        gives up.
      - ``test=faults`` (miss answered, wake 20 cycles later)
-     - open
+     - passes at 90be9d5
    * - R9
      - medium
      - A load's DTLB miss answer arrives in the cycle of the ``dtlb_wake`` that
@@ -117,7 +119,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the wake against the DTLB fill.
      - ``test=faults`` (walk ending -2 to +2 cycles around a second miss, load
        done within 50 cycles)
-     - open
+     - passes at 90be9d5
    * - R10
      - medium
      - During a ring reset, and just after it, packets for this node and for
@@ -127,7 +129,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        returns visibly.
      - ``test=ring``, ``test=resets`` (ring reset while reads stream to this
        node and the next, read in the first cycle after release)
-     - open
+     - passes at 90be9d5
    * - R11
      - high
      - Two tag banks as a facing pair put 858 nets (521 pins each, one per M4
@@ -137,7 +139,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - open
+     - open: no overflow at global route, trial detailed route not run
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -172,7 +174,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        ``SQ_DEPTH`` follows the first synthesis.
      - per-module cell and flop counts of the first synthesis in ``runs/``,
        ``signoff`` size
-     - open
+     - closed: first_synthesis.rst, ``signoff`` size passed
    * - R15
      - high
      - The L2 answers a GetS for X and, when another core writes X, sends an
@@ -184,7 +186,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        credit of the fill's last beat has returned, and the LSU returns that
        credit only after the install and returns fill credits in beat order.
      - ``test=invalidation``, ``test=miss_refill``, message model
-     - open
+     - passes at 90be9d5
    * - R16
      - high
      - The LSU evicts dirty X, and the L2 invalidates X before the eviction's
@@ -194,7 +196,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - An invalidation is not taken while an eviction has beats left to send, so
        the eviction reaches the L2 first on the same channel.
      - ``test=invalidation``, message model
-     - open
+     - passes at 90be9d5
    * - R17
      - high
      - The LSU evicts clean X and misses on X again. The L2 handles the GetS
@@ -204,7 +206,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the L2 returns a credit only after applying its beat, and a miss to the
        buffered line waits for the release.
      - ``test=miss_refill``, message model
-     - open
+     - passes at 90be9d5
    * - R18
      - medium
      - An invalidation of X flags a returned load B whose older load A has not
@@ -214,7 +216,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - The report of an invalidation's flags comes no later than the first beat
        of its acknowledgement.
      - ``test=invalidation``
-     - open
+     - passes at 90be9d5
    * - R19
      - medium
      - After both resets the snapshot request and acknowledge are equal, so
@@ -224,14 +226,14 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - SNAPSHOT bit 0 reads 0 after a ring reset until a requested snapshot has
        completed, as the register map's reset value states.
      - ``test=ring``, ``test=resets``
-     - open
+     - passes at 90be9d5
    * - R20
      - low
      - ``rob_sq_ready`` is 0 during the 64-cycle tag clear, so SQ_FULL_CYCLES
        reads about 64 after a reset without a single store.
      - The counter counts only cycles after the tag clear.
      - ``test=ring``, ``test=resets``
-     - open
+     - passes at 90be9d5
    * - R21
      - low
      - A flush arrives while a removed load is in LS6. Its result is already on
@@ -241,7 +243,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - Outputs may name a removed entry in the flush cycle only, and the
        reorder buffer ignores them. From the next cycle none does.
      - ``test=flush``
-     - open
+     - passes at 90be9d5
    * - R22
      - medium
      - The LS5 margin at 850 MHz was given as about 180 ps against the raw

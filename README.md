@@ -1,43 +1,78 @@
 # Ouse-LSU
 
-Ouse-LSU is the load-store unit of one core of a capability-protected RV64 out-of-order
-processor. Each cycle it accepts two loads, one store address and one store data beat,
-translates through the core's DTLB, keeps a 32 KB, 4-way write-back data cache that is
-coherent with the private L2, and returns up to two load results. It is built flat as one
-level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag banks and eight `fakeram_256x128`
-data banks, for 820 MHz at the slow corner and 850 MHz after a timing ECO.
+Ouse-LSU is the load-store unit of one core of a capability-protected RV64
+out-of-order processor. Each cycle it accepts two loads, one store address and one
+store data beat, translates through the core's DTLB, keeps a 32 KB, 4-way write-back
+data cache that is coherent with the private L2, and returns up to two load results.
+It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag banks
+and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
+after a timing ECO.
 
-The specification is in `doc/` (start at `doc/index.rst`).
+![Placed layout](runs/timing_driven_placement.png)
+
+The picture is the placed design of run `timing_driven_placement` (cells coloured by
+unit, SRAMs in dark red). The specification is in `doc/` (start at `doc/index.rst`),
+the run records in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 820 MHz (1.2195 ns) | not yet run | |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -7.0 ps, TNS -24.8 ps, ideal clocks | `runs/timing_driven_placement.rst` |
+| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not yet run | |
 | Core clock after ECO | 850 MHz (1.1765 ns) | not yet run | |
-| Hold at FF | no violation | not yet run | |
-| Loads per cycle, conflict-free stream | at least 1.99 | not yet run | |
-| Load-to-use on a hit or forward | at most 6 cycles | not yet run | |
-| SLVT share of cells | at most 35% | not yet run | |
-| Starting utilization | 56% | not yet run | |
-| Outline | 1.3 : 1 | not yet run | |
+| Hold at FF | no violation | not yet run (no clock tree yet) | |
+| Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
+| Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
+| SLVT share of cells | at most 35% | 0% at placement (LVT and RVT only) | `runs/first_synthesis.rst` |
+| Starting utilization | 56% | 55.98% | `runs/first_placement.rst` |
+| Outline | 1.3 : 1 | 1.299 (core 244.0 x 187.9 um at `SQ_DEPTH` 16) | `runs/first_placement.rst` |
+| Overflow at global route | none around the tag banks and in the bank channels | none anywhere | `runs/timing_driven_placement.rst` |
 | Static IR drop per rail | at most 3% | not yet run | |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 68,248 logic cells at `SQ_DEPTH` 16; depth 12 chosen | `runs/first_synthesis.rst` |
+
+Placed figures come from commit 7602a02's RTL at `SQ_DEPTH` 16, before the depth
+was set to 12. Figures on paths through the SRAMs rest on their typical-only views
+and are estimates.
 
 ## Status
 
-Nothing is signed off yet. Open items are listed in `signoff/pending` and `tb/pending`.
+Nothing is signed off. The trial netlist is placed: the RTL, bench, protocol models,
+constraints and the flow through detailed placement are in place, and the bench's
+eleven runs pass. Open, each listed in `signoff/pending` with its figure or in
+`doc/design_review.rst`:
+
+- Mutants: the bench catches fewer mutants than the bar.
+- The random run passes at seed 1, but a sweep over seeds 1 to 140 failed 43 seeds,
+  40 of them on limits of the bench's own models (eviction history, lookup
+  bookkeeping in a flush cycle) and 3 on finding R23, whose fix is a rule for the
+  reorder buffer that the bench does not model yet.
+- Clock tree, routing, GDS, power, IR drop and the full sign-off have not run.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD with
-OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7 platform, Yosys, OpenSTA,
+The project needs the machine's `signoff` command, which is its sign-off; only
+`SIGNOFF PASS` is signed off. It also needs OpenROAD with OpenROAD-flow-scripts
+(`$FLOW_HOME`) and its ASAP7 platform, Yosys with its slang front end, OpenSTA,
 Verilator, Icarus Verilog, KLayout and, for `make model`, Rumur (Debian package
 `rumur`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI: lock, bench and mutants, the flow through global placement with its constraint checks and the early sign-off, the floorplan check and the self-tests of the own checks |
+| `make bench` | the bench's eleven runs through `signoff` |
+| `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, legalization and setup repair |
+| `make route-trial` | a trial global route with the usage of the watched regions |
+| `make model` | the two Murphi protocol models (outside CI) |
+| `make xcheck` | the four-state check that no control output is unknown after reset |
+
+Build output goes to `build/`.
 
 ## Test
 
     make test
 
-runs the sign-off's lock, design and bench checks, the flow through global
-placement with its constraint checks, the early sign-off on the placed database,
-and the floorplan check. CI runs the same command from `.ci/run`.
+CI runs the same command from `.ci/run`. It places for wire length only, because it
+judges constraints and the floorplan and not slack; `make place` is timing-driven.
