@@ -36,7 +36,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

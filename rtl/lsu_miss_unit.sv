@@ -260,10 +260,12 @@ module lsu_miss_unit
   assign miss_wait[1] = miss_valid[1] && !pipe1_hit && !pipe1_free_exists;
   assign miss_mshr[1] = pipe1_hit ? {match[1][2] | match[1][3], match[1][1] | match[1][3]} : pipe1_free;
 
-  // serve the drain's ownership request in a cycle without load misses
+  // merge the drain's ownership request at once, allocate only in a cycle without load misses
+  // A merge must not wait for a free cycle, because the MSHR stops matching when its install ends and
+  // the drain would then allocate a GetM for a line that the cache already holds in E.
   assign own_served = own_valid && !miss_valid[0] && !miss_valid[1];
   assign own_hit = |own_match;
-  assign own_accept = own_served && (own_hit || first_free_exists);
+  assign own_accept = (own_valid && own_hit) || (own_served && first_free_exists);
   assign own_allocate = own_served && !own_hit && first_free_exists;
   assign own_mshr = own_hit ? {own_match[2] | own_match[3], own_match[1] | own_match[3]} : first_free;
 

@@ -272,6 +272,13 @@ module lsu_tb;
     scan_in = '0;
   end
 
+  // In the scan-mode test scan_clk copies ring_clk, so the ring master keeps its timing.
+  bit scan_clock_on = 0;
+
+  always @(ring_clk)
+    if (scan_clock_on)
+      scan_clk = ring_clk;
+
   // print the verdict and stop
   function automatic void verdict();
     if (errors == 0)
@@ -317,7 +324,9 @@ module lsu_tb;
   // step every agent at the rising edge, in this order
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n) begin
+
+    // Scan mode holds the synchronized resets inactive, so rst_n acts only outside it.
+    if (!rst_n && !scan_mode) begin
       if (core_active) begin
         core.core_reset();
         l2.reset_state();
@@ -714,20 +723,31 @@ module lsu_tb;
     forward_case("forwarding disabled", stores, new_load(granule, SIZE_4), 1, 0);
     ring.set_control(3'b111);
 
+    // The load must not search again before the address arrives, so no pipe may see a replay slot.
     note("forwarding: with speculative loads disabled a load waits for an older store address");
     ring.set_control(3'b101);
-    begin
+    for (int port = 0; port < 2; port++) begin
       int store_index;
       int load_index;
+      int replays;
       longint issue;
       issue = cycle + 16;
-      op = new_store(va_at(14, 512), SIZE_8, random_data());
-      op.issue_at = issue + 12;
+      op = new_store(va_at(14, 512 + 64 * port), SIZE_8, random_data());
+      op.issue_at = issue + 30;
       store_index = core.push(op);
-      op = new_load(va_at(14, 1024), SIZE_8);
+      op = new_load(va_at(14, 1024 + 64 * port), SIZE_8);
       op.issue_at = issue;
+      op.port = port;
       load_index = core.push(op);
+      replays = 0;
+      while (!core.status[load_index].completed && errors == 0) begin
+        step();
+        if (core.status[load_index].issued && !core.status[store_index].issued && (!ld0_ready || !ld1_ready))
+          replays++;
+      end
       wait_done("speculative loads disabled");
+      if (replays > 0)
+        fail($sformatf("a load waiting for an older store address replayed %0d times before the address arrived", replays));
       if (core.status[load_index].complete_cycle < core.status[store_index].issue_cycle + 4)
         fail("a load returned before the address of an older store arrived, with speculative loads disabled");
     end
@@ -761,17 +781,22 @@ module lsu_tb;
     logic [63:0] lines[$];
     int iteration;
     int flagged;
+    int store_offsets[4] = '{0, 0, 8, 4};
+    int load_offsets[4] = '{2, 0, 12, 2};
+    logic [2:0] store_sizes[4] = '{SIZE_8, SIZE_4, SIZE_8, SIZE_2};
+    logic [2:0] load_sizes[4] = '{SIZE_4, SIZE_8, SIZE_4, SIZE_4};
 
     for (int i = 0; i < 64; i++)
       lines.push_back(va_at(16 + i % 4, (i / 4) * 64));
     warm(lines);
 
+    // The last two variants place the store inside its granule, so its end byte needs a carry.
     note("store_load_race: store-to-load issue distance from -6 to +6 cycles on both pipes");
     iteration = 0;
     flagged = 0;
     for (int port = 0; port < 2; port++)
       for (int distance = -6; distance <= 6; distance++)
-        for (int variant = 0; variant < 2; variant++) begin
+        for (int variant = 0; variant < 4; variant++) begin
           logic [63:0] granule;
           longint issue;
           operation_t op;
@@ -779,11 +804,11 @@ module lsu_tb;
           granule = va_at(16 + iteration % 4, ((iteration / 4) % 16) * 64 + 16 * ((iteration / 64) % 4));
           iteration++;
           issue = cycle + 16;
-          op = new_store(granule, variant == 0 ? SIZE_8 : SIZE_4, random_data());
+          op = new_store(granule + 64'(store_offsets[variant]), store_sizes[variant], random_data());
           op.issue_at = issue;
           op.data_at = issue;
           void'(core.push(op));
-          op = new_load(granule + 64'(variant == 0 ? 2 : 0), variant == 0 ? SIZE_4 : SIZE_8, 1);
+          op = new_load(granule + 64'(load_offsets[variant]), load_sizes[variant], 1);
           op.port = port;
           op.issue_at = issue + longint'(distance);
           load_index = core.push(op);
@@ -828,6 +853,32 @@ module lsu_tb;
       else if (core.status[load_index].first_violation != core.status[store_index].complete_cycle)
         fail($sformatf("rob_violation in cycle %0d, but the store's stres_ in cycle %0d",
                        core.status[load_index].first_violation, core.status[store_index].complete_cycle));
+    end
+
+    // The oldest load retires around the report, so the report must name the next one.
+    note("store_load_race: a flagged load second in the queue while the oldest load retires");
+    for (int distance = -3; distance <= 3; distance++) begin
+      logic [63:0] granule;
+      longint issue;
+      operation_t op;
+      int store_index;
+      int load_index;
+      granule = va_at(19, 64 * (distance + 3) + 16);
+      issue = cycle + 16;
+      op = new_load(va_at(18, 64 * (distance + 3) + 32), SIZE_8);
+      op.issue_at = issue;
+      op.retire_at = issue + 25 + longint'(distance);
+      void'(core.push(op));
+      op = new_store(granule, SIZE_8, random_data());
+      op.issue_at = issue + 20;
+      op.data_delay = -1;
+      store_index = core.push(op);
+      op = new_load(granule, SIZE_4);
+      op.issue_at = issue + 1;
+      load_index = core.push(op);
+      wait_done("flag behind the head");
+      if (core.status[load_index].violations == 0)
+        fail("a returned load overlapping a late store address was not flagged behind a retiring load");
     end
 
     note("store_load_race: a late store address to the same offset on another page flags nothing");
@@ -945,6 +996,152 @@ module lsu_tb;
     step(120);
     core.retire_hold = 0;
     wait_quiet("full store queue");
+
+    // The older store drains into the line that the younger load's miss brings, and asks for no line itself.
+    note("miss_refill: a drain that needs a line whose load miss is in flight, in each cycle of the fill");
+    for (int distance = 0; distance < 24; distance++) begin
+      logic [63:0] va;
+      longint issue;
+      operation_t op;
+      va = va_at(44 + distance % 2, 64 * distance);
+      issue = cycle + 12;
+      op = new_store(va, SIZE_8, random_data());
+      op.issue_at = issue + longint'(distance);
+      op.data_delay = -1;
+      void'(core.push(op));
+      void'(load(va + 64'(32), SIZE_8, 0, distance % 2, issue));
+
+      // keep both pipes missing on a line of the other tag bank, so the drain's ownership request waits
+      for (int i = 0; i < 8 + distance; i++)
+        void'(load(va_at(46 + distance % 2, 64 * distance + 64 + 16 * (i % 4)), SIZE_8, 0, i % 2, issue + 2 + longint'(i / 2)));
+      wait_quiet("drain behind a miss");
+      void'(load(va, SIZE_8));
+      wait_done("drain behind a miss");
+    end
+  endtask
+
+  // The drain holds its row from its tag check to its row write, so the invalidation of its line
+  // lands in each cycle of that window while loads keep the drain's banks busy.
+  task automatic drain_hold_vs_invalidation();
+    logic [63:0] lines[$];
+
+    note("invalidation: drain_hold_vs_invalidation, an invalidation and a same-set miss in each cycle of a drain window");
+    l2.gets_grant = STATE_E;
+    lines.delete();
+    for (int m = 0; m < 16; m++)
+      lines.push_back(va_at(46 + m % 4, 2048 + 64 * ((m / 4) % 2) + 128 * (m / 8)));
+    warm(lines);
+    for (int k = 0; k < 12; k++) begin
+      logic [63:0] target;
+      longint issue;
+      operation_t op;
+      target = va_at(44, 2048 + 64 * (k % 2) + 256 * (k / 2));
+      lines.delete();
+      lines.push_back(target);
+      warm(lines);
+      issue = cycle + 16;
+      op = new_store(target, SIZE_8, random_data());
+      op.issue_at = issue - 6;
+      void'(core.push(op));
+      for (int i = 0; i < 24; i++)
+        void'(load(va_at(46 + i % 4, 2048 + 64 * (k % 2) + 128 * ((i / 4) % 2)) + 64'(8 * (i % 2)), SIZE_8, 0,
+                   i % 2, issue + longint'(i / 2)));
+      void'(load(va_at(40, 2048 + 64 * (k % 2) + 256 * (k / 2)), SIZE_8, 0, -1, issue + longint'(k)));
+      l2.external_store(translate(target + 64'(32)), 8, random_data(), 0, issue + longint'(k));
+      wait_quiet("drain window");
+      void'(load(target, SIZE_8));
+      void'(load(target + 64'(32), SIZE_8));
+      wait_done("drain window read-back");
+    end
+  endtask
+
+  // The L2 model holds the invalidation until the credit of the fill's last beat, then sends it at once.
+  task automatic l2_inv_after_fill_credit();
+    note("invalidation: l2_inv_after_fill_credit, an invalidation in the first cycle allowed after a fill, against the load or drain it wakes");
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] va;
+      va = va_at(41, 64 * k);
+      if (k % 2 == 0) begin
+        void'(load(va, SIZE_8, 0, k % 4 / 2));
+        void'(load(va + 64'(8), SIZE_4, 1));
+      end else begin
+        void'(store(va, SIZE_8, random_data()));
+        void'(load(va, SIZE_8));
+      end
+      while (!l2.busy_line(line_of(va)) && errors == 0)
+        step();
+      l2.external_store(translate(va + 64'(48)), 8, random_data());
+      wait_quiet("invalidation after a fill");
+      void'(load(va, SIZE_8));
+      void'(load(va + 64'(48), SIZE_8));
+      wait_done("read-back after a fill");
+    end
+  endtask
+
+  // A load that misses and is then flushed leaves a line that nobody hits after its install.
+  task automatic installed_line_without_waiter();
+    note("invalidation: installed lines that no load waits for, invalidated right after their fills");
+    for (int k = 0; k < 6; k++) begin
+      logic [63:0] va;
+      int index;
+      va = va_at(42, 64 * k);
+      index = load(va, SIZE_8);
+      core.program_ops[index].wrong_path = 1;
+      core.program_ops[index].flush_delay = 11;
+      void'(load(va_at(43, 64 * k), SIZE_8));
+      for (int waited = 0; !l2.busy_line(line_of(va)) && errors == 0; waited++) begin
+        if (waited > 100)
+          fail("the flushed load sent no request");
+        step();
+      end
+      l2.external_claim(line_of(va));
+      wait_quiet("unclaimed install");
+    end
+    for (int k = 0; k < 6; k++)
+      void'(load(va_at(42, 64 * k), SIZE_8));
+    wait_done("read-back of the unclaimed installs");
+  endtask
+
+  // Four misses evict a full set of dirty lines while the L2 downgrades or invalidates one of them.
+  task automatic eviction_meets_invalidation(string what, int first_page, int from, int to, int credit_delay);
+    l2.wb_credit_delay = credit_delay;
+    for (int distance = from; distance <= to; distance++) begin
+      logic [63:0] old_lines[$];
+      logic [LINE_W-1:0] target;
+      longint issue;
+      int offset;
+      offset = 64 * (distance - from);
+      old_lines.delete();
+      for (int way = 0; way < 4; way++)
+        old_lines.push_back(va_at(first_page + 2 * way, offset));
+      warm(old_lines);
+      foreach (old_lines[i])
+        void'(store(old_lines[i] + 64'(16 * (i % 2)), SIZE_8, random_data()));
+      wait_quiet(what);
+      issue = cycle + 12;
+      for (int way = 0; way < 4; way++)
+        void'(load(va_at(first_page + 8 + 2 * way, offset), SIZE_8, 0, way % 2, issue + longint'(way / 2)));
+      target = line_of(old_lines[(distance - from) % 4]);
+      if ((distance - from) % 3 == 2)
+        l2.external_claim(target, issue + longint'(distance));
+      else
+        l2.external_read(target, issue + longint'(distance));
+      wait_quiet(what);
+    end
+    l2.wb_credit_delay = 1;
+  endtask
+
+  // An acknowledgement with data queued behind slow writeback credits must still leave before the
+  // clean eviction of the downgraded line.
+  task automatic l2_downgrade_then_evict_order();
+    note("invalidation: l2_downgrade_then_evict_order, a downgrade of an M line just before its eviction");
+    eviction_meets_invalidation("downgrade then eviction", 48, -8, 4, 10);
+  endtask
+
+  // An acknowledgement never leaves while the writeback buffer holds unsent beats.
+  task automatic l2_downgrade_meets_eviction();
+    note("invalidation: l2_downgrade_meets_eviction, a downgrade or invalidation in each cycle of the evictions");
+    eviction_meets_invalidation("downgrade during eviction", 49, 0, 20, 4);
   endtask
 
   // invalidations and ordering clears
@@ -1014,55 +1211,11 @@ module lsu_tb;
       wait_done("filtered invalidation");
     end
 
-    note("invalidation: invalidation and same-set miss in each cycle of a drain window");
-    l2.gets_grant = STATE_E;
-    lines.delete();
-    for (int m = 0; m < 16; m++)
-      lines.push_back(va_at(46 + m % 4, 2048 + 64 * ((m / 4) % 2) + 128 * (m / 8)));
-    warm(lines);
-    for (int k = 0; k < 12; k++) begin
-      logic [63:0] target;
-      longint issue;
-      operation_t op;
-      target = va_at(44, 2048 + 64 * (k % 2) + 256 * (k / 2));
-      lines.delete();
-      lines.push_back(target);
-      warm(lines);
-      issue = cycle + 16;
-      op = new_store(target, SIZE_8, random_data());
-      op.issue_at = issue - 6;
-      void'(core.push(op));
-      for (int i = 0; i < 24; i++)
-        void'(load(va_at(46 + i % 4, 2048 + 64 * (k % 2) + 128 * ((i / 4) % 2)) + 64'(8 * (i % 2)), SIZE_8, 0,
-                   i % 2, issue + longint'(i / 2)));
-      void'(load(va_at(40, 2048 + 64 * (k % 2) + 256 * (k / 2)), SIZE_8, 0, -1, issue + longint'(k)));
-      l2.external_store(translate(target + 64'(32)), 8, random_data(), 0, issue + longint'(k));
-      wait_quiet("drain window");
-      void'(load(target, SIZE_8));
-      void'(load(target + 64'(32), SIZE_8));
-      wait_done("drain window read-back");
-    end
-
-    // The L2 model holds the invalidation until the credit of the fill's last beat, then sends it at once.
-    note("invalidation: an invalidation in the first cycle allowed after a fill, against the load or drain it wakes");
-    for (int k = 0; k < 8; k++) begin
-      logic [63:0] va;
-      va = va_at(41, 64 * k);
-      if (k % 2 == 0) begin
-        void'(load(va, SIZE_8, 0, k % 4 / 2));
-        void'(load(va + 64'(8), SIZE_4, 1));
-      end else begin
-        void'(store(va, SIZE_8, random_data()));
-        void'(load(va, SIZE_8));
-      end
-      while (!l2.busy_line(line_of(va)) && errors == 0)
-        step();
-      l2.external_store(translate(va + 64'(48)), 8, random_data());
-      wait_quiet("invalidation after a fill");
-      void'(load(va, SIZE_8));
-      void'(load(va + 64'(48), SIZE_8));
-      wait_done("read-back after a fill");
-    end
+    drain_hold_vs_invalidation();
+    l2_inv_after_fill_credit();
+    installed_line_without_waiter();
+    l2_downgrade_then_evict_order();
+    l2_downgrade_meets_eviction();
 
     note("invalidation: downgrades of clean and dirty lines");
     for (int i = 0; i < 4; i++) begin
@@ -1085,6 +1238,220 @@ module lsu_tb;
 
   // bank conflicts and a spin loop on the drain's bank
 
+  // Lines of tag bank 0 for a stream of invalidations, four to a set so that every set is full.
+  function automatic void stream_lines(int first_page, int count, ref logic [63:0] lines[$]);
+    lines.delete();
+    for (int i = 0; i < count; i++)
+      lines.push_back(va_at(first_page + i % 8, 128 * (i / 8)));
+  endfunction
+
+  task automatic invalidate_all(logic [63:0] lines[$], longint earliest);
+    foreach (lines[i])
+      l2.external_claim(line_of(lines[i]), earliest);
+  endtask
+
+  // Old drains go ahead of invalidations in the tag bank, so a stream of them cannot hold the head back.
+  task automatic drain_under_invalidation_stream();
+    logic [63:0] lines[$];
+    logic [63:0] target;
+    int store_index;
+    longint issue;
+    longint retired;
+    longint longest;
+
+    // Hits on both pipes keep the tag banks busy as well, so the drain also waits for its boost.
+    note("bank_conflicts: drain_under_invalidation_stream, drains of tag bank 0 during invalidations, claims and installs");
+    longest = 0;
+    for (int round = 0; round < 4; round++) begin
+      operation_t op;
+      logic [63:0] hits[$];
+      stream_lines(56, 48, lines);
+      target = va_at(53, 1024 + 128 * round);
+      hits.delete();
+      for (int i = 0; i < 4; i++)
+        hits.push_back(va_at(55, 1536 + 128 * (i / 2) + 64 * (i % 2)));
+      lines.push_back(target);
+      foreach (hits[i])
+        lines.push_back(hits[i]);
+      warm(lines);
+      repeat (5)
+        void'(lines.pop_back());
+      issue = cycle + 12;
+      invalidate_all(lines, issue);
+      op = new_store(target + 64'(8 * round), SIZE_8, random_data());
+      op.issue_at = issue + longint'(4 * round);
+      store_index = core.push(op);
+      void'(load(va_at(64 + round % 2, 256 + 128 * round), SIZE_8, 0, 0, issue + 8));
+      void'(load(va_at(66 + round % 2, 256 + 128 * round), SIZE_8, 0, 1, issue + 12));
+      for (int i = 0; i < 160; i++)
+        void'(load(hits[2 * ((i / 2) % 2) + i % 2] + 64'(8 * ((i / 4) % 2)), SIZE_8, 0, i % 2,
+                   issue + 16 + longint'(i / 2)));
+      while (!core.status[store_index].retired && errors == 0)
+        step();
+      retired = core.status[store_index].retire_cycle;
+      while (!rob_sq_empty && errors == 0) begin
+        step();
+        if (cycle > retired + 64) begin
+          fail("a retired store to an E line did not drain within 64 cycles during a stream of invalidations");
+          break;
+        end
+      end
+      if (cycle - retired > longest)
+        longest = cycle - retired;
+      if (l2.idle())
+        note("bank_conflicts: the invalidation stream ended before the drain");
+      wait_quiet("invalidation stream");
+    end
+    note($sformatf("bank_conflicts: drains left within %0d cycles of their retirement", longest));
+  endtask
+
+  // first DTLB wake at or after the miss answer of an operation, or -1
+  function automatic longint wake_after(int op);
+    foreach (dtlb.wakes[i])
+      if (dtlb.wakes[i] >= core.status[op].miss_answer)
+        return dtlb.wakes[i];
+    return -1;
+  endfunction
+
+  // A load that has retried three times goes ahead of new row read-modify-writes. Three lost rounds
+  // of about six cycles leave most of the 100-cycle bound for data bank conflicts, while a starved load
+  // would wait for the end of the 48 invalidations. The loads also miss in the DTLB first, so each
+  // one that then hits must return within 50 cycles of its wake.
+  task automatic replay_under_row_rmw_stream();
+    logic [63:0] lines[$];
+    logic [63:0] targets[$];
+    int loads[$];
+    longint issue;
+    longint longest;
+
+    note("bank_conflicts: replay_under_row_rmw_stream, loads of tag bank 0 during invalidations, drains, claims and installs");
+    longest = 0;
+    for (int round = 0; round < 4; round++) begin
+      stream_lines(56, 48, lines);
+      targets.delete();
+      for (int i = 0; i < 8; i++)
+        targets.push_back(va_at(53 + i % 2, 2048 + 128 * i + 16 * round));
+      foreach (targets[i])
+        lines.push_back(targets[i]);
+      warm(lines);
+      repeat (8)
+        void'(lines.pop_back());
+      issue = cycle + 12;
+      invalidate_all(lines, issue);
+      for (int i = 0; i < 4; i++)
+        void'(store(targets[i] + 64'(8 * (round % 2)), SIZE_8, random_data(), issue + longint'(2 * i)));
+      for (int i = 0; i < 4; i++)
+        void'(load(va_at(64 + i, 384 + 128 * round), SIZE_8, 0, i % 2, issue + longint'(3 * i)));
+      loads.delete();
+      dtlb.evict(VPN_BASE + 52'(53), 16 + 8 * round);
+      for (int i = 0; i < 8; i++)
+        loads.push_back(load(targets[4 + i % 4] + 64'(8 * ((i / 4) % 2)), SIZE_8, 0, i % 2, issue + 4 + longint'(3 * i)));
+      foreach (loads[i])
+        wait_completed(loads[i], 3000);
+      if (l2.idle())
+        note("bank_conflicts: the invalidation stream ended before the last load returned");
+      foreach (loads[i]) begin
+        longint latency;
+        longint woken;
+        latency = core.status[loads[i]].complete_cycle - core.status[loads[i]].issue_cycle;
+        if (latency > longest)
+          longest = latency;
+        if (latency > 100)
+          fail($sformatf("load %0d of tag bank 0 returned %0d cycles after its issue during the row read-modify-write stream",
+                         loads[i], latency));
+        woken = wake_after(loads[i]);
+        if (core.status[loads[i]].missed && (woken < 0 || core.status[loads[i]].complete_cycle > woken + 50))
+          fail($sformatf("load %0d missed in the DTLB in cycle %0d and returned in cycle %0d, after the wake in cycle %0d",
+                         loads[i], core.status[loads[i]].miss_answer, core.status[loads[i]].complete_cycle, woken));
+      end
+      wait_quiet("row read-modify-write stream");
+    end
+    note($sformatf("bank_conflicts: the slowest load returned %0d cycles after its issue", longest));
+  endtask
+
+  // Every load woken by dtlb_wake that then hits returns within 50 cycles of the wake, also when twelve
+  // of them wake together in one tag bank during a stream of row read-modify-writes.
+  task automatic woken_loads_under_stream();
+    logic [63:0] lines[$];
+    logic [63:0] targets[$];
+    int loads[$];
+    longint issue;
+    longint slowest;
+
+    note("bank_conflicts: twelve loads of tag bank 0 woken together during a stream of row read-modify-writes");
+    slowest = 0;
+    for (int round = 0; round < 4; round++) begin
+      stream_lines(56, 48, lines);
+      targets.delete();
+      for (int i = 0; i < 8; i++)
+        targets.push_back(va_at(53 + i % 2, 2048 + 128 * i + 16 * round + 1024));
+      foreach (targets[i])
+        lines.push_back(targets[i]);
+      warm(lines);
+      repeat (8)
+        void'(lines.pop_back());
+      issue = cycle + 12;
+      invalidate_all(lines, issue);
+      for (int i = 0; i < 4; i++)
+        void'(store(targets[i] + 64'(8 * (round % 2)), SIZE_8, random_data(), issue + longint'(2 * i)));
+      for (int i = 0; i < 4; i++)
+        void'(load(va_at(64 + i, 640 + 128 * round), SIZE_8, 0, i % 2, issue + longint'(3 * i)));
+      loads.delete();
+      dtlb.evict(VPN_BASE + 52'(53), 16 + 8 * round);
+      for (int i = 0; i < 24; i++)
+        loads.push_back(load(targets[4 + i % 4] + 64'(8 * ((i / 4) % 2)), SIZE_8, 0, i % 2, issue + 4 + longint'(i)));
+      foreach (loads[i])
+        wait_completed(loads[i], 3000);
+      foreach (loads[i]) begin
+        longint woken;
+        woken = wake_after(loads[i]);
+        if (!core.status[loads[i]].missed)
+          continue;
+        if (woken >= 0 && core.status[loads[i]].complete_cycle - woken > slowest)
+          slowest = core.status[loads[i]].complete_cycle - woken;
+        if (woken < 0 || core.status[loads[i]].complete_cycle > woken + 50)
+          fail($sformatf("load %0d missed in the DTLB in cycle %0d and returned in cycle %0d, after the wake in cycle %0d",
+                         loads[i], core.status[loads[i]].miss_answer, core.status[loads[i]].complete_cycle, woken));
+      end
+      wait_quiet("woken loads under the stream");
+    end
+    note($sformatf("bank_conflicts: the slowest woken load returned %0d cycles after its wake", slowest));
+  endtask
+
+  // A flushed load never compares again, so a hold that its losses started in the tag bank must end by
+  // itself. Sweep the flush over the load's first 20 cycles while invalidations stream through its bank.
+  task automatic flushed_loads_under_stream();
+    logic [63:0] lines[$];
+    logic [63:0] hits[$];
+    longint issue;
+
+    note("bank_conflicts: a load of tag bank 0 flushed 4 to 23 cycles after allocation while it loses to a stream of row read-modify-writes");
+    hits.delete();
+    for (int i = 0; i < 2; i++)
+      hits.push_back(va_at(55, 2048 + 128 * i));
+    for (int delay = 4; delay < 24; delay++) begin
+      int index;
+      logic [63:0] target;
+      stream_lines(56 + 8 * (delay % 2), 16, lines);
+      target = va_at(54, 2048 + 128 * (delay / 2) + 16 * (delay % 4));
+      lines.push_back(target);
+      foreach (hits[i])
+        lines.push_back(hits[i]);
+      warm(lines);
+      repeat (3)
+        void'(lines.pop_back());
+      issue = cycle + 8;
+      invalidate_all(lines, issue);
+      for (int i = 0; i < 48; i++)
+        void'(load(hits[i % 2] + 64'(8 * ((i / 2) % 2)), SIZE_8, 0, 0, issue + longint'(i)));
+      index = load(target, SIZE_8, 0, 1, issue + 2);
+      core.program_ops[index].wrong_path = 1;
+      core.program_ops[index].flush_delay = delay;
+      void'(load(hits[1], SIZE_8, 0, -1, issue + 2));
+      wait_quiet("flushed load under the stream");
+    end
+  endtask
+
   task automatic test_bank_conflicts();
     logic [63:0] lines[$];
     int store_index;
@@ -1106,8 +1473,7 @@ module lsu_tb;
     end
     wait_quiet("tag bank conflicts");
 
-    // Run 1,500 cycles of hits rather than the specification's 10,000, to keep the run within its time budget.
-    note("bank_conflicts: a retired store drains under 1,500 cycles of hits on its bank");
+    note("bank_conflicts: a retired store drains under 10,000 cycles of hits on its bank");
     issue = cycle + 20;
     begin
       operation_t op;
@@ -1115,7 +1481,7 @@ module lsu_tb;
       op.issue_at = issue - 8;
       store_index = core.push(op);
     end
-    for (int i = 0; i < 3000; i++)
+    for (int i = 0; i < 20000; i++)
       void'(load(lines[1 + (i / 2) % 15] + 64'(16 + 8 * (i % 2)), SIZE_8, 0, i % 2, issue + longint'(i / 2)));
     l2.external_claim(line_of(va_at(52, 512)), issue + 300);
     while (!core.status[store_index].retired && errors == 0)
@@ -1130,6 +1496,11 @@ module lsu_tb;
     end
     note($sformatf("bank_conflicts: rob_sq_empty %0d cycles after the store retired", cycle - retired));
     wait_quiet("spin loop", 30000);
+
+    drain_under_invalidation_stream();
+    flushed_loads_under_stream();
+    replay_under_row_rmw_stream();
+    woken_loads_under_stream();
   endtask
 
   // faults and DTLB misses
@@ -1163,6 +1534,44 @@ module lsu_tb;
     endcase
     return core.push(op);
   endfunction
+
+  // A load or store that misses in the DTLB keeps its virtual page in its queue entry, so use every entry.
+  task automatic dtlb_miss_every_entry();
+    logic [51:0] page;
+
+    page = VPN_BASE + 52'(PAGES + 9);
+    map_page(page, default_ppn(page), 12);
+    note("faults: loads that miss in the DTLB in every load queue entry, from both pipes");
+    for (int round = 0; round < 8; round++) begin
+      int first;
+      longint issue;
+      dtlb.evict(page, 12);
+      first = int'(core.lq_tail[LQ_PTR_W-2:0]);
+      issue = cycle + 8;
+      for (int i = 0; i < 8; i++) begin
+        operation_t op;
+        op = new_load({page, 12'(256 * (i % 4) + 64 * round + 8 * (i / 4))}, SIZE_8, i % 2);
+        op.port = (first + i + round / 4) % 2;
+        op.issue_at = issue + longint'(i / 2);
+        void'(core.push(op));
+      end
+      wait_done("load DTLB misses");
+    end
+
+    // 16-byte stores whose tag is written only with permission bit 3
+    note("faults: 16-byte stores that miss in the DTLB at every store queue position");
+    for (int i = 0; i < 2 * SQ_DEPTH; i++) begin
+      operation_t op;
+      logic [63:0] va;
+      va = {page, 12'(2048 + 64 * (i % 16) + 16 * (i / 16))};
+      dtlb.evict(page, 12);
+      op = new_store(va, SIZE_16, random_data(), 1);
+      op.cap_perms[PERM_STORE_CAP] = i % 3 != 0;
+      void'(core.push(op));
+      void'(load(va, SIZE_16));
+      wait_quiet("store DTLB misses");
+    end
+  endtask
 
   task automatic test_faults();
     logic [63:0] va;
@@ -1245,6 +1654,8 @@ module lsu_tb;
       void'(load({page, 12'h0C0}, SIZE_16));
       wait_quiet("load DTLB miss");
     end
+
+    dtlb_miss_every_entry();
 
     note("faults: a walk ending from -2 to +2 cycles around a second miss to the same page");
     for (int distance = -2; distance <= 2; distance++) begin
@@ -1489,6 +1900,114 @@ module lsu_tb;
     check_counters("after the ring reset");
   endtask
 
+  // scan mode, which holds both synchronized resets inactive
+
+  // Switch the trees while clk, ring_clk and scan_clk are all low, so that no tree sees a false edge.
+  task automatic enter_scan_mode();
+    @(negedge ring_clk);
+    scan_clock_on = 1;
+    @(negedge clk);
+    scan_mode = 1;
+    ring.reset_held = 1;
+  endtask
+
+  task automatic leave_scan_mode();
+    @(negedge ring_clk);
+    @(negedge clk);
+    scan_mode = 0;
+    scan_clock_on = 0;
+    scan_clk = 0;
+    ring.reset_held = 0;
+  endtask
+
+  // The scan enable stays 0, because shifting would leave every flop of a netlist arbitrary.
+  task automatic scan_reset_hold(logic [63:0] pool[$]);
+    logic [31:0] value;
+    bit readies;
+
+    note("resets: both resets pulsed in scan mode, which must reset nothing");
+    ring.write_register(RING_CTRL, 32'h5);
+    repeat (4) @(posedge ring_clk);
+    wait_quiet("before scan mode");
+    enter_scan_mode();
+    repeat (4) @(posedge ring_clk);
+    ring.read_register(RING_CTRL, value);
+
+    // pulse both resets for six scan_clk cycles
+    @(negedge ring_clk);
+    rst_n = 0;
+    ring_rst_n = 0;
+    repeat (6) @(negedge ring_clk);
+    rst_n = 1;
+    ring_rst_n = 1;
+    repeat (8) @(posedge ring_clk);
+    ring.read_register(RING_CTRL, value);
+    @(negedge clk);
+    readies = ld0_ready && ld1_ready && st_ready && sd_ready && rob_lq_ready && rob_sq_ready && rob_sq_empty;
+    if (!readies)
+      fail("a ready output fell after both resets pulsed in scan mode");
+
+    // leave scan mode through a reset of both domains, with the functional clocks running
+    note("resets: leaving scan mode through both resets");
+    @(negedge ring_clk);
+    rst_n = 0;
+    ring_rst_n = 0;
+    leave_scan_mode();
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    while (!init_done && errors == 0)
+      step();
+    ring.read_register(RING_CTRL, value);
+    random_traffic(pool, 80, 0);
+    wait_quiet("after scan mode");
+  endtask
+
+  // The L2 shares rst_n, so both ends of every channel restart together and no message from before
+  // the reset is answered after it.
+  task automatic l2_reset_mid_traffic(logic [63:0] pool[$]);
+    int old_pages[4] = '{62, 64, 66, 68};
+    int new_pages[4] = '{54, 56, 58, 70};
+
+    note("resets: l2_reset_mid_traffic, a core reset in each cycle of misses, evictions and invalidations");
+    l2.fill_latency = 16;
+    l2.beat_gap_max = 1;
+    l2.wb_credit_delay = 3;
+    for (int distance = 0; distance < 24; distance++) begin
+      logic [63:0] old_lines[$];
+      longint issue;
+      int offset;
+      offset = 64 * distance;
+      old_lines.delete();
+      foreach (old_pages[way])
+        old_lines.push_back(va_at(old_pages[way], offset));
+      warm(old_lines);
+      foreach (old_lines[i])
+        void'(store(old_lines[i] + 64'(16 * (i % 4)), SIZE_8, random_data()));
+      wait_quiet("dirty set before the reset");
+      issue = cycle + 8;
+      foreach (new_pages[way])
+        void'(load(va_at(new_pages[way], offset), SIZE_8, 0, way % 2, issue + longint'(way / 2)));
+      for (int i = 0; i < 4; i++)
+        void'(load(va_at(71, 128 * i + 64 * (distance % 2)), SIZE_8, 0, -1, issue + 2));
+      l2.external_claim(line_of(pool[distance % pool.size()]), issue + 4);
+      while (cycle < issue + longint'(distance) && errors == 0)
+        step();
+      rst_n = 0;
+      step(4);
+      rst_n = 1;
+      while (!init_done && errors == 0)
+        step();
+      for (int i = 0; i < 8; i++)
+        void'(load(va_at(new_pages[i % 4], offset + 16 * (i / 4)), SIZE_8));
+      wait_quiet("after a reset in mid-traffic");
+    end
+    l2.fill_latency = 8;
+    l2.beat_gap_max = 0;
+    l2.wb_credit_delay = 1;
+  endtask
+
   // a reset of each domain alone in mid-traffic
 
   task automatic test_resets();
@@ -1539,6 +2058,10 @@ module lsu_tb;
     wait_quiet("after the ring reset");
     ring.read_register(RING_SNAPSHOT, value);
     check_counters("after the ring reset");
+
+    l2_reset_mid_traffic(pool);
+    scan_reset_hold(pool);
+    check_counters("after scan mode");
   endtask
 
   initial begin

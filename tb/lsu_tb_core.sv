@@ -137,6 +137,7 @@ module lsu_tb_core
   int lq_owner [LQ_DEPTH];
   int sq_owner [SQ_DEPTH];
   longint lq_released [LQ_DEPTH];
+  longint lq_retired [LQ_DEPTH];
   longint sq_released [SQ_DEPTH];
 
   // knobs
@@ -167,6 +168,8 @@ module lsu_tb_core
   int captured_store [HISTORY];
   logic [VPN_W-1:0] captured_store_vpn [HISTORY];
   bit store_ready_seen [HISTORY];
+  bit store_translated [HISTORY];
+  logic [VPN_W-1:0] store_translated_vpn [HISTORY];
 
   suspect_t suspects[$];
   logic [VPN_W-1:0] removed_pages[$];
@@ -215,6 +218,7 @@ module lsu_tb_core
     for (int i = 0; i < LQ_DEPTH; i++) begin
       lq_owner[i] = -1;
       lq_released[i] = -1;
+      lq_retired[i] = -1;
     end
     for (int i = 0; i < SQ_DEPTH; i++) begin
       sq_owner[i] = -1;
@@ -236,6 +240,8 @@ module lsu_tb_core
       captured_store[h] = -1;
       captured_store_vpn[h] = '0;
       store_ready_seen[h] = 0;
+      store_translated[h] = 0;
+      store_translated_vpn[h] = '0;
     end
     suspects.delete();
     removed_pages.delete();
@@ -397,6 +403,7 @@ module lsu_tb_core
                        status[op].pa, program_ops[op].size, status[op].issue_cycle, status[op].complete_cycle, problem));
       lq_owner[lq_slot(status[op].lq_ptr)] = -1;
       lq_released[lq_slot(status[op].lq_ptr)] = cycle;
+      lq_retired[lq_slot(status[op].lq_ptr)] = cycle;
       loads_retired++;
     end else begin
       retire_store(status[op].pa, program_ops[op].size, program_ops[op].data,
@@ -497,6 +504,9 @@ module lsu_tb_core
       if (cycle != status[op].issue_cycle + 5)
         fail($sformatf("store %0d faulted in the address unit but reported %0d cycles after its issue", op,
                        cycle - status[op].issue_cycle));
+    end else if (status[op].missed) begin
+      if (!store_translated[int'((cycle - 3) % HISTORY)] || store_translated_vpn[int'((cycle - 3) % HISTORY)] != status[op].va[63:12])
+        fail($sformatf("store %0d reported without a translating lookup of its page three cycles before", op));
     end else if (status[op].dtlb == DTLB_HIT || status[op].dtlb == DTLB_FAULT) begin
       if (cycle != status[op].lookup_cycle + 3)
         fail($sformatf("store %0d reported %0d cycles after its translating lookup", op, cycle - status[op].lookup_cycle));
@@ -508,14 +518,13 @@ module lsu_tb_core
 
   // look for an invalidation, eviction or upgrade of a line
   function automatic bit line_event(logic [LINE_W-1:0] line, longint from, longint to);
-    if (lsu_tb.l2.invalidated.exists(line) && lsu_tb.l2.invalidated[line] >= from && lsu_tb.l2.invalidated[line] <= to)
-      return 1;
-    if (lsu_tb.l2.evicted.exists(line) && lsu_tb.l2.evicted[line] >= from && lsu_tb.l2.evicted[line] <= to)
-      return 1;
-
-    // an upgrade claims the shared copy of its own line
-    if (lsu_tb.l2.upgraded.exists(line) && lsu_tb.l2.upgraded[line] >= from && lsu_tb.l2.upgraded[line] <= to)
-      return 1;
+    longint events[$];
+    if (!lsu_tb.l2.line_events.exists(line))
+      return 0;
+    events = lsu_tb.l2.line_events[line];
+    foreach (events[i])
+      if (events[i] >= from && events[i] <= to)
+        return 1;
     return 0;
   endfunction
 
@@ -529,6 +538,14 @@ module lsu_tb_core
     if (op < 0) begin
       if (!released_now_lq(rob_violation_lq_index))
         fail($sformatf("rob_violation names load queue entry %0d, which holds no unretired load", rob_violation_lq_index));
+
+      // A younger flagged load is not reported again, so flush from the oldest load still in the window.
+      if (lq_retired[lq_slot(rob_violation_lq_index)] == cycle)
+        foreach (window[i])
+          if (!program_ops[window[i]].is_store) begin
+            request_flush(window[i], window[i]);
+            break;
+          end
       return;
     end
     if (!status[op].completed) begin
@@ -591,7 +608,7 @@ module lsu_tb_core
     end
   endfunction
 
-  // A load removed by a flush in the last few cycles may still send the lookup of its replay.
+  // A load or store removed by a flush in the last few cycles may still send the lookup of its replay or retry.
   function automatic bit recently_removed(logic [VPN_W-1:0] page);
     while (removed_cycles.size() > 0 && removed_cycles[0] + 4 < cycle) begin
       void'(removed_cycles.pop_front());
@@ -615,6 +632,8 @@ module lsu_tb_core
   function automatic void check_lookups();
     int slot;
     slot = int'((cycle - 2) % HISTORY);
+    store_translated[int'(cycle % HISTORY)] = lsu_tb.dtlb.seen_valid[2] && lsu_tb.dtlb.answer[2] != DTLB_MISS;
+    store_translated_vpn[int'(cycle % HISTORY)] = lsu_tb.dtlb.seen_vpn[2];
     for (int port = 0; port < 2; port++) begin
       int op;
       op = captured_load[port][slot];
@@ -631,13 +650,16 @@ module lsu_tb_core
       end else if (lsu_tb.dtlb.seen_valid[port]) begin
         bit known;
         known = 0;
-        for (int pass = 0; pass < 2 && !known; pass++)
+        // Loads that missed on one page replay in an order the bench cannot see, so the last pass
+        // takes any waiting load that has missed on the page.
+        for (int pass = 0; pass < 3 && !known; pass++)
           foreach (window[i]) begin
             int candidate;
             candidate = window[i];
             if (!program_ops[candidate].is_store && status[candidate].issued && !status[candidate].completed
-                && status[candidate].dtlb == DTLB_MISS && status[candidate].va[63:12] == lsu_tb.dtlb.seen_vpn[port]
-                && (pass == 1 || woken(candidate))) begin
+                && (status[candidate].dtlb == DTLB_MISS || (pass == 2 && status[candidate].missed))
+                && status[candidate].va[63:12] == lsu_tb.dtlb.seen_vpn[port]
+                && (pass > 0 || woken(candidate))) begin
               known = 1;
               note_lookup(candidate, lsu_tb.dtlb.answer[port]);
               break;
@@ -663,18 +685,22 @@ module lsu_tb_core
       end else if (lsu_tb.dtlb.seen_valid[2]) begin
         int retry;
         retry = -1;
-        foreach (window[i]) begin
-          int candidate;
-          candidate = window[i];
-          if (program_ops[candidate].is_store && status[candidate].issued && !status[candidate].completed
-              && status[candidate].dtlb == DTLB_MISS && status[candidate].va[63:12] == lsu_tb.dtlb.seen_vpn[2]
-              && woken(candidate)) begin
-            retry = candidate;
-            break;
+
+        // Stores that missed on one page retry in an order the bench cannot see, so the second pass
+        // takes any waiting store that has missed on the page.
+        for (int pass = 0; pass < 2 && retry < 0; pass++)
+          foreach (window[i]) begin
+            int candidate;
+            candidate = window[i];
+            if (program_ops[candidate].is_store && status[candidate].issued && !status[candidate].completed
+                && (pass == 0 ? status[candidate].dtlb == DTLB_MISS && woken(candidate) : status[candidate].missed)
+                && status[candidate].va[63:12] == lsu_tb.dtlb.seen_vpn[2]) begin
+              retry = candidate;
+              break;
+            end
           end
-        end
         if (retry < 0) begin
-          if (op < 0 || captured_store_vpn[slot] != lsu_tb.dtlb.seen_vpn[2])
+          if ((op < 0 || captured_store_vpn[slot] != lsu_tb.dtlb.seen_vpn[2]) && !recently_removed(lsu_tb.dtlb.seen_vpn[2]))
             fail($sformatf("dtlb_req2 for page %h, but no store that missed on it has seen a dtlb_wake since",
                            lsu_tb.dtlb.seen_vpn[2]));
         end else begin

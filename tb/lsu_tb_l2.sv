@@ -76,8 +76,9 @@ module lsu_tb_l2
   logic [1:0] directory [logic [LINE_W-1:0]];
   longint last_beat_credit [logic [LINE_W-1:0]];
   longint evicted [logic [LINE_W-1:0]];
-  longint invalidated [logic [LINE_W-1:0]];
-  longint upgraded [logic [LINE_W-1:0]];
+
+  // every eviction, invalidation and upgrade of a line, for explaining violation reports
+  longint line_events [logic [LINE_W-1:0]][$];
 
   // requests and fills
   request_t requests[$];
@@ -343,6 +344,7 @@ module lsu_tb_l2
         take_line(line, $sformatf("dirty eviction of line %h", line));
         directory[line] = STATE_I;
         evicted[line] = cycle;
+        line_events[line].push_back(cycle);
       end
       WB_CLEAN: begin
         count_clean++;
@@ -351,6 +353,7 @@ module lsu_tb_l2
         check_l2_line(line, $sformatf("clean eviction of line %h", line));
         directory[line] = STATE_I;
         evicted[line] = cycle;
+        line_events[line].push_back(cycle);
       end
       WB_INV_DATA, WB_INV_ACK: begin
         if (wb_open_kind == WB_INV_DATA)
@@ -444,11 +447,15 @@ module lsu_tb_l2
       if (evicted.exists(req_addr)
           && (wb_full_start < cycle ? wb_full_start : wb_full_start_before) <= evicted[req_addr])
         fail($sformatf("request for line %h before every l2_wb credit of its eviction came back", req_addr));
-      if (state != STATE_I && !(req_kind == REQ_GETM && state == STATE_S))
+
+      // A request may overtake the acknowledgement of its line's invalidation, and then waits for it.
+      if (state != STATE_I && !(req_kind == REQ_GETM && state == STATE_S) && pending_index(req_addr) < 0)
         fail($sformatf("request kind %0d for line %h, which the cache holds in state %0d", req_kind, req_addr, state));
       trace($sformatf("l2 request kind %0d line %h mshr %0d", req_kind, req_addr, req_mshr));
+
+      // An upgrade claims the shared copy of its own line, which flags loads as an eviction does.
       if (req_kind == REQ_GETM && state == STATE_S)
-        upgraded[req_addr] = cycle;
+        line_events[req_addr].push_back(cycle);
       request.line = req_addr;
       request.kind = req_kind;
       request.mshr = req_mshr;
@@ -494,6 +501,19 @@ module lsu_tb_l2
     end
   endfunction
 
+  // take a request and start its fill
+  function automatic void start_fill(int pick, longint now);
+    fill_request = requests[pick];
+    requests.delete(pick);
+    fill_active = 1;
+    fill_next_beat = 0;
+    fill_next_cycle = now;
+    if (fill_request.kind == REQ_GETM)
+      fill_grant = STATE_M;
+    else
+      fill_grant = gets_grant;
+  endfunction
+
   // plan the outputs of the next cycle
   function automatic void plan();
     longint now;
@@ -523,20 +543,14 @@ module lsu_tb_l2
     wb_full_planned = lsu_wb_credits == WB_CREDITS;
 
     // send fills one at a time, in request order unless told otherwise
+    // A request for a line whose invalidation is not yet acknowledged waits for the acknowledgement.
     if (!fill_active && requests.size() > 0 && requests[0].arrived + longint'(fill_latency) <= now) begin
-      int pick;
-      pick = 0;
-      if (fills_out_of_order)
-        pick = random_between(0, requests.size() - 1);
-      fill_request = requests[pick];
-      requests.delete(pick);
-      fill_active = 1;
-      fill_next_beat = 0;
-      fill_next_cycle = now;
-      if (fill_request.kind == REQ_GETM)
-        fill_grant = STATE_M;
-      else
-        fill_grant = gets_grant;
+      int ready[$];
+      foreach (requests[i])
+        if (pending_index(requests[i].line) < 0)
+          ready.push_back(i);
+      if (ready.size() > 0)
+        start_fill(fills_out_of_order ? ready[random_between(0, ready.size() - 1)] : ready[0], now);
     end
     if (fill_active && fill_next_cycle <= now && fill_credits > 0) begin
       logic [47:4] granule;
@@ -597,7 +611,7 @@ module lsu_tb_l2
         inv_sent_cycle.push_back(now);
         inv_hold_start.push_back(now);
         inv_credit_line.push_back(line);
-        invalidated[line] = now;
+        line_events[line].push_back(now);
         trace($sformatf("l2 invalidation kind %0d line %h", invalidation.kind, line));
         next_inv_valid = 1;
         next_inv_kind = invalidation.kind;

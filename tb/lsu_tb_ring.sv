@@ -51,6 +51,8 @@ module lsu_tb_ring
   int unanswered;
   int passed;
 
+  // set in scan mode, which holds the node's reset inactive
+  bit reset_held;
 
   initial begin
     driven = '{default: 0};
@@ -68,6 +70,7 @@ module lsu_tb_ring
     answered = 0;
     unanswered = 0;
     passed = 0;
+    reset_held = 0;
     in_valid = 0;
     in_write = 0;
     in_ack = 0;
@@ -139,7 +142,7 @@ module lsu_tb_ring
       check_output();
 
     // track the node's reset, with three uncertain edges after each change
-    if (!ring_rst_n) begin
+    if (!ring_rst_n && !reset_held) begin
       reset_edges++;
       edges_since_rise = 0;
       answer_optional = reset_edges <= 3;
