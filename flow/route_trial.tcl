@@ -8,9 +8,10 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 
-# route
+# Route every net but the clocks, which have no tree yet and would hold
+# the router for most of an hour with a few thousand sinks each.
 file delete -force $::env(REPORTS_DIR)/route_trial_overflow.rpt
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -skip_large_fanout_nets 200 \
   -congestion_report_file $::env(REPORTS_DIR)/route_trial_overflow.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -55,9 +56,11 @@ foreach {left right} $data_banks {
 # Add up each region's wire length on the horizontal and the vertical
 # layers, against the raw tracks that cross it.
 set tech [ord::get_db_tech]
+set bottom_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set layers {}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom_level && [$layer getRoutingLevel] <= $top_level} {
     dict set layers [$layer getName] [list [$layer getDirection] [expr {[$layer getPitch] / $dbu}]]
   }
 }
@@ -106,6 +109,7 @@ if {[file exists $overflow_file]} {
 
 # report each region
 set report [open $::env(REPORTS_DIR)/route_trial.txt w]
+puts $report "# made by flow/route_trial.tcl"
 set line [format "%-30s %12s %12s %9s" region horizontal_pct vertical_pct overflow]
 puts $report $line
 puts $line

@@ -38,6 +38,7 @@ proc count_module {module} {
 
 # walk the instances two levels down
 set report [open $::env(REPORTS_DIR)/synth_modules.txt w]
+puts $report "# made by flow/synth_report.tcl"
 set line [format "%-44s %-28s %8s %7s %10s" instance module cells flops area_um2]
 puts $report $line
 puts $line

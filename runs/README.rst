@@ -15,6 +15,10 @@ routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 | `first_placement`_     | detailed placement  | -156.9   | -9,279.5  |      |          |     | 11,842    |
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
+| `second_placement`_    | detailed placement  | -232.7   | -22,600.9 |      |          |     | 11,874    |
++------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
+| `flow_ci`_             | global placement    |          |           |      |          |     |           |
++------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 | `timing_driven`_       | trial global route  | -7.0     | -24.8     |      | 0        |     | 12,204    |
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 
@@ -22,4 +26,6 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
+.. _second_placement: second_placement.rst
+.. _flow_ci: flow_ci.rst
 .. _timing_driven: timing_driven_placement.rst

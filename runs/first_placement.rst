@@ -10,8 +10,8 @@ stage replaced 11,766 flops and kept the 7 synchronizer first stages.
 ``check_floorplan`` passed on the placed design, with 55.98% utilization at the
 start of placement and an aspect of 1.299.
 
-Timing-driven global placement
-------------------------------
+Global placement for wire length
+--------------------------------
 
 The first attempt ran ``global_placement -timing_driven``. Its second timing
 pass reworks buffers net by net, and after 20 minutes it had done 21,300 of
@@ -20,8 +20,11 @@ pass reworks buffers net by net, and after 20 minutes it had done 21,300 of
     Iteration |   Area    | Removed | Inserted |   Pins
         21300 |     -0.6% |    3105 |      907 |     50044
 
-It was stopped. Global placement now places for wire length alone (2.5
-minutes), and setup is repaired once the cells are legal.
+It was stopped, and this run placed for wire length alone (2.5 minutes), with
+setup repaired once the cells were legal. The timing-driven placement, run to
+its end in `timing_driven_placement <timing_driven_placement.rst>`_, took 35
+minutes and left -7.0 ps after repair, so ``make place`` places timing-driven
+and only CI places for wire length.
 
 Placed timing
 -------------
