@@ -38,16 +38,26 @@ and are estimates.
 ## Status
 
 Nothing is signed off. The trial netlist is placed: the RTL, bench, protocol models,
-constraints and the flow through detailed placement are in place, and the bench's
-eleven runs pass. Open, each listed in `signoff/pending` with its figure or in
-`doc/design_review.rst`:
+constraints and the flow through detailed placement are in place. Open, each listed
+in `signoff/pending` with its figure or in `doc/design_review.rst`:
 
-- Mutants: the bench catches fewer mutants than the bar.
-- The random run passes at seed 1, but a sweep over seeds 1 to 140 failed 43 seeds,
-  40 of them on limits of the bench's own models (eviction history, lookup
-  bookkeeping in a flush cycle) and 3 on finding R23, whose fix is a rule for the
-  reorder buffer that the bench does not model yet.
-- Clock tree, routing, GDS, power, IR drop and the full sign-off have not run.
+- Ten of the bench's eleven runs pass. In `test=bank_conflicts` a load woken by
+  `dtlb_wake` while twelve woken loads compete with a stream of row
+  read-modify-writes returns 52 cycles after the wake, against the interface's 50.
+  While a run fails, the mutant check cannot run; at the last passing bench it
+  caught 21 of 30 mutants, under the bar of 26.
+- `SQ_DEPTH` is 16 in the RTL. Depth 12 comes nearest the planned size and is
+  chosen (`runs/first_synthesis.rst`), but at depth 12 the random run stops on a
+  known limit of the bench's lookup bookkeeping in a flush cycle, so the change
+  waits for that fix.
+- A sweep of the random run over seeds 1 to 140 failed 43 seeds, 40 on limits of
+  the bench's own models (eviction history, lookup bookkeeping in a flush cycle)
+  and 3 on finding R23, whose fix is a rule for the reorder buffer that the bench
+  does not model yet.
+- The placed timing comes from a timing-driven run of the flow before its scripts
+  were committed; CI places for wire length only.
+- Clock tree, scan stitching, routing, GDS, power, IR drop and the full sign-off
+  have not run.
 
 ## Tools
 
