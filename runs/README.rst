@@ -21,6 +21,8 @@ routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 | `timing_driven`_       | trial global route  | -7.0     | -24.8     |      | 0        |     | 12,204    |
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
+| `third_placement`_     | detailed placement  | -4.4     | -11.5     |      |          |     |           |
++------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.
 
@@ -29,3 +31,4 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _second_placement: second_placement.rst
 .. _flow_ci: flow_ci.rst
 .. _timing_driven: timing_driven_placement.rst
+.. _third_placement: third_placement.rst

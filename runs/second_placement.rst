@@ -55,9 +55,10 @@ through the load queue's overlap and oldest-flag pick::
 ``rob_lq_ready`` still fails by 171.8 ps. Its port wire is now short, so what
 is left is the logic behind an input that arrives at half the period. The
 ``l2_wb_data`` outputs leave through a multiplexer after the ``l2_wb_beat``
-register rather than from flops, and miss their 40% budget. These are RTL
-changes: a register stage in the violation report, a registered
-``rob_lq_ready`` decision, and output flops on ``l2_wb_data``.
+register rather than from flops, and miss their 40% budget. Timing-driven
+placement of the next netlist closed all of these to within 5 ps
+(`third_placement <third_placement.rst>`_), so no RTL change follows from this
+run.
 
 Not run: the clock tree, hold, and shift-mode timing. The trial global route of
 this placement did not finish in 46 minutes, with the unbuffered clock nets in

@@ -18,7 +18,7 @@ the run records in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -7.0 ps, TNS -24.8 ps, ideal clocks | `runs/timing_driven_placement.rst` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -4.4 ps, TNS -11.5 ps, ideal clocks (commit b609a9f) | `runs/third_placement.rst` |
 | Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not yet run | |
 | Core clock after ECO | 850 MHz (1.1765 ns) | not yet run | |
 | Hold at FF | no violation | not yet run (no clock tree yet) | |
@@ -31,8 +31,7 @@ the run records in `runs/`.
 | Static IR drop per rail | at most 3% | not yet run | |
 | Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 68,248 logic cells at `SQ_DEPTH` 16; depth 12 chosen | `runs/first_synthesis.rst` |
 
-Placed figures come from commit 7602a02's RTL at `SQ_DEPTH` 16, before the depth
-was set to 12. Figures on paths through the SRAMs rest on their typical-only views
+Placed figures are at `SQ_DEPTH` 16, before the depth is set to 12. Figures on paths through the SRAMs rest on their typical-only views
 and are estimates.
 
 ## Status
@@ -54,8 +53,8 @@ in `signoff/pending` with its figure or in `doc/design_review.rst`:
   the bench's own models (eviction history, lookup bookkeeping in a flush cycle)
   and 3 on finding R23, whose fix is a rule for the reorder buffer that the bench
   does not model yet.
-- The placed timing comes from a timing-driven run of the flow before its scripts
-  were committed; CI places for wire length only.
+- CI places for wire length only; the placed timing comes from `make route-trial`,
+  whose placement is timing-driven.
 - Clock tree, scan stitching, routing, GDS, power, IR drop and the full sign-off
   have not run.
 
