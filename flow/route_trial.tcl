@@ -8,18 +8,22 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 
-# Route every net but the clocks, which have no tree yet and would hold
-# the router for most of an hour with a few thousand sinks each.
+# Route every net but the clocks. They have no tree yet, so their
+# thousands of sinks would say nothing about the channels.
 file delete -force $::env(REPORTS_DIR)/route_trial_overflow.rpt
 global_route -allow_congestion -verbose -skip_large_fanout_nets 200 \
   -congestion_report_file $::env(REPORTS_DIR)/route_trial_overflow.rpt
 estimate_parasitics -global_routing
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance
 
 # save the routes
 set segments_file $::env(REPORTS_DIR)/route_trial_segments.txt
 grt::write_segments $segments_file
+write_db $::env(RESULTS_DIR)/4_route_trial.odb
 
 # Name the regions that the plan watches: the free area beside each tag
 # bank's pin edge, the area under the tag banks, and each bank channel.

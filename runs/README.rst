@@ -21,7 +21,7 @@ routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 | `timing_driven`_       | trial global route  | -7.0     | -24.8     |      | 0        |     | 12,204    |
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| `third_placement`_     | detailed placement  | -4.4     | -11.5     |      |          |     |           |
+| `third_placement`_     | trial global route  | -4.4     | -11.5     |      | 0        |     | 11,372    |
 +------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.

@@ -60,6 +60,8 @@ placement of the next netlist closed all of these to within 5 ps
 (`third_placement <third_placement.rst>`_), so no RTL change follows from this
 run.
 
-Not run: the clock tree, hold, and shift-mode timing. The trial global route of
-this placement did not finish in 46 minutes, with the unbuffered clock nets in
-it, and was stopped.
+Not run: the clock tree, hold, and shift-mode timing. Two trial global routes
+of this placement were stopped unfinished, one with the unbuffered clock nets
+after 46 minutes and one without them after 84 minutes, both still in the
+router's first pass. The timing-driven placement of the next run routed in 31
+minutes.

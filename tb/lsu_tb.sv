@@ -611,6 +611,89 @@ module lsu_tb;
       check_counters(name);
   endtask
 
+  // One store per case moves the store queue tail by one, so 32 cases forward from every entry to each pipe.
+  task automatic forward_every_entry();
+    operation_t stores[$];
+    operation_t op;
+
+    note("forwarding: 16-byte forwards from every store queue entry to both pipes");
+    for (int i = 0; i < 2 * SQ_DEPTH; i++) begin
+      logic [63:0] granule;
+      granule = va_at(8 + i % 8, 64 * (i / 8) + 16 * (i % 4));
+      stores.delete();
+      stores.push_back(new_store(granule, SIZE_16, random_data(), i % 3 == 0));
+      op = new_load(granule, SIZE_16);
+      op.port = i / SQ_DEPTH;
+      forward_case("every entry", stores, op, 0, 0, 1);
+    end
+  endtask
+
+  // Two stores allocated in one cycle both take fresh entries, so the second one's data is awaited
+  // even where the entry's last occupant had its data.
+  task automatic store_pairs_with_late_data();
+    operation_t op;
+
+    note("forwarding: pairs of stores allocated together, the second with late data and a contained load");
+    for (int i = 0; i < 2 * SQ_DEPTH + 1; i++) begin
+      logic [63:0] granule;
+      int load_index;
+      int store_index;
+      longint issue;
+      granule = va_at(8 + i % 8, 512 + 64 * ((i / 8) % 8) + 16 * (i % 4));
+      issue = cycle + 12;
+      core.retire_hold = 1;
+      void'(store(granule + 64'(8), SIZE_8, random_data(), issue));
+      if (i != SQ_DEPTH) begin
+        op = new_store(granule, SIZE_8, random_data());
+        op.issue_at = issue;
+        op.data_at = issue + 12;
+        store_index = core.push(op);
+        op = new_load(granule, SIZE_4);
+        op.issue_at = issue + 1;
+        load_index = core.push(op);
+        wait_completed(load_index);
+        if (core.status[load_index].complete_cycle < core.status[store_index].data_cycle + 1)
+          fail("a load forwarded from a store whose data had not arrived");
+      end
+      core.retire_hold = 0;
+      wait_quiet("store pairs");
+    end
+  endtask
+
+  // A load blocked by a partial overlap waits until the store drains, and nothing else wakes it, so
+  // no replay slot may appear while retirement is held. One load per case visits every entry.
+  task automatic blocked_in_every_entry();
+    operation_t op;
+
+    note("forwarding: loads blocked by a partial overlap in every load queue entry, held 40 cycles");
+    for (int i = 0; i < LQ_DEPTH + 2; i++) begin
+      logic [63:0] granule;
+      int load_index;
+      int replays;
+      longint issue;
+      granule = va_at(8 + i % 8, 1024 + 64 * ((i / 8) % 8) + 16 * (i % 4));
+      issue = cycle + 12;
+      core.retire_hold = 1;
+      void'(store(granule, SIZE_4, random_data(), issue));
+      op = new_load(granule, SIZE_8);
+      op.issue_at = issue + 2;
+      op.port = i % 2;
+      load_index = core.push(op);
+      replays = 0;
+      while (cycle < issue + 48 && errors == 0) begin
+        step();
+        if (core.status[load_index].issued && cycle > core.status[load_index].issue_cycle + 6 && (!ld0_ready || !ld1_ready))
+          replays++;
+      end
+      if (replays > 0)
+        fail($sformatf("a load blocked by an older store replayed %0d times before the store drained", replays));
+      core.retire_hold = 0;
+      wait_quiet("blocked loads");
+      expected_blocked++;
+    end
+    check_counters("blocked in every entry");
+  endtask
+
   task automatic test_forwarding();
     operation_t stores[$];
     operation_t op;
@@ -714,6 +797,10 @@ module lsu_tb;
                      core.status[load_index].complete_cycle - core.status[store_index].data_cycle));
       wait_done("store data sweep");
     end
+
+    forward_every_entry();
+    store_pairs_with_late_data();
+    blocked_in_every_entry();
 
     note("forwarding: disabled forwarding blocks a contained load");
     ring.set_control(3'b110);
@@ -950,6 +1037,28 @@ module lsu_tb;
       fail("no request sent with request credits available");
     l2.hold_req_credit = 0;
     wait_done("held request credits");
+
+    // The fifth miss waits for an MSHR, and nothing frees one before the first fill, so no pipe may see
+    // a replay slot until then.
+    note("miss_refill: a fifth miss waits for a free MSHR without replaying");
+    l2.fill_latency = 80;
+    for (int round = 0; round < 2; round++) begin
+      longint issue;
+      int replays;
+      issue = cycle + 12;
+      for (int i = 0; i < 5; i++)
+        void'(load(va_at(34 + 2 * round, 1024 + 64 * i), SIZE_8, 0, i % 2, issue + longint'(i / 2)));
+      replays = 0;
+      while (cycle < issue + 70 && errors == 0) begin
+        step();
+        if (!ld0_ready || !ld1_ready)
+          replays++;
+      end
+      if (replays > 0)
+        fail($sformatf("a load waiting for a free MSHR replayed %0d times before any MSHR was freed", replays));
+      wait_done("fifth miss");
+    end
+    l2.fill_latency = 8;
 
     note("miss_refill: writeback credits held while dirty lines are evicted");
     lines.delete();
@@ -1497,6 +1606,32 @@ module lsu_tb;
     note($sformatf("bank_conflicts: rob_sq_empty %0d cycles after the store retired", cycle - retired));
     wait_quiet("spin loop", 30000);
 
+    // A drain takes its banks from loads only once the head has waited 16 cycles, so until then every
+    // pipe 0 hit on its tag bank goes through and no pipe sees a replay slot.
+    note("bank_conflicts: hits on the drain's banks, which the drain must leave alone for 16 cycles");
+    for (int round = 0; round < 4; round++) begin
+      operation_t op;
+      longint first_replay;
+      issue = cycle + 30;
+      op = new_store(lines[round] + 64'(16 + 8 * (round % 2)), SIZE_8, random_data());
+      op.issue_at = issue;
+      store_index = core.push(op);
+      for (int i = 0; i < 60; i++)
+        void'(load(lines[4 + (i + round) % 12] + 64'(16 + 8 * (i % 2)), SIZE_8, 0, 0, issue - 10 + longint'(i)));
+      while (!core.status[store_index].retired && errors == 0)
+        step();
+      retired = core.status[store_index].retire_cycle;
+      first_replay = -1;
+      while (!rob_sq_empty && errors == 0) begin
+        if (first_replay < 0 && (!ld0_ready || !ld1_ready))
+          first_replay = cycle;
+        step();
+      end
+      if (first_replay >= 0 && first_replay < retired + 16)
+        fail($sformatf("a load lost its bank to a drain %0d cycles after the store retired", first_replay - retired));
+      wait_quiet("drain against pipe 0 hits");
+    end
+
     drain_under_invalidation_stream();
     flushed_loads_under_stream();
     replay_under_row_rmw_stream();
@@ -1535,22 +1670,27 @@ module lsu_tb;
     return core.push(op);
   endfunction
 
-  // A load or store that misses in the DTLB keeps its virtual page in its queue entry, so use every entry.
+  // A load or store that misses in the DTLB keeps its virtual page in its queue entry, so use every entry,
+  // with a page and its complement so that every page bit is written as 0 and as 1.
   task automatic dtlb_miss_every_entry();
+    logic [51:0] pages[2];
     logic [51:0] page;
 
-    page = VPN_BASE + 52'(PAGES + 9);
-    map_page(page, default_ppn(page), 12);
+    pages[0] = VPN_BASE + 52'(PAGES + 9);
+    pages[1] = ~pages[0];
+    foreach (pages[k])
+      map_page(pages[k], default_ppn(pages[k]), 12);
     note("faults: loads that miss in the DTLB in every load queue entry, from both pipes");
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 16; round++) begin
       int first;
       longint issue;
+      page = pages[round / 8];
       dtlb.evict(page, 12);
       first = int'(core.lq_tail[LQ_PTR_W-2:0]);
       issue = cycle + 8;
       for (int i = 0; i < 8; i++) begin
         operation_t op;
-        op = new_load({page, 12'(256 * (i % 4) + 64 * round + 8 * (i / 4))}, SIZE_8, i % 2);
+        op = new_load({page, 12'(256 * (i % 4) + 64 * (round % 8) + 8 * (i / 4))}, SIZE_8, i % 2);
         op.port = (first + i + round / 4) % 2;
         op.issue_at = issue + longint'(i / 2);
         void'(core.push(op));
@@ -1563,6 +1703,7 @@ module lsu_tb;
     for (int i = 0; i < 2 * SQ_DEPTH; i++) begin
       operation_t op;
       logic [63:0] va;
+      page = pages[i % 2];
       va = {page, 12'(2048 + 64 * (i % 16) + 16 * (i / 16))};
       dtlb.evict(page, 12);
       op = new_store(va, SIZE_16, random_data(), 1);
@@ -1571,6 +1712,51 @@ module lsu_tb;
       void'(load(va, SIZE_16));
       wait_quiet("store DTLB misses");
     end
+  endtask
+
+  function automatic logic [63:0] random_distance();
+    return {$urandom(), $urandom()} >> ($urandom() % 64);
+  endfunction
+
+  // Random addresses and bounds over the whole address space carry through every adder stage. Bounds of
+  // exactly the access's bytes also turn a wrong sum into a bounds fault or a lookup of the wrong page.
+  task automatic random_addresses();
+    note("faults: loads and stores at random addresses, with bounds at random distances on either side");
+    for (int i = 0; i < 256; i++) begin
+      logic [51:0] page;
+      logic [11:0] low;
+      logic [63:0] va;
+      logic [64:0] end_byte;
+      logic [63:0] distance;
+      logic [2:0] size;
+      operation_t op;
+      page = {20'($urandom()), $urandom()};
+      if (!page_mapped(page))
+        map_page(page, default_ppn(page));
+      size = 3'(i % 5);
+      low = 12'($urandom()) & ~12'(access_bytes(size) - 1);
+      va = {page, low};
+      end_byte = {1'b0, va} + 65'(access_bytes(size));
+      op = i % 2 ? new_store(va, size, random_data()) : new_load(va, size, 1);
+      op.offset = 12'($urandom());
+      op.base = va - {{52{op.offset[11]}}, op.offset};
+      op.cap_base = va;
+      op.cap_top = end_byte;
+      distance = random_distance();
+      case ((i / 2) % 4)
+        1: begin
+          op.cap_base = distance > va ? 64'd0 : va - distance;
+          op.cap_top = end_byte + 65'(random_distance());
+          if (op.cap_top > TOP_OF_MEMORY)
+            op.cap_top = TOP_OF_MEMORY;
+        end
+        2: op.cap_base = distance >= ~va ? '1 : va + 64'd1 + distance;
+        3: op.cap_top = 65'(distance) >= end_byte ? 65'd0 : end_byte - 65'd1 - 65'(distance);
+        default: ;
+      endcase
+      void'(core.push(op));
+    end
+    wait_quiet("random addresses");
   endtask
 
   task automatic test_faults();
@@ -1656,10 +1842,13 @@ module lsu_tb;
     end
 
     dtlb_miss_every_entry();
+    random_addresses();
 
+    // The 50-cycle bound holds for a load that hits in the cache, so both lines are brought in first.
     note("faults: a walk ending from -2 to +2 cycles around a second miss to the same page");
     for (int distance = -2; distance <= 2; distance++) begin
       logic [51:0] page;
+      logic [63:0] warm_lines[$];
       longint issue;
       int first;
       int second;
@@ -1667,7 +1856,12 @@ module lsu_tb;
       longint woken;
       walk = 12;
       page = VPN_BASE + 52'(PAGES + 6 + distance);
-      map_page(page, default_ppn(page), walk);
+      map_page(page, default_ppn(page));
+      warm_lines.delete();
+      warm_lines.push_back({page, 12'h000});
+      warm_lines.push_back({page, 12'h100});
+      warm(warm_lines);
+      dtlb.evict(page, walk);
       issue = cycle + 12;
       first = load({page, 12'h000}, SIZE_8, 0, 0, issue);
       second = load({page, 12'h100}, SIZE_8, 0, 1, issue + longint'(walk + distance));

@@ -644,7 +644,9 @@ module lsu_tb_core
           note_lookup(op, lsu_tb.dtlb.answer[port]);
         end else if (!op_cap_fault(program_ops[op]))
           fail($sformatf("no dtlb_req%0d two cycles after load %0d was issued", port, op));
-      end else if (op < 0 && load_ready_seen[port][slot] && init_done) begin
+      end else if (op >= 0) begin
+        // The slot held a load that a flush has removed since, and its lookup may still go out.
+      end else if (load_ready_seen[port][slot] && init_done) begin
         if (lsu_tb.dtlb.seen_valid[port] && cycle > 4)
           fail($sformatf("dtlb_req%0d in a cycle whose pipe slot was empty", port));
       end else if (lsu_tb.dtlb.seen_valid[port]) begin
@@ -665,7 +667,7 @@ module lsu_tb_core
               break;
             end
           end
-        if (!known && op < 0 && !recently_removed(lsu_tb.dtlb.seen_vpn[port]))
+        if (!known && !recently_removed(lsu_tb.dtlb.seen_vpn[port]))
           fail($sformatf("dtlb_req%0d for page %h in a replay slot, but no waiting load missed on it", port, lsu_tb.dtlb.seen_vpn[port]));
       end
     end
@@ -682,6 +684,9 @@ module lsu_tb_core
           fail($sformatf("no dtlb_req2 two cycles after store %0d was issued", op));
         else
           status[op].dtlb = DTLB_HIT;
+      end else if (op >= 0) begin
+        if (lsu_tb.dtlb.seen_valid[2] && captured_store_vpn[slot] != lsu_tb.dtlb.seen_vpn[2])
+          fail($sformatf("dtlb_req2 looks up %h for a removed store of page %h", lsu_tb.dtlb.seen_vpn[2], captured_store_vpn[slot]));
       end else if (lsu_tb.dtlb.seen_valid[2]) begin
         int retry;
         retry = -1;
@@ -700,7 +705,7 @@ module lsu_tb_core
             end
           end
         if (retry < 0) begin
-          if ((op < 0 || captured_store_vpn[slot] != lsu_tb.dtlb.seen_vpn[2]) && !recently_removed(lsu_tb.dtlb.seen_vpn[2]))
+          if (!recently_removed(lsu_tb.dtlb.seen_vpn[2]))
             fail($sformatf("dtlb_req2 for page %h, but no store that missed on it has seen a dtlb_wake since",
                            lsu_tb.dtlb.seen_vpn[2]));
         end else begin

@@ -240,6 +240,14 @@ module lsu_tb_l2
     return last_beat_credit.exists(line) && fill_credits_back < last_beat_credit[line];
   endfunction
 
+  // Only the drain asks for ownership, so a GetM names the line of a retired store not yet seen drained.
+  function automatic bit store_waits(logic [LINE_W-1:0] line);
+    for (int i = drained_floor; i < retired_stores.size(); i++)
+      if (retired_stores[i].granule[47:6] == line)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit idle();
     return requests.size() == 0 && !fill_active && externals.size() == 0 && pending.size() == 0 && !wb_open;
   endfunction
@@ -451,6 +459,8 @@ module lsu_tb_l2
       // A request may overtake the acknowledgement of its line's invalidation, and then waits for it.
       if (state != STATE_I && !(req_kind == REQ_GETM && state == STATE_S) && pending_index(req_addr) < 0)
         fail($sformatf("request kind %0d for line %h, which the cache holds in state %0d", req_kind, req_addr, state));
+      if (req_kind == REQ_GETM && !store_waits(req_addr))
+        fail($sformatf("GetM for line %h, which no retired store waits to drain into", req_addr));
       trace($sformatf("l2 request kind %0d line %h mshr %0d", req_kind, req_addr, req_mshr));
 
       // An upgrade claims the shared copy of its own line, which flags loads as an eviction does.
