@@ -27,6 +27,7 @@ signoff:
 include flow/flow.mk
 include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk
+include scripts/own_checks.mk
 
 clean:
 	rm -rf build/*

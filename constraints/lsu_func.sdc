@@ -64,8 +64,8 @@ set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports -fi
 set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" l2_*]
 
 # register ring
-set_input_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports -filter "direction == input" ring_in_*]
-set_input_delay {*}$ring_clock -min 0 [get_ports -filter "direction == input" ring_in_*]
+set_input_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports -filter "direction == input" {ring_in_* ring_node_id*}]
+set_input_delay {*}$ring_clock -min 0 [get_ports -filter "direction == input" {ring_in_* ring_node_id*}]
 set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 

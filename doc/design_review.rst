@@ -8,7 +8,8 @@ specification (or the reason for none), and the testbench run or flow run that
 covers it. A finding stays open until that run exists and passes. Findings R15 to
 R22 were found while the interface and the protocol rules were written, each with
 a failing case worked through in the same way, and R23 by a sweep of the random
-run's seeds. A status of "passes" names the commit at which every run that covers
+run's seeds. R24 to R28 come from a second review of the plan, which worked cases
+through the plan and the requirements without running anything. A status of "passes" names the commit at which every run that covers
 the finding passed.
 
 The testbench runs are ``test=workload``, ``test=forwarding``,
@@ -266,4 +267,63 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        cycle. The load queue keeps reporting the oldest flagged load.
      - ``test=random`` seed sweep; the bench's reorder buffer must follow the
        new rule
+     - open
+   * - R24
+     - high
+     - Dirty line V loses its way to a miss on W in the same set, so the row says I
+       before V's data is in the writeback buffer. A load to V in that window
+       finds neither the row nor the buffer and fetches the L2's old copy, and an
+       invalidation of V finds no copy to return.
+     - The victim counts as held from its claim until the L2 has applied its
+       eviction, for misses, drains and invalidations, as a line in the
+       writeback buffer does.
+     - ``test=miss_refill`` (load to the victim in every cycle of the window),
+       ``test=invalidation`` (invalidation in the same window)
+     - open
+   * - R25
+     - high
+     - A load in LS2 finds its older store without data, and ``sd_`` writes that
+       store while the load is in LS3, before the load queue records the wait.
+       The recorded wait then never ends, and the core hangs once the load is
+       the oldest. A drain in the same window, and a store's DTLB miss answer in
+       the cycle of ``dtlb_wake``, lose their wake-up the same way.
+     - Wake events also apply to requests still in the pipes, so no wait is
+       recorded for an event that has passed. ``dtlb_wake`` wakes loads and
+       stores alike.
+     - ``test=store_load_race`` (data and drain at every cycle offset),
+       ``test=faults`` (store DTLB miss against the wake)
+     - open
+   * - R26
+     - high
+     - Two cores each hold a retired store to line X. The L2 sends each
+       invalidation right behind the other core's last fill beat, and
+       invalidations take the tag bank ahead of drains, so each drain finds I
+       and asks for X again, forever.
+     - An installed line keeps invalidations back until the drain that asked
+       for it has written its store, or for a load miss until a waiting load
+       has made one access or 32 cycles have passed.
+     - ``test=invalidation`` (invalidation behind every last beat, many rounds)
+     - open
+   * - R27
+     - high
+     - Sixteen identical LSUs on one register ring all decode the same
+       addresses, so the first node that a packet reaches answers it for every
+       core, and the other fifteen control registers can't be reached. A bench
+       with one LSU passes.
+     - A static ``ring_node_id[3:0]`` input on the south edge is compared with
+       address bits [7:4]. The integration notes give its tie-off and timing.
+     - ``test=ring`` (two node numbers, packets for other nodes pass)
+     - open
+   * - R28
+     - high
+     - Two cores increment one counter with a load and a store after waiting for
+       ``rob_sq_empty``. After core A's load has returned, core B takes the
+       line, reads the old value and writes; A's drain then regains the line
+       and overwrites B's update. No port holds a line or reports a lost
+       reservation, so the core can't make the pair atomic.
+     - None yet. It needs new ports (a load that takes ownership and holds its
+       line until its store drains or is flushed, and a store-conditional
+       result) and a change to the message model. The specification states
+       that atomics are not atomic between cores until then.
+     - none: a single-LSU bench can't show it, and the ports do not exist
      - open

@@ -58,6 +58,16 @@ so hold it low for at least four cycles of its own clock with the clock running.
 After ``rst_n`` is released, the block clears its tag banks for 64 cycles and
 keeps every ready output at 0 until then.
 
+Register ring
+-------------
+
+Tie ``ring_node_id[3:0]`` on the south edge to the core's number, a different
+constant for each LSU on one ring. The node answers addresses whose upper four
+bits equal it, so on a ring of 16 cores the node of core 5 has its registers at
+0x50 to 0x55. The input is timed like the other ring inputs, against
+``ring_clk``. It may change only while ``ring_rst_n`` is low, because the node
+compares it with every packet's address.
+
 Scan
 ----
 

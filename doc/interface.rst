@@ -562,7 +562,8 @@ cycle with ``rob_flush_valid``.
 Retire a load only after the cycle of its result. Retire a store only after its
 ``stres_`` with fault 0 and its ``sd_`` transfer. A retired store stays in its
 entry until it drains, in program order, and ``rob_sq_empty`` rises once the
-queue has no entry left. Use ``rob_sq_empty`` to sequence atomics and fences. A
+queue has no entry left. Use ``rob_sq_empty`` to sequence fences. It does not make a load and a store
+atomic against other cores (specification, Memory model). A
 retired store that is alone in the queue, whose line the cache holds in E or M,
 drains within 64 cycles of its retirement whatever the load traffic.
 
@@ -812,12 +813,18 @@ Register ring
      - in, out
      - 32
      - write data, or read data once answered
+   * - ``ring_node_id``
+     - in
+     - 4
+     - this node's number on the ring, tied to a constant by the processor
 
 Every packet leaves on ``ring_out_`` one ``ring_clk`` cycle after it arrives on
 ``ring_in_``, unchanged unless this node answers it. The pass-through register has
 no reset, so ``ring_out_`` copies ``ring_in_`` of the previous cycle even during a
-ring reset. The node answers a packet with valid 1, ack 0 and an address from 0x40
-to 0x45, and only outside its reset. The answer sets ack to 1, and for a read puts
+ring reset. The node answers a packet with valid 1, ack 0, address bits [7:4]
+equal to ``ring_node_id`` and address bits [3:0] from 0x0 to 0x5, and only outside
+its reset. Packets for other node numbers, and for offsets 0x6 to 0xF, pass
+unchanged. ``ring_node_id`` must be held constant whenever ``ring_rst_n`` is high. The answer sets ack to 1, and for a read puts
 the register value in data. A write keeps its data. Packets that arrive with ack 1
 pass unchanged. Unused register bits read 0, and writes to them and to read-only
 registers are acknowledged and ignored.
@@ -826,38 +833,38 @@ registers are acknowledged and ignored.
    :header-rows: 1
    :widths: 9 18 8 8 57
 
-   * - Address
+   * - Offset
      - Name
      - Access
      - Reset
      - Content
-   * - 0x40
+   * - 0x0
      - CTRL
      - RW
      - 0x7
      - bit 0 forwarding enable, bit 1 speculative load enable, bit 2 counter enable
-   * - 0x41
+   * - 0x1
      - SNAPSHOT
      - RW
      - 0
      - write (any data): request a snapshot. Read bit 0: 1 when the last requested
        snapshot is complete
-   * - 0x42
+   * - 0x2
      - SQ_FULL_CYCLES
      - RO
      - none
      - cycles after the tag clear in which ``rob_sq_ready`` is 0
-   * - 0x43
+   * - 0x3
      - BLOCKED_FWD
      - RO
      - none
      - blocked forwards
-   * - 0x44
+   * - 0x4
      - FALSE_PARTIAL
      - RO
      - none
      - false partial matches
-   * - 0x45
+   * - 0x5
      - ORDER_CLEARS
      - RO
      - none
@@ -872,8 +879,9 @@ match is a load whose picked store is translated with a different PPN. A load th
 faults or that waits for an older store address is counted in neither. A load
 counts again each time it meets the condition.
 
-To read the counters, write SNAPSHOT, read it until bit 0 is 1, and then read
-0x42 to 0x45. They then hold the four counts of one ``clk`` cycle between your
+The address of a register is ``ring_node_id`` times 16 plus its offset, so node 4
+has CTRL at 0x40. To read the counters, write SNAPSHOT, read it until bit 0 is 1,
+and then read offsets 0x2 to 0x5. They then hold the four counts of one ``clk`` cycle between your
 write and that read. Bit 0 reads 0 after a ring reset until the first snapshot
 has completed, and 0 while one is pending. A write to SNAPSHOT while a snapshot is
 pending is acknowledged and ignored. A counter read before the first snapshot
@@ -950,7 +958,13 @@ Where requests meet
      - the load waits and no request is sent until both are available.
    * - ``sd_`` writes the entry that a load wants to forward from
      - the load forwards in the same or a later round. A load that has found the
-       entry without data wakes when ``sd_`` writes it.
+       entry without data wakes when ``sd_`` writes it, also when the write comes
+       in any cycle between the load's search (LS2) and the load queue's record
+       of the wait.
+   * - the store that a load must wait for drains while the load is still in
+       its pipe
+     - the load wakes as if the drain had come after the load queue recorded the
+       wait, and never waits for an event that has already passed.
 
 .. list-table:: Stores against younger loads
    :header-rows: 1
@@ -1042,6 +1056,20 @@ Where requests meet
    * - loads and drains to a claimed victim while fill beats arrive
      - the claimed way never hits. A load to the old line misses and returns the
        old line's data after it is fetched again, and never the new line's bytes.
+   * - a miss, a drain or an invalidation of a dirty victim between its claim
+       and its copy into the writeback buffer
+     - the victim counts as held from its claim until the L2 has applied its
+       eviction, as a line in the writeback buffer does. A request for it waits
+       until the writeback buffer is released, so the load returns the evicted
+       bytes. An invalidation of it is answered after the eviction has been
+       sent, as kind 3.
+   * - an invalidation of a line right behind the last fill beat of a miss
+       that a drain or a load is waiting for
+     - the installed line keeps the invalidation back until the waiting drain
+       has written its store, or, for a load miss, until a waiting load has made
+       one access to it or 32 cycles have passed. A drain that waits for its GetM therefore writes its store before
+       another core can take the line, and two cores that write one line take
+       turns instead of taking it from each other forever.
    * - the victim claim and returned loads to the victim line
      - the claim searches the load queue by line as an invalidation does, so
        returned and unretired loads to the victim are flagged, including loads
@@ -1087,8 +1115,8 @@ Where requests meet
        and the counter registers read the last snapshot. A snapshot pending when
        the reset begins completes, with counts from before or after the clear.
    * - ``ring_rst_n`` low in mid-traffic
-     - packets keep passing with one cycle of delay, and packets to 0x40 to 0x45
-       pass unanswered with ack 0. CTRL returns to 0x7, so the core sees every
+     - packets keep passing with one cycle of delay, and packets to this node's
+       registers pass unanswered with ack 0. CTRL returns to 0x7, so the core sees every
        enable set two to four ``clk`` cycles later. A pending snapshot is
        abandoned. Core traffic continues.
    * - a ring packet in the first cycles after ``ring_rst_n`` rises

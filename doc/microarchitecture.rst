@@ -470,21 +470,22 @@ the credit of a fill's last beat, which waits for the install's row write.
 Register ring
 -------------
 
-The node answers addresses 0x40 to 0x45 and passes every other packet on unchanged
+The node answers offsets 0x0 to 0x5 of its own address block, whose upper four
+address bits equal ``ring_node_id``, and passes every other packet on unchanged
 after one ``ring_clk`` cycle. An answered packet leaves with ``ack`` 1 (and read
 data for a read). Packets that already carry ``ack`` 1 pass unchanged.
 
 ======= ================ ====== ======= ========================================================
-Address Name             Access Reset   Content
+Offset  Name             Access Reset   Content
 ======= ================ ====== ======= ========================================================
-0x40    CTRL             RW     0x7     bit 0 forwarding enable, bit 1 speculative load enable,
+0x0     CTRL             RW     0x7     bit 0 forwarding enable, bit 1 speculative load enable,
                                         bit 2 counter enable
-0x41    SNAPSHOT         RW     0       write: request a snapshot; read bit 0: the holding
+0x1     SNAPSHOT         RW     0       write: request a snapshot; read bit 0: the holding
                                         register holds the snapshot of the last request
-0x42    SQ_FULL_CYCLES   RO     none    cycles with ``rob_sq_ready`` low, from the snapshot
-0x43    BLOCKED_FWD      RO     none    blocked forwards
-0x44    FALSE_PARTIAL    RO     none    false partial matches
-0x45    ORDER_CLEARS     RO     none    ``rob_violation_`` pulses
+0x2     SQ_FULL_CYCLES   RO     none    cycles with ``rob_sq_ready`` low, from the snapshot
+0x3     BLOCKED_FWD      RO     none    blocked forwards
+0x4     FALSE_PARTIAL    RO     none    false partial matches
+0x5     ORDER_CLEARS     RO     none    ``rob_violation_`` pulses
 ======= ================ ====== ======= ========================================================
 
 The snapshot request is a toggle from the ring domain, synchronized into ``clk``;

@@ -36,7 +36,14 @@ and the illusion it maintains". The other orders are kept as follows.
 * A load that has executed ahead of an older store to the same bytes is caught by
   the store's address broadcast and executed again.
 
-Atomics and fences are sequenced by the core, which waits for ``rob_sq_empty``.
+Fences are sequenced by the core, which waits for ``rob_sq_empty``. Waiting for
+``rob_sq_empty`` orders an atomic operation against this core's own accesses only.
+The ports have no load that holds its line against invalidation until its store
+drains, and no reservation result for a store-conditional, so a read-modify-write
+built from a load and a store is not atomic against another core: between the
+load's return and the store's drain another core can take the line and write it,
+and one of the two updates is lost. Atomic operations between cores are an open
+finding (R28 in `Design review <design_review.html>`__) and need new ports.
 Every access is to cacheable memory. An access that crosses a 16-byte granule
 faults as misaligned.
 
@@ -333,8 +340,9 @@ Register ring
 -------------
 
 The ring node passes each packet on after one ``ring_clk`` cycle and answers
-addresses 0x40 to 0x45. It holds the control register (forwarding enable,
-speculative load enable, counter enable) and a mirror of four event counters:
+the six register addresses of its own node number, which the processor gives it
+on ``ring_node_id``, so that identical LSUs on one ring answer apart. It holds
+the control register (forwarding enable, speculative load enable, counter enable) and a mirror of four event counters:
 store-queue-full cycles, blocked forwards, false partial matches and ordering
 clears. They correspond to the events that "Covert Caches: Store Buffer Edition"
 lists in its section "How to Detect It". The counters count in ``clk``. A toggle

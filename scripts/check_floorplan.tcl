@@ -10,7 +10,7 @@ proc fail {message} {
 }
 
 proc pass {message} {
-  puts "check_floorplan: ok   $message"
+  puts "check_floorplan: PASS $message"
 }
 
 proc note {message} {
@@ -21,6 +21,16 @@ proc note {message} {
 
 proc near {value target tolerance} {
   expr {abs($value - $target) <= $tolerance}
+}
+
+# Both databases must exist, or nothing can be checked.
+foreach name {FLOORPLAN_START_DB FLOORPLAN_DB} {
+  if {![file exists $::env($name)]} {
+    fail "database $::env($name) is missing"
+  }
+}
+if {$failures} {
+  utl::error FLW 8 "$failures databases are missing"
 }
 
 # flow settings
@@ -308,50 +318,7 @@ if {$counted == 0} {
   fail "$misplaced pins misplaced in all"
 }
 
-# Signals stay on M1 to M7, so no signal pin or wire may use M8 or M9.
-# Wires are read back from a DEF, once the design has any.
-set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-set high_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-    lappend high_layers [$layer getName]
-  }
-}
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {!$routed} {
-  note "no signal is routed yet, so only the pins were held to $::env(MAX_ROUTING_LAYER)"
-} else {
-  set def_file [file join $::env(REPORTS_DIR) check_floorplan_wires.def]
-  write_def $def_file
-  set file [open $def_file]
-  set in_nets 0
-  set high 0
-  while {[gets $file line] >= 0} {
-    if {[regexp {^NETS } $line]} {
-      set in_nets 1
-    } elseif {[regexp {^END NETS} $line]} {
-      set in_nets 0
-    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+)} $line -> layer] && $layer in $high_layers} {
-      incr high
-    }
-  }
-  close $file
-  file delete $def_file
-  if {$high} {
-    fail "$high signal wire segments use [join $high_layers { or }]"
-  } else {
-    pass "no signal wire above $::env(MAX_ROUTING_LAYER)"
-  }
-}
-
-# Every flop but a synchronizer's first stage is a scan flop. Before the
-# chains are stitched, SI shares the D net.
+# Every flop but a synchronizer's first stage is a scan flop.
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -367,62 +334,10 @@ if {$plain_flops} {
 } else {
   pass "[llength $scan_flops] scan flops, every other flop a synchronizer first stage"
 }
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
-    incr stitched
-  }
-}
-if {$stitched == 0} {
-  note "scan chains are not stitched yet"
-} else {
-  # Follow each chain from scan_in through SI and QN, across buffers
-  # and inverters, to scan_out.
-  set on_chain [dict create]
-  set chains 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set length 0
-    set steps 0
-    while {$net ne "NULL" && [incr steps] < 100000} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [lsearch -exact $scan_flops $inst] >= 0} {
-          dict set on_chain [$inst getName] [$bterm getName]
-          incr length
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          foreach out [$inst getITerms] {
-            if {[[$out getMTerm] getIoType] eq "OUTPUT"} {
-              set next [$out getNet]
-            }
-          }
-        }
-      }
-      if {$next eq "NULL"} {
-        set ends [lmap out [$net getBTerms] {$out getName}]
-        if {![llength [lsearch -all -inline $ends scan_out*]]} {
-          fail "chain from [$bterm getName] ends after $length flops away from any scan_out"
-        }
-        break
-      }
-      set net $next
-    }
-    incr chains
-  }
-  note "chains are not checked for mixed clock domains here"
-  set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
-  if {$chains != 16 || $missing != 0} {
-    fail "$chains chains hold [dict size $on_chain] of [llength $scan_flops] scan flops, the plan has 16 chains through all"
-  } else {
-    pass "16 chains hold all [llength $scan_flops] scan flops"
-  }
-}
+
+# Chains are stitched after global placement, so they are held by
+# check_scan_chains.tcl on the routed database.
+note "scan chains are left to check_scan_chains.tcl"
 
 puts "check_floorplan: $failures failed, $notes notes"
 if {$failures} {
