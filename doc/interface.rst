@@ -22,7 +22,7 @@ present the same or another request in the next cycle.
 
 Queue pointers carry a wrap bit above the index. The load queue pointer is 6 bits
 (32 entries). The store queue pointer is ``SQ_PTR_W = $clog2(SQ_DEPTH) + 1`` bits,
-5 bits at the planned ``SQ_DEPTH`` of 16. With a depth that is not a power of two,
+5 bits at the ``SQ_DEPTH`` of 12. With a depth that is not a power of two,
 the index wraps at ``SQ_DEPTH`` and the wrap bit toggles. Entry ``i`` lies in the
 circular range ``[a, b)`` when ``a.wrap == b.wrap ? (a.idx <= i < b.idx) :
 (i >= a.idx || i < b.idx)``. Older and younger refer to program order as the

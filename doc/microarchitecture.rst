@@ -172,7 +172,6 @@ Two search ports, ``p`` = 0, 1. ``lsu_store_queue`` ports:
    // wakes for waiting loads, one cycle pulses
    output logic                      sd_write_valid,    // sd_ wrote entry sd_write_index
    output logic [SQ_PTR_W-1:0]       sd_write_index,
-   output logic                      drain_pop,         // head entry left the queue
    output logic [SQ_PTR_W-1:0]       sq_head,           // oldest entry not yet drained
 
 Forwarding decision in LS3 (in ``lsu_load_pipe``), with ``fwd_enable`` from the
@@ -293,7 +292,6 @@ For each pipe ``p``, ``lsu_cache`` ports:
    input  logic [1:0]         ls4_valid,          // load still alive (not faulted, forwarded or killed)
    input  logic [1:0][34:0]   ls4_tag,            // PA[47:13], from flops
    output logic [1:0]         ls4_hit,
-   output logic [1:0][1:0]    ls4_state,
    output logic [1:0]         ls4_granule_tag,
    output logic [1:0]         ls4_retry,          // lost the tag or data bank, or the row changed after the read
    // LS5
@@ -324,8 +322,8 @@ exception noted.
    * - 1
      - the row write of a read-modify-write that has started
    * - 2
-     - a load that has lost its tag read, retried or missed three times without a
-       hit in between (see below)
+     - a load that has lost its tag read or retried three times without a compare
+       in between (see below)
    * - 3
      - the miss unit's install or claim
    * - 4
@@ -358,10 +356,13 @@ a refill write or line read in any bank, because the banks share one write bus a
 the line read and the drain read share one half select.
 
 The cache follows one load that keeps losing, known by its line and granule. Once it
-has lost its tag read, retried or missed three times, new read-modify-writes in its
-tag bank wait from its latest loss until its next compare, for at most 16 cycles. A
-miss ends the wait, because the load then waits for its MSHR. An exact count for every
-load would need a port from the load queue.
+has lost its tag read or retried three times, new read-modify-writes in its tag bank
+wait from its latest loss until its next compare, for at most 16 cycles. Any compare
+of that load ends the tracking, a miss as well as a hit. A load that misses waits for
+its MSHR, often for longer than the woken loads of its bank may wait, so it must not
+keep the tracking from them. The tracking also ends when the load has not come back
+within 16 cycles of its latest loss, for example because it was flushed. An exact
+count for every load would need a port from the load queue.
 
 Install, claim, invalidation and the drain's tag check are row read-modify-writes.
 Each holds its tag row from its read to its write, and only one is in flight per tag
@@ -383,7 +384,13 @@ protection (below), and a held way stays out of every victim choice. A claim tak
 the missing line's own way when the line is in the row, which is an upgrade from S
 and sends no eviction. Otherwise it takes the first invalid way that no MSHR holds,
 or else the next way of the set's round robin that no MSHR holds. A dirty victim is
-read out completely before the request is sent, so no fill beat can overwrite it. A
+read out completely before the request is sent, so no fill beat can overwrite it.
+The writeback buffer takes the victim's line address at the edge that ends the
+claim's row write, so from the first cycle in which the way reads I until the L2 has
+applied the eviction, the victim counts as a line in the buffer. A load or drain that
+then misses on the victim gets an MSHR whose claim and request wait for the buffer's
+release, and an invalidation of the victim waits for the empty buffer and is answered
+with kind 3. A
 claim of a valid way, and an invalidation (not a downgrade) of a line in the row,
 search the load queue and the pipes by line in the cycle after their row write, or in
 the row write cycle of an invalidation of an M line. The search covers loads from LS3
@@ -398,7 +405,12 @@ cycle, so a load that misses in that cycle still sees the pulse. The MSHR then
 protects its line until a load or the drain hits the line's way. During the
 protection the MSHR is not free and matches no miss, and an invalidation of the line
 waits before its row read. The protection also ends after 32 cycles, because the
-cache cannot see that a waiting load has been flushed. ``miss_event`` pulses in the
+cache cannot see that a waiting load has been flushed. An MSHR that the drain waits
+for, because the drain allocated it or merged its GetM into it, is the exception. Its
+protection ends only when the drain's tag check hits the line's way, and never on a
+load hit or after a time-out, because a retired store is never flushed. The drain's
+row hold then keeps the invalidation back until the store is written, so two cores
+that write one line take turns. ``miss_event`` pulses in the
 first cycle in which an MSHR is free again, and when the writeback buffer is
 released.
 
@@ -410,7 +422,9 @@ or M it writes the tag row when the state goes from E to M or the granule tag
 changes, writes the data bank (read-modify-write unless all 16 bytes are written),
 releases the row and pulses ``drain_done``. With the line in S or absent it releases
 the row, asks the miss unit for ownership with a GetM, and reads the row again after
-that MSHR's ``mshr_done``. The head's wait is counted from the cycle in which
+that MSHR's ``mshr_done``. The installed line stays protected until that read, so
+an invalidation that arrives right behind the fill is applied after the store. The
+head's wait is counted from the cycle in which
 ``drain_valid`` rises until ``drain_done``. Once the count reaches 16, the tag read
 moves up in the tag bank order above.
 

@@ -111,8 +111,8 @@ These rules were needed for the models to pass. The RTL must follow them.
 #. A dirty victim is read completely before beat 0 is written, and the install
    reads the row after the last beat is written. ``mshr_done`` follows the install's
    row write by one cycle.
-#. Tag bank order in a cycle: a row write in flight, a load that has retried or
-   missed 3 times since it issued, install, claim, a drain that has waited 16 cycles, an
+#. Tag bank order in a cycle: a row write in flight, a load that has lost its tag
+   read or retried 3 times since it issued (a miss does not count), install, claim, a drain that has waited 16 cycles, an
    invalidation, other loads, and a drain in a free cycle.
 #. Data bank order in a cycle: refill beat, victim read, invalidation read, held
    drain, loads.

@@ -180,11 +180,12 @@ Units and sizes
      - four 32-bit counters
      - 500
 
-The total is about 54,000 synthesized logic cells with about 11,000 flops, at
-``SQ_DEPTH`` 16. The size limit is 100,000 cells, twice the estimate, and sign-off
-allows a synthesized netlist of up to 1.5 times that. Hold and repair buffers come
-on top (see the hold budget below). The store queue depth moves the size most. It
-can be set from 12 to 24 once the first synthesis has measured the area.
+The estimate was about 54,000 synthesized logic cells with about 11,000 flops at
+``SQ_DEPTH`` 16. The first synthesis counted 68,248 logic cells at depth 16 and
+about 65,100 at depth 12, above the estimate at every depth, so ``SQ_DEPTH`` is 12, the
+depth nearest the planned size (`runs/first_synthesis.rst`). The size limit is
+100,000 cells, and sign-off allows a synthesized netlist of up to 1.5 times that.
+Hold and repair buffers come on top (see the hold budget below).
 
 Memories
 --------

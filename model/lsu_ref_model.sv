@@ -3,7 +3,7 @@ package lsu_ref_model;
   import lsu_pkg::*;
 
   // Keep equal to the default of lsu's SQ_DEPTH, since the bench never overrides it.
-  localparam int SQ_DEPTH = 16;
+  localparam int SQ_DEPTH = 12;
   localparam int SQ_PTR_W = $clog2(SQ_DEPTH) + 1;
 
   localparam logic [35:0] PPN_SCRAMBLE = 36'hA_5C00_0000;
@@ -574,18 +574,18 @@ package lsu_ref_model;
     snapshot_state = SNAPSHOT_NONE;
   endfunction
 
-  function automatic void ring_write(logic [7:0] addr, logic [31:0] data);
-    if (addr == RING_CTRL) begin
+  function automatic void ring_write(logic [3:0] offset, logic [31:0] data);
+    if (offset == RING_CTRL) begin
       control_register = data[2:0];
       control = data[2:0];
     end
-    if (addr == RING_SNAPSHOT && snapshot_state != SNAPSHOT_PENDING)
+    if (offset == RING_SNAPSHOT && snapshot_state != SNAPSHOT_PENDING)
       snapshot_state = SNAPSHOT_PENDING;
   endfunction
 
   // check a ring read, and mark the snapshot complete once SNAPSHOT reads 1
-  function automatic string ring_read(logic [7:0] addr, logic [31:0] data);
-    case (addr)
+  function automatic string ring_read(logic [3:0] offset, logic [31:0] data);
+    case (offset)
       RING_CTRL:
         if (data != {29'd0, control_register})
           return $sformatf("CTRL reads %h, expected %h", data, {29'd0, control_register});

@@ -2,7 +2,7 @@
 module lsu
   import lsu_pkg::*;
 #(
-  parameter int SQ_DEPTH = 16,
+  parameter int SQ_DEPTH = 12,
   localparam int SQ_PTR_W = $clog2(SQ_DEPTH) + 1
 ) (
   // clocks, resets, test
@@ -157,6 +157,7 @@ module lsu
   input  logic                 ring_in_ack,
   input  logic [7:0]           ring_in_addr,
   input  logic [31:0]          ring_in_data,
+  input  logic [3:0]           ring_node_id,
   output logic                 ring_out_valid,
   output logic                 ring_out_write,
   output logic                 ring_out_ack,
@@ -226,7 +227,6 @@ module lsu
   logic [1:0]                fwd_tag;
   logic                      sd_write_valid;
   logic [SQ_PTR_W-1:0]       sd_write_index;
-  logic                      drain_pop;
   logic [SQ_PTR_W-1:0]       sq_head;
 
   // store pipe to store queue
@@ -271,7 +271,6 @@ module lsu
   logic [1:0]                ls4_valid;
   logic [1:0][TAG_W-1:0]     ls4_tag;
   logic [1:0]                ls4_hit;
-  logic [1:0][1:0]           ls4_state;
   logic [1:0]                ls4_granule_tag;
   logic [1:0]                ls4_retry;
   logic [1:0][127:0]         ls5_data;
@@ -685,7 +684,6 @@ module lsu
     .fwd_tag               (fwd_tag),
     .sd_write_valid        (sd_write_valid),
     .sd_write_index        (sd_write_index),
-    .drain_pop             (drain_pop),
     .sq_head               (sq_head),
     .drain_valid           (drain_valid),
     .drain_pa              (drain_pa),
@@ -706,7 +704,6 @@ module lsu
     .ls4_valid         (ls4_valid),
     .ls4_tag           (ls4_tag),
     .ls4_hit           (ls4_hit),
-    .ls4_state         (ls4_state),
     .ls4_granule_tag   (ls4_granule_tag),
     .ls4_retry         (ls4_retry),
     .ls5_data          (ls5_data),
@@ -778,6 +775,7 @@ module lsu
     .ring_in_ack            (ring_in_ack),
     .ring_in_addr           (ring_in_addr),
     .ring_in_data           (ring_in_data),
+    .ring_node_id           (ring_node_id),
     .ring_out_valid         (ring_out_valid),
     .ring_out_write         (ring_out_write),
     .ring_out_ack           (ring_out_ack),

@@ -15,7 +15,6 @@ module lsu_cache
   input  logic [1:0]              ls4_valid,
   input  logic [1:0][TAG_W-1:0]   ls4_tag,
   output logic [1:0]              ls4_hit,
-  output logic [1:0][1:0]         ls4_state,
   output logic [1:0]              ls4_granule_tag,
   output logic [1:0]              ls4_retry,
 
@@ -98,7 +97,8 @@ module lsu_cache
   logic [MSHRS-1:0]      reserved_valid;
   logic [MSHRS-1:0][6:0] reserved_set;
   logic [MSHRS-1:0][1:0] reserved_way;
-  logic [MSHRS-1:0]      reserved_hit;
+  logic [MSHRS-1:0]      reserved_load_hit;
+  logic [MSHRS-1:0]      reserved_drain_hit;
 
   // refill writes and line reads
   logic              fill_valid;
@@ -140,7 +140,6 @@ module lsu_cache
     .ls4_index             (ls4_index),
     .ls4_way               (ls4_way),
     .ls4_hit               (ls4_hit),
-    .ls4_state             (ls4_state),
     .ls4_granule_tag       (ls4_granule_tag),
     .ls4_retry             (ls4_retry),
     .op_valid              (op_valid),
@@ -160,7 +159,8 @@ module lsu_cache
     .reserved_valid        (reserved_valid),
     .reserved_set          (reserved_set),
     .reserved_way          (reserved_way),
-    .reserved_hit          (reserved_hit),
+    .reserved_load_hit     (reserved_load_hit),
+    .reserved_drain_hit    (reserved_drain_hit),
     .check_valid           (check_valid),
     .check_overdue         (check_overdue),
     .check_pa              (drain_pa),
@@ -233,7 +233,8 @@ module lsu_cache
     .reserved_valid        (reserved_valid),
     .reserved_set          (reserved_set),
     .reserved_way          (reserved_way),
-    .reserved_hit          (reserved_hit),
+    .reserved_load_hit     (reserved_load_hit),
+    .reserved_drain_hit    (reserved_drain_hit),
     .fill_valid            (fill_valid),
     .fill_bank             (fill_bank),
     .fill_row              (fill_row),

@@ -41,7 +41,8 @@ module lsu_miss_unit
   output logic [MSHRS-1:0]        reserved_valid,
   output logic [MSHRS-1:0][6:0]   reserved_set,
   output logic [MSHRS-1:0][1:0]   reserved_way,
-  input  logic [MSHRS-1:0]        reserved_hit,
+  input  logic [MSHRS-1:0]        reserved_load_hit,
+  input  logic [MSHRS-1:0]        reserved_drain_hit,
 
   // data banks
   output logic                    fill_valid,
@@ -113,6 +114,7 @@ module lsu_miss_unit
   logic [MSHRS-1:0][2:0]        mshr_step;
   logic [MSHRS-1:0][LINE_W-1:0] mshr_line;
   logic [MSHRS-1:0]             mshr_getm;
+  logic [MSHRS-1:0]             mshr_drain;
   logic [MSHRS-1:0][1:0]        mshr_way;
   logic [MSHRS-1:0][1:0]        mshr_grant_state;
   logic [MSHRS-1:0][3:0]        mshr_granule_tags;
@@ -373,9 +375,22 @@ module lsu_miss_unit
   assign mshr_done[2] = mshr_step[2] == MSHR_DONE;
   assign mshr_done[3] = mshr_step[3] == MSHR_DONE;
 
+  // note the MSHRs that the drain waits for, allocated or merged
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MSHRS; m++) begin
+      if (own_valid && own_accept && own_mshr == 2'(m)) begin
+        mshr_drain[m] <= 1'b1;
+      end else if (allocate[m]) begin
+        mshr_drain[m] <= 1'b0;
+      end
+    end
+  end
+
   // protect the installed line until a load or the drain hits it
   // The MSHR stays allocated meanwhile, so its way stays out of the victim choice. The cache cannot
-  // see a waiting load that is flushed, so the protection also ends after 32 cycles.
+  // see a waiting load that is flushed, so the protection of a load's line also ends after 32 cycles.
+  // A line that the drain waits for is kept until the drain's own tag check, with no time-out, since a
+  // retired store is never flushed and a load hit or the time-out could let an invalidation in first.
   always_ff @(posedge clk) begin
     for (int m = 0; m < MSHRS; m++) begin
       if (mshr_done[m]) begin
@@ -388,7 +403,8 @@ module lsu_miss_unit
 
   always_comb begin
     for (int m = 0; m < MSHRS; m++) begin
-      protect_end[m] = mshr_protect[m] && (reserved_hit[m] || protect_count[m] == 5'd31);
+      protect_end[m] = mshr_protect[m]
+        && (mshr_drain[m] ? reserved_drain_hit[m] : reserved_load_hit[m] || reserved_drain_hit[m] || protect_count[m] == 5'd31);
       inv_protected[m] = (mshr_done[m] || mshr_protect[m]) && mshr_line[m] == inv_line[inv_head];
     end
   end

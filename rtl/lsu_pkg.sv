@@ -55,12 +55,12 @@ package lsu_pkg;
   localparam int FILL_CREDITS = 8;
   localparam int INV_CREDITS = 2;
 
-  // ring registers
-  localparam logic [7:0] RING_CTRL = 8'h40;
-  localparam logic [7:0] RING_SNAPSHOT = 8'h41;
-  localparam logic [7:0] RING_SQ_FULL = 8'h42;
-  localparam logic [7:0] RING_BLOCKED_FWD = 8'h43;
-  localparam logic [7:0] RING_FALSE_PARTIAL = 8'h44;
-  localparam logic [7:0] RING_ORDER_CLEARS = 8'h45;
+  // ring register offsets
+  localparam logic [3:0] RING_CTRL = 4'h0;
+  localparam logic [3:0] RING_SNAPSHOT = 4'h1;
+  localparam logic [3:0] RING_SQ_FULL = 4'h2;
+  localparam logic [3:0] RING_BLOCKED_FWD = 4'h3;
+  localparam logic [3:0] RING_FALSE_PARTIAL = 4'h4;
+  localparam logic [3:0] RING_ORDER_CLEARS = 4'h5;
 
 endpackage

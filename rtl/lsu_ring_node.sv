@@ -11,6 +11,7 @@ module lsu_ring_node
   input  logic        ring_in_ack,
   input  logic [7:0]  ring_in_addr,
   input  logic [31:0] ring_in_data,
+  input  logic [3:0]  ring_node_id,
   output logic        ring_out_valid,
   output logic        ring_out_write,
   output logic        ring_out_ack,
@@ -31,11 +32,13 @@ module lsu_ring_node
 
   // decode own packets
   // The node answers only outside reset, so packets keep moving while the ring domain is reset.
+  logic [3:0] offset;
   logic own_address;
   logic answer;
   logic answer_write;
 
-  assign own_address = (ring_in_addr >= RING_CTRL) && (ring_in_addr <= RING_ORDER_CLEARS);
+  assign offset = ring_in_addr[3:0];
+  assign own_address = (ring_in_addr[7:4] == ring_node_id) && (offset <= RING_ORDER_CLEARS);
   assign answer = ring_rst_n && ring_in_valid && !ring_in_ack && own_address;
   assign answer_write = answer && ring_in_write;
 
@@ -57,7 +60,7 @@ module lsu_ring_node
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       control <= 3'b111;
-    end else if (answer_write && (ring_in_addr == RING_CTRL)) begin
+    end else if (answer_write && (offset == RING_CTRL)) begin
       control <= ring_in_data[2:0];
     end
   end
@@ -72,7 +75,7 @@ module lsu_ring_node
   logic request_waiting;
   logic snapshot_ready;
 
-  assign snapshot_write = answer_write && (ring_in_addr == RING_SNAPSHOT);
+  assign snapshot_write = answer_write && (offset == RING_SNAPSHOT);
   assign snapshot_issue = acknowledged && (snapshot_write || request_waiting);
   assign snapshot_ready = snapshot_requested && acknowledged;
 
@@ -96,7 +99,7 @@ module lsu_ring_node
   logic [31:0] read_data;
 
   always_comb begin
-    case (ring_in_addr)
+    case (offset)
       RING_CTRL:          read_data = {29'd0, control};
       RING_SNAPSHOT:      read_data = {31'd0, snapshot_ready};
       RING_SQ_FULL:       read_data = snapshot_ready ? snapshot_sq_full : 32'd0;

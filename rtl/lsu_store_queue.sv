@@ -69,7 +69,6 @@ module lsu_store_queue
   // wakes for waiting loads
   output logic                        sd_write_valid,
   output logic [SQ_PTR_W-1:0]         sd_write_index,
-  output logic                        drain_pop,
   output logic [SQ_PTR_W-1:0]         sq_head,
 
   // drain head
@@ -453,7 +452,6 @@ module lsu_store_queue
   // register pointers, status and wakes
   logic empty_q;
   logic sd_write_valid_q;
-  logic drain_pop_q;
   pointer_t sd_write_index_q;
 
   always_ff @(posedge clk) begin
@@ -465,7 +463,6 @@ module lsu_store_queue
       empty_q <= 1'b1;
       sd_ready_q <= 1'b0;
       sd_write_valid_q <= 1'b0;
-      drain_pop_q <= 1'b0;
     end else begin
       head_q <= head_next;
       commit_q <= commit_next;
@@ -474,7 +471,6 @@ module lsu_store_queue
       empty_q <= empty_next;
       sd_ready_q <= init_done;
       sd_write_valid_q <= sd_valid && sd_ready_q;
-      drain_pop_q <= pop;
     end
   end
 
@@ -489,7 +485,6 @@ module lsu_store_queue
   assign sd_ready = sd_ready_q;
   assign sd_write_valid = sd_write_valid_q;
   assign sd_write_index = sd_write_index_q;
-  assign drain_pop = drain_pop_q;
   assign sq_head = head_q;
 
   // search ports

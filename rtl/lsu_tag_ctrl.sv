@@ -20,7 +20,6 @@ module lsu_tag_ctrl
   output logic [1:0][12:4]       ls4_index,
   output logic [1:0][1:0]        ls4_way,
   output logic [1:0]             ls4_hit,
-  output logic [1:0][1:0]        ls4_state,
   output logic [1:0]             ls4_granule_tag,
   output logic [1:0]             ls4_retry,
 
@@ -42,7 +41,8 @@ module lsu_tag_ctrl
   input  logic [MSHRS-1:0]       reserved_valid,
   input  logic [MSHRS-1:0][6:0]  reserved_set,
   input  logic [MSHRS-1:0][1:0]  reserved_way,
-  output logic [MSHRS-1:0]       reserved_hit,
+  output logic [MSHRS-1:0]       reserved_load_hit,
+  output logic [MSHRS-1:0]       reserved_drain_hit,
 
   // drain check and row hold
   input  logic                   check_valid,
@@ -146,15 +146,13 @@ module lsu_tag_ctrl
   // load that keeps losing its tag read
   logic [1:0]       lost_q;
   logic [1:0]       attempt;
-  logic [1:0]       missed;
   logic [1:0]       loss;
   logic [1:0]       seen;
   logic             track_valid;
   logic [TAG_W-1:0] track_tag;
   logic [12:4]      track_index;
   logic [1:0]       track_count;
-  logic             track_retry;
-  logic [7:0]       track_age;
+  logic [4:0]       track_age;
   logic             track_pipe;
   logic             boost;
 
@@ -344,7 +342,6 @@ module lsu_tag_ctrl
       row_written[p] = (op_write_now && op_bank == ls4_bank[p] && op_set[6:1] == ls4_index_q[p][12:7])
         || (check_write_now && check_bank == ls4_bank[p] && check_pa[12:7] == ls4_index_q[p][12:7]);
       ls4_way[p] = hit_way[ls4_bank[p]];
-      ls4_state[p] = hit_field[ls4_bank[p]].state;
       ls4_granule_tag[p] = hit_field[ls4_bank[p]].granule_tags[ls4_index_q[p][5:4]];
       ls4_retry[p] = ls4_valid[p] && (!ls4_read_q[p] || row_written[p] || ls4_bank_lost[p]);
       ls4_hit[p] = ls4_valid[p] && ls4_read_q[p] && !row_written[p] && !ls4_bank_lost[p] && hit_any[ls4_bank[p]];
@@ -506,20 +503,22 @@ module lsu_tag_ctrl
     end
   end
 
-  // report hits on the ways that MSHRs hold, which end an install's protection
+  // report load and drain hits on the ways that MSHRs hold, which end an install's protection
   always_ff @(posedge clk) begin
     for (int m = 0; m < MSHRS; m++) begin
-      reserved_hit[m] <= (ls4_hit[0] && ls4_index_q[0][12:6] == reserved_set[m] && ls4_way[0] == reserved_way[m])
-        || (ls4_hit[1] && ls4_index_q[1][12:6] == reserved_set[m] && ls4_way[1] == reserved_way[m])
-        || (check_phase == 2'd1 && hit_any[check_bank_q] && check_pa[12:6] == reserved_set[m]
-            && hit_way[check_bank_q] == reserved_way[m]);
+      reserved_load_hit[m] <= (ls4_hit[0] && ls4_index_q[0][12:6] == reserved_set[m] && ls4_way[0] == reserved_way[m])
+        || (ls4_hit[1] && ls4_index_q[1][12:6] == reserved_set[m] && ls4_way[1] == reserved_way[m]);
+      reserved_drain_hit[m] <= check_phase == 2'd1 && hit_any[check_bank_q] && check_pa[12:6] == reserved_set[m]
+        && hit_way[check_bank_q] == reserved_way[m];
     end
   end
 
-  // count the tag read losses and misses of one load, known by its line and granule
-  // A load that has lost or missed three times holds off new read-modify-writes in its bank until it
-  // has compared again. The cache cannot tell when the load returns from the load queue, so the hold
-  // lasts from its last loss until that compare, for at most 16 cycles.
+  // count the tag read losses and retries of one load, known by its line and granule
+  // A load that has lost three times holds off new read-modify-writes in its bank until it has compared
+  // again, for at most 16 cycles from its latest loss. Any compare releases the tracker, a miss as well
+  // as a hit, because a missed load waits for its MSHR and would otherwise keep the tracker from the
+  // loads that still compete for the bank. A load that stays away for 16 cycles (flushed, or waiting in
+  // the load queue) releases it too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_q <= '0;
@@ -531,8 +530,7 @@ module lsu_tag_ctrl
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       attempt[p] = lost_q[p] || ls4_valid[p];
-      missed[p] = ls4_valid[p] && ls4_read_q[p] && !row_written[p] && !ls4_bank_lost[p] && !hit_any[ls4_bank[p]];
-      loss[p] = lost_q[p] || ls4_retry[p] || missed[p];
+      loss[p] = lost_q[p] || ls4_retry[p];
       seen[p] = track_valid && attempt[p] && ls4_tag[p] == track_tag && ls4_index_q[p] == track_index;
     end
   end
@@ -544,7 +542,7 @@ module lsu_tag_ctrl
       track_valid <= 1'b0;
     end else if (seen[track_pipe] && !loss[track_pipe]) begin
       track_valid <= 1'b0;
-    end else if (track_valid && !seen[track_pipe] && track_age == 8'hff) begin
+    end else if (track_valid && !seen[track_pipe] && track_age[4]) begin
       track_valid <= 1'b0;
     end else if (loss[track_pipe]) begin
       track_valid <= 1'b1;
@@ -560,14 +558,13 @@ module lsu_tag_ctrl
       end else if (track_count != 2'd3) begin
         track_count <= track_count + 2'd1;
       end
-      track_retry <= !missed[track_pipe];
-      track_age <= 8'd0;
-    end else if (track_valid && track_age != 8'hff) begin
-      track_age <= track_age + 8'd1;
+      track_age <= 5'd0;
+    end else if (track_valid && !track_age[4]) begin
+      track_age <= track_age + 5'd1;
     end
   end
 
-  assign boost = track_valid && track_count == 2'd3 && track_retry && track_age < 8'd16;
+  assign boost = track_valid && track_count == 2'd3 && !track_age[4];
 
   // keep one round-robin pointer per set
   // The tag clear also clears the pointers, through their own clock gates.

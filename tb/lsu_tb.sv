@@ -157,6 +157,7 @@ module lsu_tb;
   logic                 ring_out_ack;
   logic [7:0]           ring_out_addr;
   logic [31:0]          ring_out_data;
+  logic [3:0]           ring_node_id;
 
   // bench state
   bit     core_active;
@@ -239,6 +240,7 @@ module lsu_tb;
   lsu_tb_ring ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .node_id(ring_node_id),
     .in_valid(ring_in_valid),
     .in_write(ring_in_write),
     .in_ack(ring_in_ack),
@@ -355,7 +357,9 @@ module lsu_tb;
     core.check_acknowledgements();
     l2.plan();
 
-    if (core.window.size() > 0 && cycle - core.last_retire > 4000) begin
+    if (core.window.size() == 0)
+      core.last_retire = cycle;
+    if (cycle - core.last_retire > 4000) begin
       fail("no retirement for 4000 cycles");
       core.last_retire = cycle;
     end
@@ -497,6 +501,7 @@ module lsu_tb;
                    l2.count_requests, l2.count_fills, l2.count_dirty, l2.count_clean, l2.count_inv_data, l2.count_inv_ack));
     note($sformatf("ring: %0d packets answered, %0d unanswered, %0d passed; DTLB: %0d lookups, %0d walks",
                    ring.answered, ring.unanswered, ring.passed, dtlb.lookups, dtlb.walks_done));
+    note($sformatf("store queue: at most %0d of %0d entries held unretired stores", core.most_stores, SQ_DEPTH));
   endtask
 
   // workload with two conflict-free hits a cycle, forwards and a store mix
@@ -766,11 +771,13 @@ module lsu_tb;
     stores.push_back(new_store(granule + 64'(16), SIZE_4, random_data()));
     forward_case("younger store covers part", stores, new_load(granule + 64'(16), SIZE_8), 1, 0);
 
-    note("forwarding: false partial matches on another page");
-    for (int i = 0; i < 3; i++) begin
+    note("forwarding: false partial matches on another page, on both pipes");
+    for (int i = 0; i < 4; i++) begin
       stores.delete();
       stores.push_back(new_store(va_at(11, 128 + 16 * i), SIZE_8, random_data()));
-      forward_case("false partial", stores, new_load(va_at(12, 128 + 16 * i), SIZE_8), 0, 1);
+      op = new_load(va_at(12, 128 + 16 * i), SIZE_8);
+      op.port = i % 2;
+      forward_case("false partial", stores, op, 0, 1);
     end
 
     note("forwarding: store data arriving from 3 cycles before to 6 after the load's LS2");
@@ -863,6 +870,120 @@ module lsu_tb;
   endtask
 
   // store addresses against younger loads
+
+  // Wait for an operation that nothing else will wake, and name the lost wake-up if it hangs.
+  task automatic expect_completion(int op, int limit, string waiting_for);
+    int waited;
+    waited = 0;
+    while (!core.status[op].completed && errors == 0) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s %0d issued in cycle %0d, waiting for %s: expected a result within %0d cycles, saw none",
+                       core.program_ops[op].is_store ? "store" : "load", op, core.status[op].issue_cycle, waiting_for, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Retirement is held, so only the sd_ write can wake the load, from its issue cycle on.
+  task automatic lost_data_wakeup();
+    bit placed [int];
+
+    note("store_load_race: lost_data_wakeup, sd_ writes the store a load waits on 0 to 12 cycles after the load's issue");
+    for (int port = 0; port < 2; port++)
+      for (int offset = 0; offset <= 12; offset++) begin
+        logic [63:0] granule;
+        longint issue;
+        operation_t op;
+        int store_index;
+        int load_index;
+        int round;
+        round = 13 * port + offset;
+        granule = va_at(16 + round % 4, 64 * ((round / 4) % 16) + 16 * (round % 4));
+        core.retire_hold = 1;
+        issue = cycle + 16;
+        if (round % 3 == 2) begin
+          op = new_store(granule, SIZE_16, random_data(), 1);
+          store_index = core.push(op);
+          op = new_load(granule, SIZE_16);
+        end else begin
+          op = new_store(granule, SIZE_8, random_data());
+          store_index = core.push(op);
+          op = new_load(granule + 64'(2 * (round % 3)), SIZE_4, 1);
+        end
+        core.program_ops[store_index].issue_at = issue - 6;
+        core.program_ops[store_index].data_at = issue + longint'(offset);
+        op.issue_at = issue;
+        op.port = port;
+        load_index = core.push(op);
+        expect_completion(load_index, 300, $sformatf("the data of store %0d, written by sd_ %0d cycles after the load's issue",
+                                                      store_index, offset));
+        if (core.status[load_index].issued && core.status[store_index].data_sent)
+          placed[int'(core.status[store_index].data_cycle - core.status[load_index].issue_cycle)] = 1;
+        core.retire_hold = 0;
+        wait_done("lost data wake-up");
+      end
+    for (int offset = 0; offset <= 12; offset++)
+      if (!placed.exists(offset))
+        fail($sformatf("lost_data_wakeup placed no sd_ write %0d cycles after a load's issue", offset));
+  endtask
+
+  // The store retires at a swept cycle and nothing else runs, so its drain is the load's only wake-up.
+  task automatic lost_drain_wakeup();
+    int earliest;
+    int latest;
+
+    note("store_load_race: lost_drain_wakeup, a load blocked by a partial overlap or a false partial match, with the drain swept over its pipe");
+    earliest = 1000;
+    latest = -1000;
+    for (int variant = 0; variant < 2; variant++)
+      for (int retire = -6; retire <= 14; retire++) begin
+        logic [63:0] store_va;
+        logic [63:0] load_va;
+        longint issue;
+        longint drained;
+        operation_t op;
+        int store_index;
+        int load_index;
+        int round;
+        round = retire + 6;
+        store_va = va_at(16 + 2 * variant, 64 * (round % 16) + 16 * (round % 4) + 4 * (round % 2));
+        load_va = variant == 0 ? store_va : va_at(19, int'(store_va[11:0]));
+        load_va[2:0] = 3'd0;
+        wait_quiet("drain sweep");
+        issue = cycle + 24;
+        op = new_store(store_va, SIZE_4, random_data());
+        op.issue_at = issue - 14;
+        op.data_delay = -1;
+        op.retire_at = issue + longint'(retire);
+        store_index = core.push(op);
+        op = new_load(load_va, SIZE_8, round % 2 == 1);
+        op.issue_at = issue;
+        op.port = round % 2;
+        load_index = core.push(op);
+        drained = -1;
+        while (!core.status[load_index].completed && errors == 0 && cycle < issue + 300) begin
+          step();
+          if (drained < 0 && core.status[store_index].retired && rob_sq_empty)
+            drained = cycle;
+        end
+        if (!core.status[load_index].completed)
+          fail($sformatf("load %0d issued in cycle %0d, blocked by store %0d that drained in cycle %0d: expected a result, saw none after 300 cycles",
+                         load_index, core.status[load_index].issue_cycle, store_index, drained));
+        else if (drained >= 0) begin
+          int distance;
+          distance = int'(drained - core.status[load_index].issue_cycle);
+          earliest = distance < earliest ? distance : earliest;
+          latest = distance > latest ? distance : latest;
+        end
+        wait_done("lost drain wake-up");
+      end
+    note($sformatf("store_load_race: rob_sq_empty rose from %0d to %0d cycles after the blocked load's issue", earliest, latest));
+    if (earliest > 2 || latest < 10)
+      fail($sformatf("lost_drain_wakeup swept the drain only from %0d to %0d cycles after the load's issue, expected 2 to 10 at least",
+                     earliest, latest));
+  endtask
 
   task automatic test_store_load_race();
     logic [63:0] lines[$];
@@ -979,6 +1100,8 @@ module lsu_tb;
       void'(load(va_at(19, 1536), SIZE_8, 0, 0, issue));
       wait_done("other page");
     end
+    lost_data_wakeup();
+    lost_drain_wakeup();
     wait_quiet("store_load_race");
   endtask
 
@@ -1100,9 +1223,22 @@ module lsu_tb;
 
     note("miss_refill: held retirement fills the store queue");
     core.retire_hold = 1;
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 2 * SQ_DEPTH; i++)
       void'(store(va_at(26, 16 * i), SIZE_8, random_data()));
-    step(120);
+    begin
+      int full_cycles;
+      full_cycles = 0;
+      for (int i = 0; i < 120; i++) begin
+        step();
+        if (!rob_sq_ready)
+          full_cycles++;
+      end
+      if (full_cycles == 0 || core.most_stores < SQ_DEPTH - 1)
+        fail($sformatf("retirement held with %0d stores queued, but rob_sq_ready was low in %0d cycles and at most %0d entries were in use, expected %0d",
+                       2 * SQ_DEPTH, full_cycles, core.most_stores, SQ_DEPTH - 1));
+      note($sformatf("miss_refill: the store queue held %0d stores and rob_sq_ready was low for %0d cycles",
+                     core.most_stores, full_cycles));
+    end
     core.retire_hold = 0;
     wait_quiet("full store queue");
 
@@ -1127,6 +1263,8 @@ module lsu_tb;
       void'(load(va, SIZE_8));
       wait_done("drain behind a miss");
     end
+
+    dirty_victim_window(0);
   endtask
 
   // The drain holds its row from its tag check to its row write, so the invalidation of its line
@@ -1253,6 +1391,149 @@ module lsu_tb;
     eviction_meets_invalidation("downgrade during eviction", 49, 0, 20, 4);
   endtask
 
+  // Four dirty lines fill a set and a miss claims one of them. A load of each old line, or an
+  // invalidation of one of them, lands in each cycle from the miss's issue on, because the round
+  // robin's choice is not visible at the ports.
+  task automatic dirty_victim_window(bit invalidate);
+    string run;
+    string access;
+    int first_page;
+    int evictions;
+    int rounds;
+
+    run = "miss_refill";
+    access = "loads of every";
+    rounds = 24;
+    if (invalidate) begin
+      run = "invalidation";
+      access = "an invalidation of a";
+      rounds = 80;
+    end
+    note($sformatf("%s: dirty_victim_window, %s dirty victim 0 to %0d cycles after the miss that claims it", run, access,
+                   invalidate ? 19 : 23));
+    first_page = 100;
+    for (int page = 0; page < 10; page++)
+      map_page(VPN_BASE + 52'(first_page + page), default_ppn(VPN_BASE + 52'(first_page + page)));
+    l2.wb_credit_delay = 3;
+    evictions = 0;
+    for (int round = 0; round < rounds; round++) begin
+      logic [63:0] old_lines[$];
+      logic [63:0] fresh;
+      longint issue;
+      int delay;
+      int group;
+      int offset;
+      bit resident;
+      int dirty_before;
+      delay = invalidate ? round / 4 : round;
+      group = round / 40;
+      offset = 64 * (round % 40);
+      old_lines.delete();
+      for (int way = 0; way < 4; way++)
+        old_lines.push_back(va_at(first_page + group + 2 * way, offset));
+      fresh = va_at(first_page + group + 8, offset);
+
+      // make the four lines of the set resident and dirty
+      resident = 0;
+      for (int attempt = 0; attempt < 4 && !resident && errors == 0; attempt++) begin
+        foreach (old_lines[way])
+          void'(store(old_lines[way] + 64'(16 * (way % 3)), SIZE_8, random_data()));
+        wait_quiet("dirty victims");
+        resident = 1;
+        foreach (old_lines[way])
+          if (!l2.holds(line_of(old_lines[way])))
+            resident = 0;
+      end
+      if (!resident)
+        fail($sformatf("dirty_victim_window could not make the four lines of set %h resident", line_of(fresh) % 128));
+
+      // Pipe 0 takes the miss, and the two pipes share the loads of the old lines.
+      dirty_before = l2.count_dirty;
+      issue = cycle + 12;
+      void'(load(fresh, SIZE_8, 0, 0, issue));
+      if (invalidate)
+        l2.external_claim(line_of(old_lines[round % 4]), issue + longint'(delay));
+      else
+        foreach (old_lines[way])
+          void'(load(old_lines[way] + 64'(16 * (way % 3)), SIZE_8, way == 2, (way + 1) % 2,
+                     issue + longint'(delay + (way + 1) / 2)));
+      wait_quiet("dirty victim window");
+      evictions += l2.count_dirty - dirty_before;
+    end
+    note($sformatf("%s: dirty_victim_window sent %0d dirty evictions in %0d rounds", run, evictions, rounds));
+    l2.wb_credit_delay = 1;
+  endtask
+
+  // Another core writes line X right behind the last beat of every fill of X, so each round's
+  // store or load makes progress only if the installed line holds the invalidation back.
+  task automatic refill_progress();
+    logic [63:0] line_va;
+    logic [LINE_W-1:0] line;
+
+    line_va = va_at(30, 1024);
+    line = line_of(line_va);
+    l2.chase_on = 1;
+    l2.chase_line = line;
+    note("invalidation: refill_progress, another core takes line X right behind the last beat of every GetM, with a store to X at the head");
+    for (int round = 0; round < 24 && errors == 0; round++) begin
+      logic [63:0] va;
+      logic [127:0] value;
+      logic [47:0] pa;
+      logic [127:0] granule;
+      int index;
+      int with_data;
+      int without_data;
+      int chases;
+      int waited;
+      va = line_va + 64'(16 * (round % 3) + 8 * (round % 2));
+      pa = translate(va);
+      value = random_data();
+      with_data = l2.count_inv_data;
+      without_data = l2.count_inv_ack;
+      chases = l2.chases;
+      index = store(va, SIZE_8, value);
+      waited = 0;
+      while (!(core.status[index].retired && rob_sq_empty && l2.idle()) && errors == 0) begin
+        step();
+        waited++;
+        if (waited > 1500) begin
+          fail($sformatf("refill_progress round %0d: expected store %0d to line %h to drain, saw it still queued after 1,500 cycles and %0d GetM fills",
+                         round, index, line, l2.chases - chases));
+          break;
+        end
+      end
+      if (errors > 0)
+        break;
+      granule = l2_read_granule(pa[47:4]);
+      if (l2.chases != chases + 1 || l2.count_inv_data != with_data + 1 || l2.count_inv_ack != without_data)
+        fail($sformatf("refill_progress round %0d: expected one GetM and one acknowledgement with data, saw %0d GetM, %0d acknowledgements with data and %0d without",
+                       round, l2.chases - chases, l2.count_inv_data - with_data, l2.count_inv_ack - without_data));
+      if (granule[8 * int'(pa[3:0]) +: 64] != value[63:0])
+        fail($sformatf("refill_progress round %0d: expected the acknowledgement to carry the store's %h, saw %h in the L2",
+                       round, value[63:0], granule[8 * int'(pa[3:0]) +: 64]));
+    end
+    note($sformatf("invalidation: refill_progress, %0d GetM fills were each followed by another core's write", l2.chases));
+
+    // Every GetS fill is chased too, so a load that lets its first fill go before its access never returns.
+    note("invalidation: refill_progress, the same with a load waiting on a GetS of line X");
+    l2.chase_gets = 1;
+    for (int round = 0; round < 16 && errors == 0; round++) begin
+      int index;
+      int chases;
+      chases = l2.chases;
+      if (l2.holds(line))
+        fail($sformatf("refill_progress round %0d: line %h is still in the cache before its GetS", round, line));
+      index = load(line_va + 64'(16 * (round % 4)), SIZE_8, round % 3 == 0, round % 2);
+      expect_completion(index, 1000, $sformatf("the GetS fill of line %h, which another core takes right behind its last beat", line));
+      if (core.status[index].completed && l2.chases != chases + 1)
+        fail($sformatf("refill_progress round %0d: expected load %0d to return from its first fill, saw %0d fills before its result",
+                       round, index, l2.chases - chases));
+      wait_quiet("refill progress of a load");
+    end
+    l2.chase_gets = 0;
+    l2.chase_on = 0;
+  endtask
+
   // invalidations and ordering clears
 
   task automatic test_invalidation();
@@ -1325,6 +1606,8 @@ module lsu_tb;
     installed_line_without_waiter();
     l2_downgrade_then_evict_order();
     l2_downgrade_meets_eviction();
+    dirty_victim_window(1);
+    refill_progress();
 
     note("invalidation: downgrades of clean and dirty lines");
     for (int i = 0; i < 4; i++) begin
@@ -1759,6 +2042,42 @@ module lsu_tb;
     wait_quiet("random addresses");
   endtask
 
+  // The first access starts the walk of a fresh page, and the store looks the page up just before
+  // that walk ends. No later wake comes for the page, so a store that loses this one hangs.
+  task automatic lost_dtlb_wakeup();
+    int walk;
+    bit related [int];
+
+    note("faults: lost_dtlb_wakeup, stores whose DTLB miss answer comes 3 cycles before to 1 cycle after their page's dtlb_wake");
+    walk = 10;
+    for (int trigger = 0; trigger < 2; trigger++)
+      for (int distance = -3; distance <= 1; distance++) begin
+        logic [51:0] page;
+        longint issue;
+        longint woken;
+        int second;
+        page = VPN_BASE + 52'(PAGES + 30 + 5 * trigger + distance + 3);
+        map_page(page, default_ppn(page), walk);
+        issue = cycle + 12;
+        if (trigger == 0)
+          void'(load({page, 12'h000}, SIZE_8, 0, int'(distance + 3) % 2, issue));
+        else
+          void'(store({page, 12'h000}, SIZE_8, random_data(), issue));
+        second = store({page, 12'h100}, SIZE_8, random_data(), issue + longint'(walk + distance));
+        expect_completion(second, 300, $sformatf("its DTLB retry, its lookup sent %0d cycles from the end of the walk", distance));
+        woken = wake_after(second);
+        if (core.status[second].missed) begin
+          related[int'(core.status[second].miss_answer - woken)] = 1;
+          note($sformatf("faults: store %0d, miss answer in cycle %0d, wake in cycle %0d, reported in cycle %0d",
+                         second, core.status[second].miss_answer, woken, core.status[second].complete_cycle));
+        end
+        void'(load({page, 12'h100}, SIZE_8));
+        wait_quiet("lost DTLB wake-up");
+      end
+    if (!related.exists(0) || !related.exists(-1))
+      fail("lost_dtlb_wakeup placed no store miss answer in the cycle of the wake or in the cycle before");
+  endtask
+
   task automatic test_faults();
     logic [63:0] va;
     logic [51:0] load_fault_page;
@@ -1843,6 +2162,7 @@ module lsu_tb;
 
     dtlb_miss_every_entry();
     random_addresses();
+    lost_dtlb_wakeup();
 
     // The 50-cycle bound holds for a load that hits in the cache, so both lines are brought in first.
     note("faults: a walk ending from -2 to +2 cycles around a second miss to the same page");
@@ -2012,14 +2332,30 @@ module lsu_tb;
 
   task automatic stream_reads(int count);
     for (int i = 0; i < count; i++)
-      void'(ring.send(0, i % 2 == 0 ? RING_CTRL + 8'((i / 2) % 6) : 8'h80 + 8'(i % 5), 32'(i)));
+      void'(ring.send(0, i % 2 == 0 ? ring.address(4'((i / 2) % 6)) : {~ring_node_id, 4'(i % 5)}, 32'(i)));
   endtask
 
-  task automatic test_ring();
-    logic [31:0] value;
-    logic [63:0] pool[$];
+  // Send reads and writes to every offset of one block, which must all pass with ack 0 and their data.
+  task automatic expect_unanswered(logic [3:0] node, int first_offset, string why);
+    int ids[$];
+    logic [31:0] sent[$];
+    bit ack;
+    logic [31:0] data;
+    for (int offset = first_offset; offset < 16; offset++)
+      for (int write = 0; write < 2; write++) begin
+        sent.push_back({4'(write), node, 4'(offset), 20'h5A0F0});
+        ids.push_back(ring.send(write, {node, 4'(offset)}, sent[sent.size() - 1]));
+      end
+    foreach (ids[i]) begin
+      ring.wait_response(ids[i], ack, data);
+      if (ack || data != sent[i])
+        fail($sformatf("ring packet to %h (%s) came back with ack %0d data %h, expected ack 0 data %h",
+                       {node, 4'(first_offset + i / 2)}, why, ack, data, sent[i]));
+    end
+  endtask
 
-    note("ring: every register");
+  task automatic check_registers(string when);
+    logic [31:0] value;
     ring.read_register(RING_CTRL, value);
     ring.read_register(RING_SNAPSHOT, value);
     for (int control_value = 0; control_value < 8; control_value++) begin
@@ -2027,29 +2363,59 @@ module lsu_tb;
       ring.read_register(RING_CTRL, value);
     end
     ring.write_register(RING_CTRL, 32'h7);
-    check_counters("first snapshot");
-    for (int address = RING_SQ_FULL; address <= RING_ORDER_CLEARS; address++)
-      ring.write_register(8'(address), 32'hA5A5_0000 | 32'(address));
+    check_counters(when);
+  endtask
+
+  // The node number may change only while the ring reset is held.
+  task automatic renumber(logic [3:0] node);
+    logic [3:0] old;
+    old = ring_node_id;
+    note($sformatf("ring: node number %h becomes %h during a ring reset", old, node));
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (2) @(negedge ring_clk);
+    ring_node_id = node;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+    expect_unanswered(old, 0, $sformatf("old node number %h", old));
+    check_registers($sformatf("node %h", node));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [63:0] pool[$];
+
+    note($sformatf("ring: every register of node %h", ring_node_id));
+    check_registers("first snapshot");
+    for (int offset = RING_SQ_FULL; offset <= RING_ORDER_CLEARS; offset++)
+      ring.write_register(4'(offset), 32'hA5A5_0000 | 32'(offset));
     ring.write_register(RING_SNAPSHOT, 32'h0);
     ring.write_register(RING_SNAPSHOT, 32'hFFFF_FFFF);
     check_counters("after writes to read-only registers");
 
-    note("ring: packets for other nodes and packets already answered pass unchanged");
+    note("ring: packets for other node numbers, for offsets 0x6 to 0xF, and packets already answered pass unchanged");
+    for (int node = 0; node < 16; node++)
+      if (4'(node) != ring_node_id)
+        expect_unanswered(4'(node), 0, "another node number");
+    expect_unanswered(ring_node_id, 6, "an unused offset");
     begin
       int ids[$];
       bit ack;
       logic [31:0] data;
-      ids.push_back(ring.send(0, 8'h00, 32'h1111_0000));
-      ids.push_back(ring.send(1, 8'h3F, 32'h2222_0000));
-      ids.push_back(ring.send(0, 8'h46, 32'h3333_0000));
-      ids.push_back(ring.send(1, 8'hFF, 32'h4444_0000));
-      ids.push_back(ring.send(0, RING_CTRL, 32'h5555_0000, 1));
-      ids.push_back(ring.send(1, RING_SNAPSHOT, 32'h6666_0000, 1));
-      ids.push_back(ring.send(0, RING_ORDER_CLEARS, 32'h7777_0000, 1));
+      ids.push_back(ring.send(0, ring.address(RING_CTRL), 32'h5555_0000, 1));
+      ids.push_back(ring.send(1, ring.address(RING_SNAPSHOT), 32'h6666_0000, 1));
+      ids.push_back(ring.send(0, ring.address(RING_ORDER_CLEARS), 32'h7777_0000, 1));
       foreach (ids[i])
         ring.wait_response(ids[i], ack, data);
     end
     ring.read_register(RING_CTRL, value);
+
+    // 0x4 and 0xB differ in every bit, as do 0x0 and 0xF.
+    renumber(4'hB);
+    renumber(4'h0);
+    renumber(4'hF);
+    renumber(4'h4);
 
     note("ring: enables changed in mid-traffic");
     for (int i = 0; i < 16; i++)
@@ -2222,14 +2588,14 @@ module lsu_tb;
     rst_n = 0;
     step(4);
     for (int i = 0; i < 4; i++) begin
-      ring.read_register(RING_SQ_FULL + 8'(i), value);
+      ring.read_register(RING_SQ_FULL + 4'(i), value);
       if (value != held_counts[i])
         fail($sformatf("counter %0d reads %0d during the core reset, but the last snapshot held %0d", i, value, held_counts[i]));
     end
     ring.read_register(RING_CTRL, value);
     @(negedge clk);
     rst_n = 1;
-    void'(ring.send(0, RING_CTRL, 32'h0));
+    void'(ring.send(0, ring.address(RING_CTRL), 32'h0));
     while (!init_done && errors == 0)
       step();
     note("resets: traffic resumes in the first cycle the readies allow");
@@ -2277,7 +2643,10 @@ module lsu_tb;
     verbose = $test$plusargs("trace");
     void'($urandom(seed));
     map_pages(VPN_BASE, PAGES);
-    note($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+
+    // tie the node number before the ring reset ends, a different one for each random seed
+    ring_node_id = test_name == "random" ? 4'(7 * seed) : 4'h4;
+    note($sformatf("test %s, seed %0d, clk period %0.4f ns, ring node %h", test_name, seed, period_ns, ring_node_id));
 
     // hold both resets for more than four cycles of each clock
     #50;

@@ -189,6 +189,7 @@ module lsu_tb_core
   longint violations_seen;
   longint flushes;
   int max_hit_latency;
+  int most_stores;
   longint window_results;
   bit window_open;
 
@@ -206,6 +207,7 @@ module lsu_tb_core
     violations_seen = 0;
     flushes = 0;
     max_hit_latency = 0;
+    most_stores = 0;
     window_results = 0;
     window_open = 0;
     drive_idle();
@@ -869,6 +871,8 @@ module lsu_tb_core
       else
         live_stores_before++;
     live_loads_before = live_loads_now;
+    if (live_stores_before > most_stores)
+      most_stores = live_stores_before;
 
     // flush wrong-path groups after their delay
     foreach (window[i]) begin

@@ -41,6 +41,9 @@ module lsu_tb_l2
     logic [1:0] kind;
     logic [1:0] mshr;
     longint arrived;
+    bit taken;
+    logic [511:0] data;
+    logic [3:0] tags;
   } request_t;
 
   typedef struct {
@@ -71,6 +74,13 @@ module lsu_tb_l2
   bit hold_wb_credit = 0;
   bit fills_out_of_order = 0;
   int random_seed = 1;
+
+  // Another core writes granule 3 of the chased line right behind the last beat of every GetM fill
+  // of it, and of every GetS fill while chase_gets is set.
+  bit chase_on = 0;
+  bit chase_gets = 0;
+  logic [LINE_W-1:0] chase_line = '0;
+  int chases = 0;
 
   // directory of this cache, as the inclusive L2 records it
   logic [1:0] directory [logic [LINE_W-1:0]];
@@ -470,6 +480,9 @@ module lsu_tb_l2
       request.kind = req_kind;
       request.mshr = req_mshr;
       request.arrived = cycle;
+      request.taken = 0;
+      if (pending_index(req_addr) < 0)
+        request = take_request(request);
       requests.push_back(request);
       mshr_busy[req_mshr] = 1;
       mshr_line[req_mshr] = req_addr;
@@ -509,6 +522,17 @@ module lsu_tb_l2
         inv_hold_start[0] = cycle;
       end
     end
+  endfunction
+
+  // The L2 reads its copy of the line when it takes the request, as a real L2 would, so a request
+  // that overtakes the eviction of its own line gets the old bytes.
+  function automatic request_t take_request(request_t request);
+    request.taken = 1;
+    for (int g = 0; g < 4; g++) begin
+      request.data[128*g +: 128] = l2_read_granule({request.line, 2'(g)});
+      request.tags[g] = l2_read_tag({request.line, 2'(g)});
+    end
+    return request;
   endfunction
 
   // take a request and start its fill
@@ -552,24 +576,26 @@ module lsu_tb_l2
     end
     wb_full_planned = lsu_wb_credits == WB_CREDITS;
 
-    // send fills one at a time, in request order unless told otherwise
     // A request for a line whose invalidation is not yet acknowledged waits for the acknowledgement.
+    foreach (requests[i])
+      if (!requests[i].taken && pending_index(requests[i].line) < 0)
+        requests[i] = take_request(requests[i]);
+
+    // send fills one at a time, in request order unless told otherwise
     if (!fill_active && requests.size() > 0 && requests[0].arrived + longint'(fill_latency) <= now) begin
       int ready[$];
       foreach (requests[i])
-        if (pending_index(requests[i].line) < 0)
+        if (requests[i].taken)
           ready.push_back(i);
       if (ready.size() > 0)
         start_fill(fills_out_of_order ? ready[random_between(0, ready.size() - 1)] : ready[0], now);
     end
     if (fill_active && fill_next_cycle <= now && fill_credits > 0) begin
-      logic [47:4] granule;
-      granule = {fill_request.line, 2'(fill_next_beat)};
       next_fill_valid = 1;
       next_fill_mshr = fill_request.mshr;
       next_fill_beat = 2'(fill_next_beat);
-      next_fill_data = l2_read_granule(granule);
-      next_fill_tag = l2_read_tag(granule);
+      next_fill_data = fill_request.data[128*fill_next_beat +: 128];
+      next_fill_tag = fill_request.tags[fill_next_beat];
       next_fill_state = fill_grant;
       next_fill_last = fill_next_beat == 3;
       fill_credits--;
@@ -577,6 +603,14 @@ module lsu_tb_l2
       if (fill_next_beat == 0) begin
         trace($sformatf("l2 fill line %h mshr %0d state %0d", fill_request.line, fill_request.mshr, fill_grant));
         directory[fill_request.line] = fill_grant;
+      end
+      if (fill_next_beat == 3 && chase_on && fill_request.line == chase_line
+          && (fill_request.kind == REQ_GETM || chase_gets)) begin
+        logic [127:0] value;
+        chases++;
+        value = {4{32'(chases) * 32'h9E37_79B9}};
+        trace($sformatf("l2 chases the fill of line %h with another core's write", chase_line));
+        external_store({chase_line, 2'd3, 4'd0}, 8, value, 0, now);
       end
       if (fill_next_beat == 3) begin
         fill_active = 0;

@@ -5,6 +5,7 @@ module lsu_tb_ring
 (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic [3:0]  node_id,
   output logic        in_valid,
   output logic        in_write,
   output logic        in_ack,
@@ -24,6 +25,7 @@ module lsu_tb_ring
     logic [7:0] addr;
     logic [31:0] data;
     int id;
+    bit own;
   } packet_t;
 
   typedef struct {
@@ -78,8 +80,13 @@ module lsu_tb_ring
     in_data = '0;
   end
 
+  // Only the node's own block answers, offsets 0x0 to 0x5 of node_id times 16.
   function automatic bit own(logic [7:0] addr);
-    return addr >= RING_CTRL && addr <= RING_ORDER_CLEARS;
+    return addr[7:4] == node_id && addr[3:0] <= RING_ORDER_CLEARS;
+  endfunction
+
+  function automatic logic [7:0] address(logic [3:0] offset);
+    return {node_id, offset};
   endfunction
 
   // check the packet that the node took at the previous edge
@@ -96,19 +103,19 @@ module lsu_tb_ring
       return;
     if (out_write != taken.write || out_addr != taken.addr)
       fail($sformatf("ring packet to %h write %0d left as address %h write %0d", taken.addr, taken.write, out_addr, out_write));
-    may_answer = !taken.ack && own(taken.addr) && (taken_answering || taken_optional);
-    must_answer = !taken.ack && own(taken.addr) && taken_answering && !taken_optional;
+    may_answer = !taken.ack && taken.own && (taken_answering || taken_optional);
+    must_answer = !taken.ack && taken.own && taken_answering && !taken_optional;
     response.ack = out_ack;
     response.data = out_data;
     if (taken.id != 0)
       responses[taken.id] = response;
-    if (!out_ack || taken.ack || !own(taken.addr)) begin
+    if (!out_ack || taken.ack || !taken.own) begin
       if (must_answer)
         fail($sformatf("ring packet to %h left unanswered outside reset", taken.addr));
       if (out_ack != taken.ack || out_data != taken.data)
         fail($sformatf("ring packet to %h ack %0d data %h passed as ack %0d data %h",
                        taken.addr, taken.ack, taken.data, out_ack, out_data));
-      if (own(taken.addr) && !taken.ack)
+      if (taken.own && !taken.ack)
         unanswered++;
       else
         passed++;
@@ -124,15 +131,15 @@ module lsu_tb_ring
     if (taken.write) begin
       if (out_data != taken.data)
         fail($sformatf("ring write to %h left with data %h instead of %h", taken.addr, out_data, taken.data));
-      if (taken.addr == RING_SNAPSHOT && snapshot_state != SNAPSHOT_PENDING)
+      if (taken.addr[3:0] == RING_SNAPSHOT && snapshot_state != SNAPSHOT_PENDING)
         snapshot_written = ring_cycle;
-      ring_write(taken.addr, taken.data);
+      ring_write(taken.addr[3:0], taken.data);
       return;
     end
-    problem = ring_read(taken.addr, out_data);
+    problem = ring_read(taken.addr[3:0], out_data);
     if (problem != "")
       fail(problem);
-    if (taken.addr == RING_SNAPSHOT && snapshot_state == SNAPSHOT_PENDING && ring_cycle - snapshot_written > 12)
+    if (taken.addr[3:0] == RING_SNAPSHOT && snapshot_state == SNAPSHOT_PENDING && ring_cycle - snapshot_written > 12)
       fail("snapshot not complete 12 ring cycles after its request");
   endfunction
 
@@ -157,6 +164,7 @@ module lsu_tb_ring
     end
 
     taken = driven;
+    taken.own = own(driven.addr);
     taken_answering = answering;
     taken_optional = answer_optional;
     taken_known = 1;
@@ -211,19 +219,19 @@ module lsu_tb_ring
     wait_response(id, ack, read_data);
   endtask
 
-  task automatic write_register(logic [7:0] addr, logic [31:0] data);
+  task automatic write_register(logic [3:0] offset, logic [31:0] data);
     logic [31:0] ignored;
     bit ack;
-    access(1, addr, data, ignored, ack);
+    access(1, address(offset), data, ignored, ack);
     if (!ack)
-      fail($sformatf("ring write to %h unanswered", addr));
+      fail($sformatf("ring write to %h unanswered", address(offset)));
   endtask
 
-  task automatic read_register(logic [7:0] addr, output logic [31:0] data);
+  task automatic read_register(logic [3:0] offset, output logic [31:0] data);
     bit ack;
-    access(0, addr, 32'hDEAD_BEEF, data, ack);
+    access(0, address(offset), 32'hDEAD_BEEF, data, ack);
     if (!ack)
-      fail($sformatf("ring read of %h unanswered", addr));
+      fail($sformatf("ring read of %h unanswered", address(offset)));
   endtask
 
   // snapshot the counters: SQ_FULL_CYCLES, BLOCKED_FWD, FALSE_PARTIAL, ORDER_CLEARS
@@ -239,7 +247,7 @@ module lsu_tb_ring
     if (!status[0])
       fail("snapshot never completed");
     for (int i = 0; i < 4; i++)
-      read_register(RING_SQ_FULL + 8'(i), counts[i]);
+      read_register(RING_SQ_FULL + 4'(i), counts[i]);
   endtask
 
   // write CTRL, and wait until the core uses the new enables
