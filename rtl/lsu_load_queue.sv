@@ -181,11 +181,18 @@ module lsu_load_queue
   logic [LQ_PTR_W-1:0] tail;
   logic [LQ_PTR_W-1:0] head_next;
   logic [LQ_PTR_W-1:0] tail_next;
-  logic [LQ_PTR_W-1:0] count_next;
+  logic [LQ_PTR_W-1:0] count_kept;
+  logic [LQ_PTR_W-1:0] count_flushed;
+  logic                ready_next;
 
   assign head_next = head + LQ_PTR_W'(rob_lq_retire);
   assign tail_next = rob_flush_valid ? rob_flush_lq_index : tail + LQ_PTR_W'(rob_lq_alloc);
-  assign count_next = tail_next - head_next;
+
+  // Compare both counts and select with the flush last, because
+  // rob_flush_valid arrives late in the cycle and crosses the die.
+  assign count_kept = tail + LQ_PTR_W'(rob_lq_alloc) - head_next;
+  assign count_flushed = rob_flush_lq_index - head_next;
+  assign ready_next = rob_flush_valid ? count_flushed <= LQ_PTR_W'(LQ_DEPTH - 2) : count_kept <= LQ_PTR_W'(LQ_DEPTH - 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,7 +202,7 @@ module lsu_load_queue
     end else begin
       head <= head_next;
       tail <= tail_next;
-      rob_lq_ready <= init_done && count_next <= LQ_PTR_W'(LQ_DEPTH - 2);
+      rob_lq_ready <= init_done && ready_next;
     end
   end
 
