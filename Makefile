@@ -6,10 +6,10 @@ JOBS ?= 8
 
 .PHONY: test ci bench mutants early signoff clean
 
-# CI entry: lock, sources, bench and mutants, the flow through global
-# placement with its constraint checks and early sign-off, and the
-# floorplan check. CI places for wire length only; make place is the
-# timing-driven placement.
+# CI entry: lock, sources, bench, coverage and mutants, the flow through
+# scan stitching with its constraint, chain and early sign-off checks,
+# and the floorplan check. CI places for wire length only; make place is
+# the timing-driven placement.
 test ci: export GPL_TIMING_DRIVEN = 0
 test ci: mutants flow-ci check-floorplan check-floorplan-selftest xcheck-selftest
 
@@ -18,13 +18,21 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench -j $(JOBS)
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants -j $(JOBS)
 
-# full sign-off of the routed database
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# Build the GDS, run the project's own checks and their self-tests, then
+# the full sign-off. Every step runs, and the target fails at the end if
+# any of them failed.
+signoff: gds
+	failed=""; \
+	for target in own-checks own-checks-selftest scan-shift scan-shift-selftest; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi
 
 include flow/flow.mk
+include scripts/scan_shift/scan_shift.mk
 include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk
 include scripts/own_checks.mk

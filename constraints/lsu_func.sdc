@@ -70,10 +70,22 @@ set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports rin
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # scan ports, idle in this mode
-set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports {scan_in* scan_mode scan_enable}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_mode scan_enable}]
-set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# Chain 15 holds the ring domain's flops, so its two ports are timed
+# against ring_clk and the other chains' against clk.
+set core_scan_in [get_ports {scan_mode scan_enable}]
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 
 # Bound the raw resets on their way into the reset synchronizers and
 # drop their hold check, because they are asynchronous to both clocks.

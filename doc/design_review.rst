@@ -265,9 +265,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - The interface now requires the reorder buffer to flush from the oldest
        load that it does not retire when a report names a load retired in that
        cycle. The load queue keeps reporting the oldest flagged load.
-     - ``test=random`` seed sweep; the bench's reorder buffer must follow the
-       new rule
-     - open
+     - ``test=random`` seed sweep over seeds 1 to 200; the bench's reorder
+       buffer follows the new rule
+     - passes at 6da3c3d
    * - R24
      - high
      - Dirty line V loses its way to a miss on W in the same set, so the row says I
@@ -279,7 +279,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        writeback buffer does.
      - ``test=miss_refill`` (load to the victim in every cycle of the window),
        ``test=invalidation`` (invalidation in the same window)
-     - open
+     - passes at 6da3c3d, with no RTL change: the writeback buffer
+       takes the victim's line at the claim's row write
    * - R25
      - high
      - A load in LS2 finds its older store without data, and ``sd_`` writes that
@@ -292,7 +293,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        stores alike.
      - ``test=store_load_race`` (data and drain at every cycle offset),
        ``test=faults`` (store DTLB miss against the wake)
-     - open
+     - passes at 6da3c3d, with no RTL change
    * - R26
      - high
      - Two cores each hold a retired store to line X. The L2 sends each
@@ -303,7 +304,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        for it has written its store, or for a load miss until a waiting load
        has made one access or 32 cycles have passed.
      - ``test=invalidation`` (invalidation behind every last beat, many rounds)
-     - open
+     - passes at 6da3c3d
    * - R27
      - high
      - Sixteen identical LSUs on one register ring all decode the same
@@ -313,7 +314,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - A static ``ring_node_id[3:0]`` input on the south edge is compared with
        address bits [7:4]. The integration notes give its tie-off and timing.
      - ``test=ring`` (two node numbers, packets for other nodes pass)
-     - open
+     - passes at 6da3c3d
    * - R28
      - high
      - Two cores increment one counter with a load and a store after waiting for

@@ -71,10 +71,15 @@ compares it with every packet's address.
 Scan
 ----
 
-The block has 16 scan chains of about 690 flops each, with ``scan_in[15:0]`` and
-``scan_out[15:0]`` on the south edge. No chain mixes the two clock domains, and
-the first stages of the synchronizers are not on a chain. The chains are stitched
-in the layout, so the RTL and the synthesized netlist have none.
+The block has 16 scan chains, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on
+the south edge. Chains 0 to 14 hold the core domain's flops, 720 or 721 each, and
+chain 15 holds the 51 flops of the ring domain, so no chain mixes the two clock
+domains. The first stages of the synchronizers are on no chain, and no chain ends
+on a second stage. Every scan flop drives its successor from an inverting output,
+so a chain of odd length inverts the shifted bits. The chains are stitched in the
+layout, so the RTL and the synthesized netlist have none. In the functional mode
+``scan_in[15]`` and ``scan_out[15]`` are timed against ``ring_clk`` and the other
+chains' ports against ``clk``.
 
 To enter shift mode, set ``scan_mode`` and ``scan_enable`` to 1 and clock
 ``scan_clk``. The clock muxes are plain selects, so switching ``scan_mode`` while a

@@ -66,3 +66,22 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree and timing repair
+# Both corners carry the SRAMs' typical view, since the SRAMs have no
+# other.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CTS_BUFFER = BUFx12f_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_RING_STEP = 16
+
+# supply bumps, for the drop analysis
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+
+# global route
+export GRT_M6_ADJUSTMENT = 0.05

@@ -3,7 +3,7 @@
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_2_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_3_scan_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -9,6 +9,7 @@ FLOW_WORK := $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lsu/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/lsu/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/lsu/base
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/lsu/base
 
 # Eight threads, fixed, so that placement repeats from run to run.
 FLOW_THREADS := 8
@@ -23,7 +24,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_PLATFORM_SHELL=1 \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route final gds
 
 synth:
 	$(FLOW_ORFS) synth
@@ -38,6 +39,18 @@ place: floorplan
 route-trial: place
 	$(FLOW_STAGE) $(FLOW_REPORTS)/route_trial.txt
 
+cts: place
+	$(FLOW_STAGE) $(FLOW_RESULTS)/4_cts.odb
+
+route: cts
+	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_route.odb
+
+final: route
+	$(FLOW_STAGE) $(FLOW_RESULTS)/6_final.odb
+
+gds: final
+	$(FLOW_STAGE) $(FLOW_RESULTS)/6_final.gds
+
 # The check holds the design that CI places. Give FLOORPLAN_DB to check
 # another one, such as 3_place.odb.
 FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_2_place_gp.odb
@@ -47,9 +60,9 @@ check-floorplan: floorplan
 	$(FLOW_STAGE) check-floorplan-run FLOORPLAN_DB=$(FLOORPLAN_DB)
 
 flow-ci: floorplan
-	$(FLOW_STAGE) $(FLOW_RESULTS)/3_2_place_gp.odb
+	$(FLOW_STAGE) $(FLOW_RESULTS)/3_3_scan_stitch.odb
 	$(FLOW_STAGE) flow-ci-checks
-	cd $(FLOW_PROJECT) && signoff run signoff/lsu.toml --early $(FLOW_RESULTS)/3_2_place_gp.odb
+	cd $(FLOW_PROJECT) && signoff run signoff/lsu.toml --early $(FLOW_RESULTS)/3_3_scan_stitch.odb
 
 check-floorplan-selftest: floorplan
 	$(FLOW_STAGE) $(FLOW_RESULTS)/3_2_place_gp.odb
@@ -91,19 +104,53 @@ $(FLOW_RESULTS)/3_1_scan.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan_r
 $(FLOW_RESULTS)/3_2_place_gp.odb: $(FLOW_RESULTS)/3_1_scan.odb $(FLOW_DIR)/global_place.tcl $(SDC_FILE)
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_2_place_gp.log $(FLOW_DIR)/global_place.tcl
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_place_gp.odb $(FLOW_DIR)/detail_place.tcl $(SDC_FILE)
-	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_3_place_dp.log $(FLOW_DIR)/detail_place.tcl
+$(FLOW_RESULTS)/3_3_scan_stitch.odb: $(FLOW_RESULTS)/3_2_place_gp.odb $(FLOW_DIR)/scan_stitch.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_3_scan_stitch.log $(FLOW_DIR)/scan_stitch.tcl
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(SDC_FILE)
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_4_place_dp.log $(FLOW_DIR)/detail_place.tcl
 
 $(FLOW_REPORTS)/route_trial.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/route_trial.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_route_trial.log $(FLOW_DIR)/route_trial.tcl
 
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/cts.tcl $(SDC_FILE)
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_1_cts.log $(FLOW_DIR)/cts.tcl
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_DIR)/shift_hold.tcl $(SHIFT_SDC_FILE)
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_2_shift_hold.log $(FLOW_DIR)/shift_hold.tcl
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/finish.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl
+
+# Stream the GDS the way the platform's own flow does. The technology
+# file's LEF paths count from the DEF's folder.
+$(FLOW_OBJECTS)/klayout.lyt: $(KLAYOUT_TECH_FILE)
+	mkdir -p $(FLOW_OBJECTS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FLOW_RESULTS) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_OBJECTS)/klayout.lyt
+	$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(FLOW_RESULTS)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_OBJECTS)/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
 .PHONY: flow-ci-checks check-floorplan-run check-floorplan-selftest-run
 
 flow-ci-checks:
-	CHECK_DB=$(FLOW_RESULTS)/3_2_place_gp.odb CHECK_SDC=$(SDC_FILE) \
+	CHECK_DB=$(FLOW_RESULTS)/3_3_scan_stitch.odb CHECK_SDC=$(SDC_FILE) \
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_ci_check_func.log $(FLOW_DIR)/ci_check.tcl
-	CHECK_DB=$(FLOW_RESULTS)/3_2_place_gp.odb CHECK_SDC=$(SHIFT_SDC_FILE) \
+	CHECK_DB=$(FLOW_RESULTS)/3_3_scan_stitch.odb CHECK_SDC=$(SHIFT_SDC_FILE) \
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_ci_check_shift.log $(FLOW_DIR)/ci_check.tcl
+	CHECK_DB=$(FLOW_RESULTS)/3_3_scan_stitch.odb \
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/3_ci_check_chains.log $(FLOW_PROJECT)/scripts/check_scan_chains.tcl
 
 check-floorplan-run:
 	FLOORPLAN_START_DB=$(FLOW_RESULTS)/3_1_scan.odb FLOORPLAN_DB=$(FLOORPLAN_DB) \

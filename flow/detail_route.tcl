@@ -1,0 +1,27 @@
+# Ouse-LSU detailed route
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+source $::env(SET_RC_TCL)
+if {![grt::have_routes]} {
+  utl::error FLW 41 "5_1_grt.odb holds no global routes"
+}
+
+# Route signals on M2 to M7. M1 is reached only through pin access, and
+# M8 and M9 belong to the grid.
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -drc_report_iter_step 5 -save_guide_updates -verbose 1
+
+# The platform's LEF has no antenna rules, so the check only confirms
+# that none apply.
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.rpt
+
+if {![design_is_routed]} {
+  utl::error FLW 42 "the design has unrouted nets"
+}
+report_design_area
+
+write_db $::env(RESULTS_DIR)/5_2_route.odb

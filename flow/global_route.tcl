@@ -1,0 +1,83 @@
+# Ouse-LSU global route
+
+# load both corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+set_wire_rc -clock -layer M5
+
+# Lower the M6 adjustment below the platform's 0.25. Over the data
+# banks M6 is the only horizontal layer, since the banks block M1 to
+# M4, and the bank read chain crosses two abutted banks between
+# channels near their read pins. At 0.25 the router still had 944 of
+# overflow there after five rounds, at 0.1 it had 433 and at 0 it had 63.
+set_global_routing_layer_adjustment M6 $::env(GRT_M6_ADJUSTMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# read the constraints against the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_enable]
+
+# route every net
+pin_access
+set congestion $::env(REPORTS_DIR)/grt_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -congestion_report_iter_step 5 -verbose} message]} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_failed.odb
+  utl::error FLW 31 "global route failed: $message"
+}
+
+# timing on the router's parasitics, before repair
+estimate_parasitics -global_routing
+puts "global_route: before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Repair slew, capacitance and long nets on the routed lengths, which
+# can be several times the placement estimate.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_design.rpt
+
+# repair setup, then hold
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# The platform's LEF has no antenna rules, so this check is expected to
+# find nothing and no diodes are placed.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.rpt
+
+# report at both corners in functional mode
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_enable]
+foreach corner {slow fast} {
+  puts "global_route: corner $corner"
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
