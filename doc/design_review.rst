@@ -151,7 +151,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        port skew limit.
      - clock tree and hold repair run at the fast corner on the first floorplan,
        buffer count per region against the budget
-     - open
+     - open: over budget. The clock tree run of 5f0c47a added 13,198 hold
+       buffers (962 um2) at CTS, 1,210 of them beside the tag banks and 3,169
+       beside the data bank pairs, and 4,472 more in shift mode
+       (``runs/second_clock_tree.rst``). The worst hold paths run from flops
+       behind clock gates to ungated flops clocked up to 87 ps later at FF.
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about

@@ -8,55 +8,57 @@ It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag b
 and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
 after a timing ECO.
 
-![Placed layout](runs/timing_driven_placement.png)
+![Layout after the clock tree](runs/clock_tree.png)
 
-The picture is the placed design of run `timing_driven_placement` (cells coloured by
-unit, SRAMs in dark red). The specification is in `doc/` (start at `doc/index.rst`),
-the run records in `runs/`.
+The picture is the design after its clock tree, from the run in
+`runs/second_clock_tree.rst` (RTL of 5f0c47a; cells coloured by unit, SRAMs in
+dark red). The specification is in `doc/` (start at `doc/index.rst`), the run
+records in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -4.4 ps, TNS -11.5 ps, ideal clocks (commit b609a9f) | `runs/third_placement.rst` |
-| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not yet run | |
-| Core clock after ECO | 850 MHz (1.1765 ns) | not yet run | |
-| Hold at FF | no violation | not yet run (no clock tree yet) | |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -82.0 ps, TNS -261.5 ps, ideal clocks (5f0c47a) | `runs/fifth_placement.rst` |
+| Core clock after the clock tree | 1.2195 ns | WNS -99.7 ps, TNS -677.5 ps, propagated clocks, placement parasitics | `runs/second_clock_tree.rst` |
+| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not reached: no routed database | |
+| Core clock after ECO | 850 MHz (1.1765 ns) | not run | |
+| Hold at FF | no violation | shift mode 19.3 ps after repair; functional mode -46.9 ps before the shift-mode repair | `runs/second_clock_tree.rst` |
+| Hold buffers (review R12) | 5,000 to 10,000 | 13,198 at the tree and 4,472 in shift mode | `runs/second_clock_tree.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
-| SLVT share of cells | at most 35% | 0% at placement (LVT and RVT only) | `runs/first_synthesis.rst` |
-| Starting utilization | 56% | 55.98% | `runs/first_placement.rst` |
-| Outline | 1.3 : 1 | 1.299 (core 244.0 x 187.9 um at `SQ_DEPTH` 16) | `runs/first_placement.rst` |
-| Overflow at global route | none around the tag banks and in the bank channels | none anywhere | `runs/timing_driven_placement.rst` |
-| Static IR drop per rail | at most 3% | not yet run | |
-| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 68,248 logic cells at `SQ_DEPTH` 16; depth 12 chosen | `runs/first_synthesis.rst` |
+| SLVT share of cells | at most 35% | 0% (LVT 36.0%, RVT 64.0% after synthesis) | `runs/fifth_placement.rst` |
+| Starting utilization | 56% | 55.97% (check_floorplan on the fifth placement) | `runs/fifth_placement.rst` |
+| Outline | 1.3 : 1 | core 241.380 x 185.490 um, 1.301 | `runs/fifth_placement.rst` |
+| Overflow at global route | none around the tag banks and in the bank channels | none at the trial route of b609a9f; not yet measured after the tree | `runs/third_placement.rst` |
+| Static IR drop per rail | at most 3% | not run | |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,746 cells with buffers at `SQ_DEPTH` 12 | `runs/fifth_placement.rst` |
 
-Placed figures are at `SQ_DEPTH` 16, before the depth is set to 12. Figures on paths through the SRAMs rest on their typical-only views
-and are estimates.
+Figures on paths through the SRAMs rest on their typical-only views and are
+estimates. `signoff` itself has not judged any timing figure above: they come
+from the flow's own reports.
 
 ## Status
 
-Nothing is signed off. The trial netlist is placed: the RTL, bench, protocol models,
-constraints and the flow through detailed placement are in place. Open, each listed
-in `signoff/pending` with its figure or in `doc/design_review.rst`:
+Nothing is signed off, and no routed database exists yet. The RTL with
+`SQ_DEPTH` 12 passes the bench's eleven runs, coverage (90% bars) and mutants
+(28 of 30, 20 of 20 in control logic) in `signoff`, and `signoff crossings`
+passed on a placed database. The flow runs through synthesis, floorplan, scan
+flop swap, timing-driven placement, scan stitching into 16 chains, the clock
+trees and hold repair in both modes. Open:
 
-- Ten of the bench's eleven runs pass. In `test=bank_conflicts` a load woken by
-  `dtlb_wake` while twelve woken loads compete with a stream of row
-  read-modify-writes returns 52 cycles after the wake, against the interface's 50.
-  While a run fails, the mutant check cannot run; at the last passing bench it
-  caught 21 of 30 mutants, under the bar of 26.
-- `SQ_DEPTH` is 16 in the RTL. Depth 12 comes nearest the planned size and is
-  chosen (`runs/first_synthesis.rst`), but at depth 12 the random run stops on a
-  known limit of the bench's lookup bookkeeping in a flush cycle, so the change
-  waits for that fix.
-- A sweep of the random run over seeds 1 to 140 failed 43 seeds, 40 on limits of
-  the bench's own models (eviction history, lookup bookkeeping in a flush cycle)
-  and 3 on finding R23, whose fix is a rule for the reorder buffer that the bench
-  does not model yet.
-- CI places for wire length only; the placed timing comes from `make route-trial`,
-  whose placement is timing-driven.
-- Clock tree, scan stitching, routing, GDS, power, IR drop and the full sign-off
-  have not run.
+- Setup after the clock tree is -99.7 ps on the paths from the invalidation's
+  line search and the store broadcast into `rob_violation_lq_index`, and the
+  tree's skew between gated and ungated branches drove hold repair to 17,670
+  buffers (`runs/second_clock_tree.rst`).
+- Global and detailed routing, antenna repair, fill and the GDS have not
+  completed on this RTL, so the full sign-off, the power and IR-drop checks,
+  the scan shift simulation on the final netlist and the routed own checks
+  have not run. `make signoff` is the command that runs them.
+- RTL freeze is not declared, because the report index path above still calls
+  for an RTL change.
+- Review finding R28 (atomic operations between cores) is open with no fix.
+  It needs new ports. R11, R12, R13 and R22 are open (`doc/design_review.rst`).
 
 ## Tools
 
@@ -70,9 +72,11 @@ Verilator, Icarus Verilog, KLayout and, for `make model`, Rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI: lock, bench and mutants, the flow through global placement with its constraint checks and the early sign-off, the floorplan check and the self-tests of the own checks |
+| `make test` | the CI: lock, bench, coverage and mutants, the flow through scan stitching with its constraint and chain checks and the early sign-off, the floorplan check and the self-tests of the floorplan and four-state checks |
 | `make bench` | the bench's eleven runs through `signoff` |
-| `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, legalization and setup repair |
+| `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
+| `make cts`, `make route`, `make final`, `make gds` | the clock trees with hold repair in both modes, global and detailed routing, fill and the final database, and the GDS |
+| `make signoff` | everything to the GDS, then the own checks (utilization, outline, pins, macros, SLVT share, signal layers, scan chains), the scan shift simulation, their self-tests, and the full sign-off |
 | `make route-trial` | a trial global route with the usage of the watched regions |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
@@ -84,4 +88,5 @@ Build output goes to `build/`.
     make test
 
 CI runs the same command from `.ci/run`. It places for wire length only, because it
-judges constraints and the floorplan and not slack; `make place` is timing-driven.
+judges constraints, the floorplan and the chains and not slack; `make place` is
+timing-driven.
