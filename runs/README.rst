@@ -5,24 +5,34 @@ Each row is one run of the flow on the full RTL. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 36.6 ps of setup uncertainty and ideal
 clocks, from placement parasitics unless the stage says otherwise. The SRAMs
 have typical-only views, so every figure on a path through them is an estimate.
-Hold is not judged before the clock tree, and no run has reached detailed
-routing, so there is no DRC count yet.
+Clock tree rows use propagated clocks and give hold at FF. No run has reached
+detailed routing, so there is no DRC count yet.
 
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| Run                    | Stage reached       | WNS ps   | TNS ps    | Hold | Overflow | DRC | Area um2  |
-+========================+=====================+==========+===========+======+==========+=====+===========+
-| `first_synthesis`_     | synthesis           |          |           |      |          |     | 10,283    |
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| `first_placement`_     | detailed placement  | -156.9   | -9,279.5  |      |          |     | 11,842    |
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| `second_placement`_    | detailed placement  | -232.7   | -22,600.9 |      |          |     | 11,874    |
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| `flow_ci`_             | global placement    |          |           |      |          |     |           |
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| `timing_driven`_       | trial global route  | -7.0     | -24.8     |      | 0        |     | 12,204    |
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
-| `third_placement`_     | trial global route  | -4.4     | -11.5     |      | 0        |     | 11,372    |
-+------------------------+---------------------+----------+-----------+------+----------+-----+-----------+
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| Run                    | Stage reached       | WNS ps   | TNS ps    | Hold   | Overflow | DRC | Area um2  |
++========================+=====================+==========+===========+========+==========+=====+===========+
+| `first_synthesis`_     | synthesis           |          |           |        |          |     | 10,283    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `first_placement`_     | detailed placement  | -156.9   | -9,279.5  |        |          |     | 11,842    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `second_placement`_    | detailed placement  | -232.7   | -22,600.9 |        |          |     | 11,874    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `flow_ci`_             | global placement    |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `timing_driven`_       | trial global route  | -7.0     | -24.8     |        | 0        |     | 12,204    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `third_placement`_     | trial global route  | -4.4     | -11.5     |        | 0        |     | 11,372    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `scan_stitch`_         | detailed placement  | -3.2     | -10.8     |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `first_clock_tree`_    | clock tree          | -24.6    | -48.2     | 19.7   |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_placement`_    | detailed placement  | -85.1    | -144.4    |        |          |     | 10,730    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fifth_placement`_     | detailed placement  | -82.0    | -261.5    |        |          |     | 10,735    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `second_clock_tree`_   | clock tree          | -99.7    | -677.5    | -46.9  |          |     | 12,311    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.
 
@@ -32,3 +42,8 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _flow_ci: flow_ci.rst
 .. _timing_driven: timing_driven_placement.rst
 .. _third_placement: third_placement.rst
+.. _scan_stitch: scan_stitch.rst
+.. _first_clock_tree: first_clock_tree.rst
+.. _fourth_placement: fourth_placement.rst
+.. _fifth_placement: fifth_placement.rst
+.. _second_clock_tree: second_clock_tree.rst
