@@ -140,7 +140,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - open: no overflow at global route, trial detailed route not run
+     - open: no overflow at the trial route and at the global route after the
+       clock tree (``runs/first_global_route.rst``); detailed route not run
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on

@@ -5,7 +5,8 @@ Each row is one run of the flow on the full RTL. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 36.6 ps of setup uncertainty and ideal
 clocks, from placement parasitics unless the stage says otherwise. The SRAMs
 have typical-only views, so every figure on a path through them is an estimate.
-Clock tree rows use propagated clocks and give hold at FF. No run has reached
+Clock tree and route rows use propagated clocks and give hold at FF; the
+route row uses the router's parasitics. No run has reached
 detailed routing, so there is no DRC count yet.
 
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
@@ -33,6 +34,8 @@ detailed routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `second_clock_tree`_   | clock tree          | -99.7    | -677.5    | -46.9  |          |     | 12,311    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `first_global_route`_  | global route        | -123.7   | -771.9    | 18.7   | 0        |     | 12,755    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.
 
@@ -47,3 +50,4 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _fourth_placement: fourth_placement.rst
 .. _fifth_placement: fifth_placement.rst
 .. _second_clock_tree: second_clock_tree.rst
+.. _first_global_route: first_global_route.rst

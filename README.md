@@ -21,16 +21,17 @@ records in `runs/`.
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -82.0 ps, TNS -261.5 ps, ideal clocks (5f0c47a) | `runs/fifth_placement.rst` |
 | Core clock after the clock tree | 1.2195 ns | WNS -99.7 ps, TNS -677.5 ps, propagated clocks, placement parasitics | `runs/second_clock_tree.rst` |
-| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not reached: no routed database | |
+| Core clock at global route | 1.2195 ns | WNS -123.7 ps, TNS -771.9 ps, router's parasitics | `runs/first_global_route.rst` |
+| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not reached: no detailed route | |
 | Core clock after ECO | 850 MHz (1.1765 ns) | not run | |
-| Hold at FF | no violation | shift mode 19.3 ps after repair; functional mode -46.9 ps before the shift-mode repair | `runs/second_clock_tree.rst` |
+| Hold at FF | no violation | 18.7 ps at global route after repair (functional mode); 19.3 ps in shift mode after the tree | `runs/first_global_route.rst` |
 | Hold buffers (review R12) | 5,000 to 10,000 | 13,198 at the tree and 4,472 in shift mode | `runs/second_clock_tree.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
 | SLVT share of cells | at most 35% | 0% (LVT 36.0%, RVT 64.0% after synthesis) | `runs/fifth_placement.rst` |
 | Starting utilization | 56% | 55.97% (check_floorplan on the fifth placement) | `runs/fifth_placement.rst` |
 | Outline | 1.3 : 1 | core 241.380 x 185.490 um, 1.301 | `runs/fifth_placement.rst` |
-| Overflow at global route | none around the tag banks and in the bank channels | none at the trial route of b609a9f; not yet measured after the tree | `runs/third_placement.rst` |
+| Overflow at global route | none around the tag banks and in the bank channels | none on any layer after the tree, after 19 extra iterations | `runs/first_global_route.rst` |
 | Static IR drop per rail | at most 3% | not run | |
 | Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,746 cells with buffers at `SQ_DEPTH` 12 | `runs/fifth_placement.rst` |
 
@@ -45,14 +46,20 @@ Nothing is signed off, and no routed database exists yet. The RTL with
 (28 of 30, 20 of 20 in control logic) in `signoff`, and `signoff crossings`
 passed on a placed database. The flow runs through synthesis, floorplan, scan
 flop swap, timing-driven placement, scan stitching into 16 chains, the clock
-trees and hold repair in both modes. Open:
+trees, hold repair in both modes and global routing with no overflow. On the
+clock-tree database, `signoff` passed size, structure, equivalence with the
+synthesized netlist, crossings and gate-level simulation (bench on the
+synthesized and final netlists), and failed `rtl`: 111 registers of the load
+queue differ from the RTL in its proof and random runs, which the bench does
+not show. Open:
 
-- Setup after the clock tree is -99.7 ps on the paths from the invalidation's
-  line search and the store broadcast into `rob_violation_lq_index`, and the
-  tree's skew between gated and ungated branches drove hold repair to 17,670
-  buffers (`runs/second_clock_tree.rst`).
-- Global and detailed routing, antenna repair, fill and the GDS have not
-  completed on this RTL, so the full sign-off, the power and IR-drop checks,
+- Setup is -123.7 ps at global route, on the paths from the invalidation's
+  line search, the store broadcast and load pipe LS5 into
+  `rob_violation_lq_index`, which no stage of the flow could repair
+  (`runs/first_global_route.rst`). The tree's skew between gated and ungated
+  branches drove hold repair to 17,670 buffers (`runs/second_clock_tree.rst`).
+- Detailed routing, antenna repair, fill and the GDS have not completed on
+  this RTL, so the full sign-off, the power and IR-drop checks,
   the scan shift simulation on the final netlist and the routed own checks
   have not run. `make signoff` is the command that runs them.
 - RTL freeze is not declared, because the report index path above still calls
