@@ -67,5 +67,16 @@ pipe 0, and the report index path has 28 levels with no slack to give. The next 
 cut the skew between gated and ungated branches before any repair, and the
 report index path needs a shorter cone in the RTL.
 
-Not run on this database: functional hold after the shift-mode stage, and
-the global route, which started from it.
+The scan shift simulation (``scripts/scan_shift/scan_shift.tcl``) ran on a
+netlist written from this database, with its clock trees and hold buffers,
+and every chain shifted its stitched length::
+
+    scan_shift: PASS chain 14, the pattern leaves after 721 flops
+    scan_shift: PASS chain 15, the pattern leaves after 51 flops
+    scan_shift: every chain shifts its stitched length
+
+On the same database ``signoff`` passed size, structure, equiv, crossings and
+gatesim, and failed rtl on 111 registers of the load queue (see the pending
+list). Functional hold after the shift-mode stage is reported in
+`first_global_route <first_global_route.rst>`_, which started from this
+database.
