@@ -49,9 +49,10 @@ flop swap, timing-driven placement, scan stitching into 16 chains, the clock
 trees, hold repair in both modes and global routing with no overflow. On the
 clock-tree database, `signoff` passed size, structure, equivalence with the
 synthesized netlist, crossings and gate-level simulation (bench on the
-synthesized and final netlists), and failed `rtl`: 111 registers of the load
-queue differ from the RTL in its proof and random runs, which the bench does
-not show. Open:
+synthesized netlist and on the clock-tree database's netlist), and failed
+`rtl`: 111 registers of the load queue differ from the RTL in its proof and
+random runs, which the bench does not show. The scan shift simulation passes
+on all 16 chains of the clock-tree netlist. Open:
 
 - Setup is -123.7 ps at global route, on the paths from the invalidation's
   line search, the store broadcast and load pipe LS5 into
@@ -59,9 +60,9 @@ not show. Open:
   (`runs/first_global_route.rst`). The tree's skew between gated and ungated
   branches drove hold repair to 17,670 buffers (`runs/second_clock_tree.rst`).
 - Detailed routing, antenna repair, fill and the GDS have not completed on
-  this RTL, so the full sign-off, the power and IR-drop checks,
-  the scan shift simulation on the final netlist and the routed own checks
-  have not run. `make signoff` is the command that runs them.
+  this RTL, so the full sign-off, the power and IR-drop checks, the scan shift
+  simulation on the routed netlist and the routed own checks have not run.
+  `make signoff` is the command that runs them.
 - RTL freeze is not declared, because the report index path above still calls
   for an RTL change.
 - Review finding R28 (atomic operations between cores) is open with no fix.
