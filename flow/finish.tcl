@@ -92,18 +92,20 @@ foreach {net offset voltage} [list VDD 0 $::env(WC_VOLTAGE) VSS 0.5 0.0] {
   for {set x $first_x} {$x + $pad / 2 <= [$die xMax]} {set x [expr {$x + $pitch}]} {
     for {set y $first_y} {$y + $pad / 2 <= [$die yMax]} {set y [expr {$y + $pitch}]} {
       puts $sources [format "%.3f,%.3f,%.3f,%.3f" [expr {$x / $dbu}] [expr {$y / $dbu}] $::env(BUMP_PAD) $voltage]
+      set under {}
       foreach strap $straps {
         if {abs($strap - $x) > $pad / 2} continue
         foreach step {-1 0 1} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {$strap / $dbu}] [expr {($y + $step * $pad / 3) / $dbu}]]
+          lappend under [format {["M9", %.3f, %.3f]} [expr {$strap / $dbu}] [expr {($y + $step * $pad / 3) / $dbu}]]
         }
       }
+      lappend points [join $under {, }]
       incr bumps
     }
   }
   close $sources
-  puts $fragment "sources.$net = \[[join $points {, }]\]"
-  puts "finish: $bumps $net bumps, [llength $points] feed points"
+  puts $fragment "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+  puts "finish: $bumps $net bumps"
 }
 close $fragment
 

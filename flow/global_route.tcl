@@ -26,7 +26,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_enable]
 
 # route every net
 pin_access
@@ -45,16 +44,30 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Repair slew, capacitance and long nets on the routed lengths, which
-# can be several times the placement estimate.
-repair_design
+# can be several times the placement estimate. The scan controls are
+# released while it runs, because repair_design leaves nets that case
+# analysis holds constant alone, and the clock mux selects are constant
+# in both modes.
+proc repair_nets {} {
+  unset_case_analysis [get_ports {scan_mode scan_enable}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
+}
+repair_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_design.rpt
 
-# repair setup, then hold
+# Repair setup, then hold with the scan enable released as after the
+# clock tree, then setup and the nets again where the hold buffers cost
+# them.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_timing.rpt
@@ -67,7 +80,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.rpt
 
 # report at both corners in functional mode
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_enable]
 foreach corner {slow fast} {
   puts "global_route: corner $corner"
   report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1

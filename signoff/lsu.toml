@@ -62,3 +62,44 @@ reason = "each DTLB port serves one kind of access: ports 0 and 1 look up loads 
 what = "constant_output"
 names = ["l2_req_kind[1]"]
 reason = "the request kind is two bits wide for the L2's encoding, and the LSU sends only kinds 0 (GetS) and 1 (GetM)"
+
+# Supply bumps on a 50 um lattice for each rail with 16 um pads, the
+# ground lattice offset by half a pitch. Each bump feeds the M9 straps of
+# its rail under its pad at three points, as written by flow/finish.tcl
+# (6_bumps.toml).
+[power]
+sources.VDD = [
+  ["M9", 28.160, 40.786], ["M9", 28.160, 46.120], ["M9", 28.160, 51.453], ["M9", 18.160, 40.786], ["M9", 18.160, 46.120], ["M9", 18.160, 51.453],
+  ["M9", 28.160, 90.786], ["M9", 28.160, 96.120], ["M9", 28.160, 101.453], ["M9", 18.160, 90.786], ["M9", 18.160, 96.120], ["M9", 18.160, 101.453],
+  ["M9", 28.160, 140.786], ["M9", 28.160, 146.120], ["M9", 28.160, 151.453], ["M9", 18.160, 140.786], ["M9", 18.160, 146.120], ["M9", 18.160, 151.453],
+  ["M9", 78.160, 40.786], ["M9", 78.160, 46.120], ["M9", 78.160, 51.453], ["M9", 68.160, 40.786], ["M9", 68.160, 46.120], ["M9", 68.160, 51.453],
+  ["M9", 78.160, 90.786], ["M9", 78.160, 96.120], ["M9", 78.160, 101.453], ["M9", 68.160, 90.786], ["M9", 68.160, 96.120], ["M9", 68.160, 101.453],
+  ["M9", 78.160, 140.786], ["M9", 78.160, 146.120], ["M9", 78.160, 151.453], ["M9", 68.160, 140.786], ["M9", 68.160, 146.120], ["M9", 68.160, 151.453],
+  ["M9", 128.160, 40.786], ["M9", 128.160, 46.120], ["M9", 128.160, 51.453], ["M9", 118.160, 40.786], ["M9", 118.160, 46.120], ["M9", 118.160, 51.453],
+  ["M9", 128.160, 90.786], ["M9", 128.160, 96.120], ["M9", 128.160, 101.453], ["M9", 118.160, 90.786], ["M9", 118.160, 96.120], ["M9", 118.160, 101.453],
+  ["M9", 128.160, 140.786], ["M9", 128.160, 146.120], ["M9", 128.160, 151.453], ["M9", 118.160, 140.786], ["M9", 118.160, 146.120], ["M9", 118.160, 151.453],
+  ["M9", 178.160, 40.786], ["M9", 178.160, 46.120], ["M9", 178.160, 51.453], ["M9", 168.160, 40.786], ["M9", 168.160, 46.120], ["M9", 168.160, 51.453],
+  ["M9", 178.160, 90.786], ["M9", 178.160, 96.120], ["M9", 178.160, 101.453], ["M9", 168.160, 90.786], ["M9", 168.160, 96.120], ["M9", 168.160, 101.453],
+  ["M9", 178.160, 140.786], ["M9", 178.160, 146.120], ["M9", 178.160, 151.453], ["M9", 168.160, 140.786], ["M9", 168.160, 146.120], ["M9", 168.160, 151.453],
+  ["M9", 228.160, 40.786], ["M9", 228.160, 46.120], ["M9", 228.160, 51.453], ["M9", 218.160, 40.786], ["M9", 218.160, 46.120], ["M9", 218.160, 51.453],
+  ["M9", 228.160, 90.786], ["M9", 228.160, 96.120], ["M9", 228.160, 101.453], ["M9", 218.160, 90.786], ["M9", 218.160, 96.120], ["M9", 218.160, 101.453],
+  ["M9", 228.160, 140.786], ["M9", 228.160, 146.120], ["M9", 228.160, 151.453], ["M9", 218.160, 140.786], ["M9", 218.160, 146.120], ["M9", 218.160, 151.453],
+]
+sources.VSS = [
+  ["M9", 53.160, 15.786], ["M9", 53.160, 21.120], ["M9", 53.160, 26.453], ["M9", 43.160, 15.786], ["M9", 43.160, 21.120], ["M9", 43.160, 26.453],
+  ["M9", 53.160, 65.786], ["M9", 53.160, 71.120], ["M9", 53.160, 76.453], ["M9", 43.160, 65.786], ["M9", 43.160, 71.120], ["M9", 43.160, 76.453],
+  ["M9", 53.160, 115.786], ["M9", 53.160, 121.120], ["M9", 53.160, 126.453], ["M9", 43.160, 115.786], ["M9", 43.160, 121.120], ["M9", 43.160, 126.453],
+  ["M9", 53.160, 165.786], ["M9", 53.160, 171.120], ["M9", 53.160, 176.453], ["M9", 43.160, 165.786], ["M9", 43.160, 171.120], ["M9", 43.160, 176.453],
+  ["M9", 103.160, 15.786], ["M9", 103.160, 21.120], ["M9", 103.160, 26.453], ["M9", 93.160, 15.786], ["M9", 93.160, 21.120], ["M9", 93.160, 26.453],
+  ["M9", 103.160, 65.786], ["M9", 103.160, 71.120], ["M9", 103.160, 76.453], ["M9", 93.160, 65.786], ["M9", 93.160, 71.120], ["M9", 93.160, 76.453],
+  ["M9", 103.160, 115.786], ["M9", 103.160, 121.120], ["M9", 103.160, 126.453], ["M9", 93.160, 115.786], ["M9", 93.160, 121.120], ["M9", 93.160, 126.453],
+  ["M9", 103.160, 165.786], ["M9", 103.160, 171.120], ["M9", 103.160, 176.453], ["M9", 93.160, 165.786], ["M9", 93.160, 171.120], ["M9", 93.160, 176.453],
+  ["M9", 153.160, 15.786], ["M9", 153.160, 21.120], ["M9", 153.160, 26.453], ["M9", 143.160, 15.786], ["M9", 143.160, 21.120], ["M9", 143.160, 26.453],
+  ["M9", 153.160, 65.786], ["M9", 153.160, 71.120], ["M9", 153.160, 76.453], ["M9", 143.160, 65.786], ["M9", 143.160, 71.120], ["M9", 143.160, 76.453],
+  ["M9", 153.160, 115.786], ["M9", 153.160, 121.120], ["M9", 153.160, 126.453], ["M9", 143.160, 115.786], ["M9", 143.160, 121.120], ["M9", 143.160, 126.453],
+  ["M9", 153.160, 165.786], ["M9", 153.160, 171.120], ["M9", 153.160, 176.453], ["M9", 143.160, 165.786], ["M9", 143.160, 171.120], ["M9", 143.160, 176.453],
+  ["M9", 203.160, 15.786], ["M9", 203.160, 21.120], ["M9", 203.160, 26.453], ["M9", 193.160, 15.786], ["M9", 193.160, 21.120], ["M9", 193.160, 26.453],
+  ["M9", 203.160, 65.786], ["M9", 203.160, 71.120], ["M9", 203.160, 76.453], ["M9", 193.160, 65.786], ["M9", 193.160, 71.120], ["M9", 193.160, 76.453],
+  ["M9", 203.160, 115.786], ["M9", 203.160, 121.120], ["M9", 203.160, 126.453], ["M9", 193.160, 115.786], ["M9", 193.160, 121.120], ["M9", 193.160, 126.453],
+  ["M9", 203.160, 165.786], ["M9", 203.160, 171.120], ["M9", 203.160, 176.453], ["M9", 193.160, 165.786], ["M9", 193.160, 171.120], ["M9", 193.160, 176.453],
+]
