@@ -11,9 +11,10 @@ if {![grt::have_routes]} {
 
 # Route signals on M2 to M7. M1 is reached only through pin access, and
 # M8 and M9 belong to the grid.
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -drc_report_iter_step 5 -save_guide_updates -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1
 
 # The platform's LEF has no antenna rules, so the check only confirms
 # that none apply.

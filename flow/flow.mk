@@ -122,8 +122,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_DIR)/shift_hold.tc
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_1_grt.log $(FLOW_DIR)/global_route.tcl
 
+# Run the router on jemalloc. With the C library's allocator its memory
+# passed 24 GB a fifth of the way through its first pass.
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+	LD_PRELOAD=libjemalloc.so.2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl

@@ -6,7 +6,8 @@ Each row is one run of the flow on the full RTL. Timing is at the slow corner
 clocks, from placement parasitics unless the stage says otherwise. The SRAMs
 have typical-only views, so every figure on a path through them is an estimate.
 Clock tree and route rows use propagated clocks and give hold at FF; the
-route row uses the router's parasitics. No run has reached
+route rows use the router's parasitics. The first route stopped early in
+detailed routing and gives its figures at global route; no run has finished
 detailed routing, so there is no DRC count yet.
 
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
@@ -28,6 +29,8 @@ detailed routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `first_clock_tree`_    | clock tree          | -24.6    | -48.2     | 19.7   |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `first_route`_         | detailed route      | -34.5    | -403.6    | 14.0   | 0        |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `fourth_placement`_    | detailed placement  | -85.1    | -144.4    |        |          |     | 10,730    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `fifth_placement`_     | detailed placement  | -82.0    | -261.5    |        |          |     | 10,735    |
@@ -47,6 +50,7 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _third_placement: third_placement.rst
 .. _scan_stitch: scan_stitch.rst
 .. _first_clock_tree: first_clock_tree.rst
+.. _first_route: first_route.rst
 .. _fourth_placement: fourth_placement.rst
 .. _fifth_placement: fifth_placement.rst
 .. _second_clock_tree: second_clock_tree.rst
