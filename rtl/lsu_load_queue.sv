@@ -176,23 +176,65 @@ module lsu_load_queue
     return index;
   endfunction
 
+  // index of the lowest set bit, zero when none is set
+  // Neighbouring groups are merged in pairs with the lower one winning, so the depth grows
+  // with the index width rather than with the queue depth.
+  function automatic logic [INDEX_W-1:0] lowest_index(input logic [LQ_DEPTH-1:0] candidates);
+    logic [LQ_DEPTH-1:0] found;
+    logic [LQ_DEPTH-1:0][INDEX_W-1:0] index;
+    logic [LQ_DEPTH-1:0] found_next;
+    logic [LQ_DEPTH-1:0][INDEX_W-1:0] index_next;
+    found = candidates;
+    index = '0;
+    for (int level = 0; level < INDEX_W; level++) begin
+      found_next = '0;
+      index_next = '0;
+      for (int group = 0; group < (LQ_DEPTH >> (level + 1)); group++) begin
+        found_next[group] = found[2 * group] || found[2 * group + 1];
+        if (found[2 * group]) begin
+          index_next[group] = index[2 * group];
+        end else begin
+          index_next[group] = index[2 * group + 1];
+          index_next[group][level] = found[2 * group + 1];
+        end
+      end
+      found = found_next;
+      index = index_next;
+    end
+    return index[0];
+  endfunction
+
   // pointers
   logic [LQ_PTR_W-1:0] head;
   logic [LQ_PTR_W-1:0] tail;
   logic [LQ_PTR_W-1:0] head_next;
   logic [LQ_PTR_W-1:0] tail_next;
-  logic [LQ_PTR_W-1:0] count_kept;
-  logic [LQ_PTR_W-1:0] count_flushed;
+  logic [LQ_PTR_W-1:0] occupancy;
+  logic [LQ_PTR_W-1:0] flush_distance;
+  logic [3:0][3:0]     kept_fits;
+  logic [3:0]          flushed_fits;
   logic                ready_next;
 
   assign head_next = head + LQ_PTR_W'(rob_lq_retire);
   assign tail_next = rob_flush_valid ? rob_flush_lq_index : tail + LQ_PTR_W'(rob_lq_alloc);
 
-  // Compare both counts and select with the flush last, because
-  // rob_flush_valid arrives late in the cycle and crosses the die.
-  assign count_kept = tail + LQ_PTR_W'(rob_lq_alloc) - head_next;
-  assign count_flushed = rob_flush_lq_index - head_next;
-  assign ready_next = rob_flush_valid ? count_flushed <= LQ_PTR_W'(LQ_DEPTH - 2) : count_kept <= LQ_PTR_W'(LQ_DEPTH - 2);
+  // The counts and rob_flush_valid arrive late in the cycle and cross the die, so every
+  // outcome is compared from the pointers first and the counts only select one.
+  assign occupancy = tail - head;
+  assign flush_distance = rob_flush_lq_index - head;
+
+  always_comb begin
+    for (int retired = 0; retired < 4; retired++) begin
+      for (int allocated = 0; allocated < 4; allocated++) begin
+        kept_fits[allocated][retired] = occupancy + LQ_PTR_W'(allocated) - LQ_PTR_W'(retired)
+                                        <= LQ_PTR_W'(LQ_DEPTH - 2);
+      end
+      flushed_fits[retired] = flush_distance - LQ_PTR_W'(retired) <= LQ_PTR_W'(LQ_DEPTH - 2);
+    end
+  end
+
+  assign ready_next = rob_flush_valid ? flushed_fits[rob_lq_retire]
+                                      : kept_fits[rob_lq_alloc][rob_lq_retire];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -512,34 +554,44 @@ module lsu_load_queue
   // pick the oldest flagged load
   // Loads retiring in this cycle must not be reported. Only the two oldest entries can retire,
   // so they are checked apart and the retire count stays off the long pick path.
-  logic [LQ_DEPTH-1:0] oldest_beyond;
+  logic [LQ_DEPTH-1:0] beyond_mask;
+  logic [LQ_DEPTH-1:0] beyond_upper_mask;
+  logic [LQ_DEPTH-1:0] beyond_flags;
+  logic [LQ_DEPTH-1:0] beyond_upper_flags;
+  logic                beyond_upper;
   logic [INDEX_W-1:0]  beyond_entry;
   logic                head_flag;
   logic                head_second_flag;
-  logic [LQ_DEPTH-1:0] flags_kept;
   logic                violation_next;
   logic [INDEX_W-1:0]  violation_entry;
 
-  assign oldest_beyond = oldest_first(flags & ~head_slot & ~head_second_slot, from_head);
-  assign beyond_entry = encode(oldest_beyond);
+  // mask off the two oldest entries
+  assign beyond_mask = ~head_slot & ~head_second_slot;
+  assign beyond_upper_mask = beyond_mask & from_head;
+
+  // search above the head and across the whole queue at once
+  // Both searches run before the upper result is known, so the flags reach the encoders
+  // without a select in front of them.
+  assign beyond_flags = flags & beyond_mask;
+  assign beyond_upper_flags = flags & beyond_upper_mask;
+  assign beyond_upper = |beyond_upper_flags;
+  assign beyond_entry = beyond_upper ? lowest_index(beyond_upper_flags) : lowest_index(beyond_flags);
+
+  // check the two oldest entries
   assign head_flag = |(flags & head_slot);
   assign head_second_flag = |(flags & head_second_slot);
 
   // find the wrap bit beside the pick rather than after it
-  logic beyond_upper;
   logic head_second_wrap;
   logic violation_wrap;
 
-  assign beyond_upper = |(flags & ~head_slot & ~head_second_slot & from_head);
   assign head_second_wrap = head[INDEX_W-1:0] == '1 ? !head[INDEX_W] : head[INDEX_W];
 
   always_comb begin
-    flags_kept = flags & ~head_slot & ~head_second_slot;
     violation_entry = beyond_entry;
     violation_wrap = beyond_upper ? head[INDEX_W] : !head[INDEX_W];
     case (rob_lq_retire)
       2'd0: begin
-        flags_kept = flags;
         if (head_flag) begin
           violation_entry = head[INDEX_W-1:0];
           violation_wrap = head[INDEX_W];
@@ -549,7 +601,6 @@ module lsu_load_queue
         end
       end
       2'd1: begin
-        flags_kept = flags & ~head_slot;
         if (head_second_flag) begin
           violation_entry = head_second;
           violation_wrap = head_second_wrap;
@@ -561,7 +612,7 @@ module lsu_load_queue
 
   // A flush removes a suffix of the queue, so if the oldest flagged load is squashed,
   // every flagged load is.
-  assign violation_next = |(flags_kept & ~flush_hit);
+  assign violation_next = |(flags & ~retire_hit & ~flush_hit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
