@@ -251,21 +251,20 @@ module lsu_load_queue
   assign lq_tail = tail;
 
   // decode the head for the next cycle, so both picks start from flops
-  // The next decodes are shifted from the current ones, which keeps the late retire count
-  // down to a final select.
+  // The second and third slots are rotations of the head slot, which keeps the late retire
+  // count down to a final select. Keep them as wires, because synthesis merges a registered
+  // copy into the head slot and the RTL would then hold registers with no partner in the netlist.
   logic [INDEX_W-1:0] head_second;
   logic [LQ_DEPTH-1:0] head_slot;
   logic [LQ_DEPTH-1:0] head_second_slot;
   logic [LQ_DEPTH-1:0] head_third_slot;
-  logic [LQ_DEPTH-1:0] head_fourth_slot;
   logic [LQ_DEPTH-1:0] from_head;
   logic [LQ_DEPTH-1:0] from_head_second;
   logic [LQ_DEPTH-1:0] from_head_third;
 
   assign head_second = head[INDEX_W-1:0] + 1'b1;
-  assign head_third_slot = {head_second_slot[LQ_DEPTH-2:0], head_second_slot[LQ_DEPTH-1]};
-  assign head_fourth_slot = {head_second_slot[LQ_DEPTH-3:0],
-                             head_second_slot[LQ_DEPTH-1:LQ_DEPTH-2]};
+  assign head_second_slot = {head_slot[LQ_DEPTH-2:0], head_slot[LQ_DEPTH-1]};
+  assign head_third_slot = {head_slot[LQ_DEPTH-3:0], head_slot[LQ_DEPTH-1:LQ_DEPTH-2]};
   assign from_head_second = head_slot[LQ_DEPTH-1] ? '1 : from_head & ~head_slot;
   assign from_head_third = head_second_slot[LQ_DEPTH-1] ? '1
                            : from_head_second & ~head_second_slot;
@@ -273,19 +272,16 @@ module lsu_load_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_slot <= LQ_DEPTH'(1);
-      head_second_slot <= LQ_DEPTH'(2);
       from_head <= '1;
     end else begin
       case (rob_lq_retire)
         2'd0: ;
         2'd1: begin
           head_slot <= head_second_slot;
-          head_second_slot <= head_third_slot;
           from_head <= from_head_second;
         end
         default: begin
           head_slot <= head_third_slot;
-          head_second_slot <= head_fourth_slot;
           from_head <= from_head_third;
         end
       endcase
