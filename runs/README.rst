@@ -39,6 +39,8 @@ detailed routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `first_global_route`_  | global route        | -123.7   | -771.9    | 18.7   | 0        |     | 12,755    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `sixth_placement`_     | detailed placement  | -6.2     | -18.5     |        |          |     | 10,714    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.
 
@@ -55,3 +57,4 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _fifth_placement: fifth_placement.rst
 .. _second_clock_tree: second_clock_tree.rst
 .. _first_global_route: first_global_route.rst
+.. _sixth_placement: sixth_placement.rst
