@@ -69,37 +69,37 @@ reason = "the request kind is two bits wide for the L2's encoding, and the LSU s
 # (6_bumps.toml).
 [power]
 sources.VDD = [
-  ["M9", 28.160, 40.786], ["M9", 28.160, 46.120], ["M9", 28.160, 51.453], ["M9", 18.160, 40.786], ["M9", 18.160, 46.120], ["M9", 18.160, 51.453],
-  ["M9", 28.160, 90.786], ["M9", 28.160, 96.120], ["M9", 28.160, 101.453], ["M9", 18.160, 90.786], ["M9", 18.160, 96.120], ["M9", 18.160, 101.453],
-  ["M9", 28.160, 140.786], ["M9", 28.160, 146.120], ["M9", 28.160, 151.453], ["M9", 18.160, 140.786], ["M9", 18.160, 146.120], ["M9", 18.160, 151.453],
-  ["M9", 78.160, 40.786], ["M9", 78.160, 46.120], ["M9", 78.160, 51.453], ["M9", 68.160, 40.786], ["M9", 68.160, 46.120], ["M9", 68.160, 51.453],
-  ["M9", 78.160, 90.786], ["M9", 78.160, 96.120], ["M9", 78.160, 101.453], ["M9", 68.160, 90.786], ["M9", 68.160, 96.120], ["M9", 68.160, 101.453],
-  ["M9", 78.160, 140.786], ["M9", 78.160, 146.120], ["M9", 78.160, 151.453], ["M9", 68.160, 140.786], ["M9", 68.160, 146.120], ["M9", 68.160, 151.453],
-  ["M9", 128.160, 40.786], ["M9", 128.160, 46.120], ["M9", 128.160, 51.453], ["M9", 118.160, 40.786], ["M9", 118.160, 46.120], ["M9", 118.160, 51.453],
-  ["M9", 128.160, 90.786], ["M9", 128.160, 96.120], ["M9", 128.160, 101.453], ["M9", 118.160, 90.786], ["M9", 118.160, 96.120], ["M9", 118.160, 101.453],
-  ["M9", 128.160, 140.786], ["M9", 128.160, 146.120], ["M9", 128.160, 151.453], ["M9", 118.160, 140.786], ["M9", 118.160, 146.120], ["M9", 118.160, 151.453],
-  ["M9", 178.160, 40.786], ["M9", 178.160, 46.120], ["M9", 178.160, 51.453], ["M9", 168.160, 40.786], ["M9", 168.160, 46.120], ["M9", 168.160, 51.453],
-  ["M9", 178.160, 90.786], ["M9", 178.160, 96.120], ["M9", 178.160, 101.453], ["M9", 168.160, 90.786], ["M9", 168.160, 96.120], ["M9", 168.160, 101.453],
-  ["M9", 178.160, 140.786], ["M9", 178.160, 146.120], ["M9", 178.160, 151.453], ["M9", 168.160, 140.786], ["M9", 168.160, 146.120], ["M9", 168.160, 151.453],
-  ["M9", 228.160, 40.786], ["M9", 228.160, 46.120], ["M9", 228.160, 51.453], ["M9", 218.160, 40.786], ["M9", 218.160, 46.120], ["M9", 218.160, 51.453],
-  ["M9", 228.160, 90.786], ["M9", 228.160, 96.120], ["M9", 228.160, 101.453], ["M9", 218.160, 90.786], ["M9", 218.160, 96.120], ["M9", 218.160, 101.453],
-  ["M9", 228.160, 140.786], ["M9", 228.160, 146.120], ["M9", 228.160, 151.453], ["M9", 218.160, 140.786], ["M9", 218.160, 146.120], ["M9", 218.160, 151.453],
+  ["M9", 28.160, 39.571], ["M9", 28.160, 44.905], ["M9", 28.160, 50.238], ["M9", 18.160, 39.571], ["M9", 18.160, 44.905], ["M9", 18.160, 50.238],
+  ["M9", 28.160, 89.571], ["M9", 28.160, 94.905], ["M9", 28.160, 100.238], ["M9", 18.160, 89.571], ["M9", 18.160, 94.905], ["M9", 18.160, 100.238],
+  ["M9", 28.160, 139.571], ["M9", 28.160, 144.905], ["M9", 28.160, 150.238], ["M9", 18.160, 139.571], ["M9", 18.160, 144.905], ["M9", 18.160, 150.238],
+  ["M9", 78.160, 39.571], ["M9", 78.160, 44.905], ["M9", 78.160, 50.238], ["M9", 68.160, 39.571], ["M9", 68.160, 44.905], ["M9", 68.160, 50.238],
+  ["M9", 78.160, 89.571], ["M9", 78.160, 94.905], ["M9", 78.160, 100.238], ["M9", 68.160, 89.571], ["M9", 68.160, 94.905], ["M9", 68.160, 100.238],
+  ["M9", 78.160, 139.571], ["M9", 78.160, 144.905], ["M9", 78.160, 150.238], ["M9", 68.160, 139.571], ["M9", 68.160, 144.905], ["M9", 68.160, 150.238],
+  ["M9", 128.160, 39.571], ["M9", 128.160, 44.905], ["M9", 128.160, 50.238], ["M9", 118.160, 39.571], ["M9", 118.160, 44.905], ["M9", 118.160, 50.238],
+  ["M9", 128.160, 89.571], ["M9", 128.160, 94.905], ["M9", 128.160, 100.238], ["M9", 118.160, 89.571], ["M9", 118.160, 94.905], ["M9", 118.160, 100.238],
+  ["M9", 128.160, 139.571], ["M9", 128.160, 144.905], ["M9", 128.160, 150.238], ["M9", 118.160, 139.571], ["M9", 118.160, 144.905], ["M9", 118.160, 150.238],
+  ["M9", 178.160, 39.571], ["M9", 178.160, 44.905], ["M9", 178.160, 50.238], ["M9", 168.160, 39.571], ["M9", 168.160, 44.905], ["M9", 168.160, 50.238],
+  ["M9", 178.160, 89.571], ["M9", 178.160, 94.905], ["M9", 178.160, 100.238], ["M9", 168.160, 89.571], ["M9", 168.160, 94.905], ["M9", 168.160, 100.238],
+  ["M9", 178.160, 139.571], ["M9", 178.160, 144.905], ["M9", 178.160, 150.238], ["M9", 168.160, 139.571], ["M9", 168.160, 144.905], ["M9", 168.160, 150.238],
+  ["M9", 228.160, 39.571], ["M9", 228.160, 44.905], ["M9", 228.160, 50.238], ["M9", 218.160, 39.571], ["M9", 218.160, 44.905], ["M9", 218.160, 50.238],
+  ["M9", 228.160, 89.571], ["M9", 228.160, 94.905], ["M9", 228.160, 100.238], ["M9", 218.160, 89.571], ["M9", 218.160, 94.905], ["M9", 218.160, 100.238],
+  ["M9", 228.160, 139.571], ["M9", 228.160, 144.905], ["M9", 228.160, 150.238], ["M9", 218.160, 139.571], ["M9", 218.160, 144.905], ["M9", 218.160, 150.238],
 ]
 sources.VSS = [
-  ["M9", 53.160, 15.786], ["M9", 53.160, 21.120], ["M9", 53.160, 26.453], ["M9", 43.160, 15.786], ["M9", 43.160, 21.120], ["M9", 43.160, 26.453],
-  ["M9", 53.160, 65.786], ["M9", 53.160, 71.120], ["M9", 53.160, 76.453], ["M9", 43.160, 65.786], ["M9", 43.160, 71.120], ["M9", 43.160, 76.453],
-  ["M9", 53.160, 115.786], ["M9", 53.160, 121.120], ["M9", 53.160, 126.453], ["M9", 43.160, 115.786], ["M9", 43.160, 121.120], ["M9", 43.160, 126.453],
-  ["M9", 53.160, 165.786], ["M9", 53.160, 171.120], ["M9", 53.160, 176.453], ["M9", 43.160, 165.786], ["M9", 43.160, 171.120], ["M9", 43.160, 176.453],
-  ["M9", 103.160, 15.786], ["M9", 103.160, 21.120], ["M9", 103.160, 26.453], ["M9", 93.160, 15.786], ["M9", 93.160, 21.120], ["M9", 93.160, 26.453],
-  ["M9", 103.160, 65.786], ["M9", 103.160, 71.120], ["M9", 103.160, 76.453], ["M9", 93.160, 65.786], ["M9", 93.160, 71.120], ["M9", 93.160, 76.453],
-  ["M9", 103.160, 115.786], ["M9", 103.160, 121.120], ["M9", 103.160, 126.453], ["M9", 93.160, 115.786], ["M9", 93.160, 121.120], ["M9", 93.160, 126.453],
-  ["M9", 103.160, 165.786], ["M9", 103.160, 171.120], ["M9", 103.160, 176.453], ["M9", 93.160, 165.786], ["M9", 93.160, 171.120], ["M9", 93.160, 176.453],
-  ["M9", 153.160, 15.786], ["M9", 153.160, 21.120], ["M9", 153.160, 26.453], ["M9", 143.160, 15.786], ["M9", 143.160, 21.120], ["M9", 143.160, 26.453],
-  ["M9", 153.160, 65.786], ["M9", 153.160, 71.120], ["M9", 153.160, 76.453], ["M9", 143.160, 65.786], ["M9", 143.160, 71.120], ["M9", 143.160, 76.453],
-  ["M9", 153.160, 115.786], ["M9", 153.160, 121.120], ["M9", 153.160, 126.453], ["M9", 143.160, 115.786], ["M9", 143.160, 121.120], ["M9", 143.160, 126.453],
-  ["M9", 153.160, 165.786], ["M9", 153.160, 171.120], ["M9", 153.160, 176.453], ["M9", 143.160, 165.786], ["M9", 143.160, 171.120], ["M9", 143.160, 176.453],
-  ["M9", 203.160, 15.786], ["M9", 203.160, 21.120], ["M9", 203.160, 26.453], ["M9", 193.160, 15.786], ["M9", 193.160, 21.120], ["M9", 193.160, 26.453],
-  ["M9", 203.160, 65.786], ["M9", 203.160, 71.120], ["M9", 203.160, 76.453], ["M9", 193.160, 65.786], ["M9", 193.160, 71.120], ["M9", 193.160, 76.453],
-  ["M9", 203.160, 115.786], ["M9", 203.160, 121.120], ["M9", 203.160, 126.453], ["M9", 193.160, 115.786], ["M9", 193.160, 121.120], ["M9", 193.160, 126.453],
-  ["M9", 203.160, 165.786], ["M9", 203.160, 171.120], ["M9", 203.160, 176.453], ["M9", 193.160, 165.786], ["M9", 193.160, 171.120], ["M9", 193.160, 176.453],
+  ["M9", 53.160, 14.571], ["M9", 53.160, 19.905], ["M9", 53.160, 25.238], ["M9", 43.160, 14.571], ["M9", 43.160, 19.905], ["M9", 43.160, 25.238],
+  ["M9", 53.160, 64.571], ["M9", 53.160, 69.905], ["M9", 53.160, 75.238], ["M9", 43.160, 64.571], ["M9", 43.160, 69.905], ["M9", 43.160, 75.238],
+  ["M9", 53.160, 114.571], ["M9", 53.160, 119.905], ["M9", 53.160, 125.238], ["M9", 43.160, 114.571], ["M9", 43.160, 119.905], ["M9", 43.160, 125.238],
+  ["M9", 53.160, 164.571], ["M9", 53.160, 169.905], ["M9", 53.160, 175.238], ["M9", 43.160, 164.571], ["M9", 43.160, 169.905], ["M9", 43.160, 175.238],
+  ["M9", 103.160, 14.571], ["M9", 103.160, 19.905], ["M9", 103.160, 25.238], ["M9", 93.160, 14.571], ["M9", 93.160, 19.905], ["M9", 93.160, 25.238],
+  ["M9", 103.160, 64.571], ["M9", 103.160, 69.905], ["M9", 103.160, 75.238], ["M9", 93.160, 64.571], ["M9", 93.160, 69.905], ["M9", 93.160, 75.238],
+  ["M9", 103.160, 114.571], ["M9", 103.160, 119.905], ["M9", 103.160, 125.238], ["M9", 93.160, 114.571], ["M9", 93.160, 119.905], ["M9", 93.160, 125.238],
+  ["M9", 103.160, 164.571], ["M9", 103.160, 169.905], ["M9", 103.160, 175.238], ["M9", 93.160, 164.571], ["M9", 93.160, 169.905], ["M9", 93.160, 175.238],
+  ["M9", 153.160, 14.571], ["M9", 153.160, 19.905], ["M9", 153.160, 25.238], ["M9", 143.160, 14.571], ["M9", 143.160, 19.905], ["M9", 143.160, 25.238],
+  ["M9", 153.160, 64.571], ["M9", 153.160, 69.905], ["M9", 153.160, 75.238], ["M9", 143.160, 64.571], ["M9", 143.160, 69.905], ["M9", 143.160, 75.238],
+  ["M9", 153.160, 114.571], ["M9", 153.160, 119.905], ["M9", 153.160, 125.238], ["M9", 143.160, 114.571], ["M9", 143.160, 119.905], ["M9", 143.160, 125.238],
+  ["M9", 153.160, 164.571], ["M9", 153.160, 169.905], ["M9", 153.160, 175.238], ["M9", 143.160, 164.571], ["M9", 143.160, 169.905], ["M9", 143.160, 175.238],
+  ["M9", 203.160, 14.571], ["M9", 203.160, 19.905], ["M9", 203.160, 25.238], ["M9", 193.160, 14.571], ["M9", 193.160, 19.905], ["M9", 193.160, 25.238],
+  ["M9", 203.160, 64.571], ["M9", 203.160, 69.905], ["M9", 203.160, 75.238], ["M9", 193.160, 64.571], ["M9", 193.160, 69.905], ["M9", 193.160, 75.238],
+  ["M9", 203.160, 114.571], ["M9", 203.160, 119.905], ["M9", 203.160, 125.238], ["M9", 193.160, 114.571], ["M9", 193.160, 119.905], ["M9", 193.160, 125.238],
+  ["M9", 203.160, 164.571], ["M9", 203.160, 169.905], ["M9", 203.160, 175.238], ["M9", 193.160, 164.571], ["M9", 193.160, 169.905], ["M9", 193.160, 175.238],
 ]
