@@ -9,7 +9,8 @@ covers it. A finding stays open until that run exists and passes. Findings R15 t
 R22 were found while the interface and the protocol rules were written, each with
 a failing case worked through in the same way, and R23 by a sweep of the random
 run's seeds. R24 to R28 come from a second review of the plan, which worked cases
-through the plan and the requirements without running anything. A status of "passes" names the commit at which every run that covers
+through the plan and the requirements without running anything. R29 and R30
+come from ``signoff`` and clock tree runs. A status of "passes" names the commit at which every run that covers
 the finding passed.
 
 The testbench runs are ``test=workload``, ``test=forwarding``,
@@ -140,8 +141,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - open: no overflow at the trial route and at the global route after the
-       clock tree (``runs/first_global_route.rst``); detailed route not run
+     - open: no overflow at the trial route and at the global routes after
+       the clock trees of 5f0c47a and 8140dcf (``runs/first_global_route.rst``,
+       ``runs/second_route.rst``); detailed route has not finished
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -152,11 +154,13 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        port skew limit.
      - clock tree and hold repair run at the fast corner on the first floorplan,
        buffer count per region against the budget
-     - open: over budget. The clock tree run of 5f0c47a added 13,198 hold
-       buffers (962 um2) at CTS, 1,210 of them beside the tag banks and 3,169
-       beside the data bank pairs, and 4,472 more in shift mode
-       (``runs/second_clock_tree.rst``). The worst hold paths run from flops
-       behind clock gates to ungated flops clocked up to 87 ps later at FF.
+     - open: over budget. The clock trees of 8140dcf and 91cdb35 added
+       13,198 and 13,376 hold buffers (962 and 975 um2), and 4,472 and 4,390
+       more in shift mode (``runs/second_route.rst``). Two thirds of the misses
+       are scan hops from QN to SI, which miss the 20 ps margin without skew,
+       and a fifth are input ports, whose minimum delay counts from the
+       tree's early arrival. No tree setting moved the count by more than 3%
+       (``runs/clock_tree_hold_study.rst``).
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -168,7 +172,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        falls below it.
      - ``signoff`` grid and ir on the first routed database with the workload at
        820 MHz, and on the 850 MHz database
-     - open
+     - open: not run, because no routed database of the current RTL exists
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -332,4 +336,29 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        result) and a change to the message model. The specification states
        that atomics are not atomic between cores until then.
      - none: a single-LSU bench can't show it, and the ports do not exist
+     - open
+   * - R29
+     - medium
+     - The load queue kept ``head_second_slot`` as a register that always
+       equals ``head_slot`` rotated by one. Synthesis merged the two into one
+       set of 32 flops, so 32 RTL register bits had no partner in the netlist,
+       and ``signoff`` rtl found 72 to 111 registers that differ from the RTL
+       (everything that reads the head slot).
+     - The second and third head slots are rotations of ``head_slot`` on wires.
+       The old and new RTL prove equal under the synthesis front end.
+     - ``signoff`` rtl on the global-route database of 8140dcf with the RTL of
+       c8e5dd5
+     - passes at c8e5dd5 (6 of 6 items; equiv and gatesim pass on the same
+       database)
+   * - R30
+     - medium
+     - The clock tree builder moves the core clock mux from beside the clock
+       ports to the middle of the block, and most clock gates by about 18 um.
+       The 170 um of unbuffered wire from the ports to the mux costs 89 ps of
+       latency at FF and puts the mux over the 320 ps slew limit (512 ps).
+     - None yet. Holding the mux beside the ports before the tree clears the
+       three slew misses and shortens the tree from 523 to 429 ps at SS, for a
+       few picoseconds of hold and setup.
+     - ``runs/clock_tree_hold_study.rst``; ``signoff`` electrical on the
+       routed database
      - open

@@ -378,6 +378,26 @@ recomputes the outline, which is then fixed at RTL freeze. Swapping the flops fo
 scan flops (0.36 um2 instead of 0.29) adds about 800 um2, and hold buffers add 300
 to 700 um2, so the routed utilization ends near 59 to 60%.
 
+The RTL is frozen at commit c8e5dd5, with the outline that the 56% starting
+utilization of the synthesized cells and the macros gave.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - die
+     - 245.700 x 189.810
+     - 46,636
+   * - core
+     - 241.380 x 185.490
+     - 44,774
+
+After the freeze, every RTL change names its reason in its commit: a report, a
+review finding or a failing test.
+
 The macros are placed as follows.
 
 * The eight data banks form a row along the south edge, as four facing pairs

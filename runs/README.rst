@@ -6,9 +6,11 @@ Each row is one run of the flow on the full RTL. Timing is at the slow corner
 clocks, from placement parasitics unless the stage says otherwise. The SRAMs
 have typical-only views, so every figure on a path through them is an estimate.
 Clock tree and route rows use propagated clocks and give hold at FF; the
-route rows use the router's parasitics. The first route stopped early in
-detailed routing and gives its figures at global route; no run has finished
-detailed routing, so there is no DRC count yet.
+route rows use the router's parasitics. The first route and the 8140dcf
+database of the second stopped in detailed routing and give their figures at
+global route. The 91cdb35 database of the second route did not finish global
+route and gives its figures after the tree. No run has finished detailed
+routing, so there is no DRC count yet.
 
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | Run                    | Stage reached       | WNS ps   | TNS ps    | Hold   | Overflow | DRC | Area um2  |
@@ -41,6 +43,12 @@ detailed routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `sixth_placement`_     | detailed placement  | -6.2     | -18.5     |        |          |     | 10,714    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `hold_study`_          | clock tree          | -99.7    | -677.5    | -46.9  |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `route2`_ 91cdb35      | global route (part) | -39.7    | -77.6     | 17.6   | 62       |     | 12,299    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `route2`_ 8140dcf      | detailed route      | -134.2   | -702.5    | 15.9   | 0        |     | 12,750    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.
 
@@ -58,3 +66,5 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _second_clock_tree: second_clock_tree.rst
 .. _first_global_route: first_global_route.rst
 .. _sixth_placement: sixth_placement.rst
+.. _hold_study: clock_tree_hold_study.rst
+.. _route2: second_route.rst

@@ -8,32 +8,38 @@ It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag b
 and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
 after a timing ECO.
 
-![Layout after the clock tree](runs/clock_tree.png)
+![Layout after the clock tree](runs/second_route_clock_tree.png)
 
 The picture is the design after its clock tree, from the run in
-`runs/second_clock_tree.rst` (RTL of 5f0c47a; cells coloured by unit, SRAMs in
+`runs/second_route.rst` (RTL of 91cdb35; cells coloured by unit, SRAMs in
 dark red). The specification is in `doc/` (start at `doc/index.rst`), the run
 records in `runs/`.
 
 ## Targets and results
 
+The RTL is frozen at c8e5dd5. Its load queue differs from that of 91cdb35 only
+in two head-slot registers that became wires (proved equal), and from that of
+8140dcf by the report pick and ready logic of the sixth placement (proved
+equal, and `signoff rtl` passes between the 8140dcf netlist and the frozen
+RTL). Each row names the RTL that its figure comes from.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -82.0 ps, TNS -261.5 ps, ideal clocks (5f0c47a) | `runs/fifth_placement.rst` |
-| Core clock after the clock tree | 1.2195 ns | WNS -99.7 ps, TNS -677.5 ps, propagated clocks, placement parasitics | `runs/second_clock_tree.rst` |
-| Core clock at global route | 1.2195 ns | WNS -123.7 ps, TNS -771.9 ps, router's parasitics | `runs/first_global_route.rst` |
-| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not reached: no detailed route | |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -4.5 ps, TNS -8.1 ps, ideal clocks (c8e5dd5); -6.2 ps (91cdb35) | `runs/sixth_placement.rst` |
+| Core clock after the clock tree | 1.2195 ns | WNS -39.7 ps, TNS -77.6 ps, propagated clocks, placement parasitics (91cdb35) | `runs/second_route.rst` |
+| Core clock at global route | 1.2195 ns | WNS -134.2 ps, TNS -702.5 ps, router's parasitics (8140dcf); 91cdb35 did not finish global route | `runs/second_route.rst` |
+| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not reached: detailed route has not finished | |
 | Core clock after ECO | 850 MHz (1.1765 ns) | not run | |
-| Hold at FF | no violation | 18.7 ps at global route after repair (functional mode); 19.3 ps in shift mode after the tree | `runs/first_global_route.rst` |
-| Hold buffers (review R12) | 5,000 to 10,000 | 13,198 at the tree and 4,472 in shift mode | `runs/second_clock_tree.rst` |
+| Hold at FF | no violation | +15.9 ps at global route after repair, functional mode (8140dcf); +17.6 ps in shift mode after the tree (91cdb35) | `runs/second_route.rst` |
+| Hold buffers (review R12) | 5,000 to 10,000 | 13,376 at the tree and 4,390 in shift mode (91cdb35) | `runs/second_route.rst`, `runs/clock_tree_hold_study.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
-| SLVT share of cells | at most 35% | 0% (LVT 36.0%, RVT 64.0% after synthesis) | `runs/fifth_placement.rst` |
-| Starting utilization | 56% | 55.97% (check_floorplan on the fifth placement) | `runs/fifth_placement.rst` |
-| Outline | 1.3 : 1 | core 241.380 x 185.490 um, 1.301 | `runs/fifth_placement.rst` |
-| Overflow at global route | none around the tag banks and in the bank channels | none on any layer after the tree, after 19 extra iterations | `runs/first_global_route.rst` |
+| SLVT share of cells | at most 35% | 0% (LVT 36.5%, RVT 63.5% after synthesis, c8e5dd5) | `runs/sixth_placement.rst` |
+| Starting utilization | 56% | 55.97% (check_floorplan on the fifth placement; same floorplan since) | `runs/fifth_placement.rst` |
+| Outline | 1.3 : 1 | die 245.700 x 189.810 um, core 241.380 x 185.490 um (44,774 um2), 1.301 | `runs/fifth_placement.rst` |
+| Overflow at global route | none around the tag banks and in the bank channels | none on any layer (8140dcf); 91cdb35 kept 62 at the west pin edge after 81 extra rounds, none at the banks | `runs/second_route.rst` |
 | Static IR drop per rail | at most 3% | not run | |
-| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,746 cells with buffers at `SQ_DEPTH` 12 | `runs/fifth_placement.rst` |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells with buffers at `SQ_DEPTH` 12 (c8e5dd5) | `runs/sixth_placement.rst` |
 
 Figures on paths through the SRAMs rest on their typical-only views and are
 estimates. `signoff` itself has not judged any timing figure above: they come
@@ -41,40 +47,50 @@ from the flow's own reports.
 
 ## Status
 
-Nothing is signed off, and no routed database exists yet. The RTL with
-`SQ_DEPTH` 12 passes the bench's eleven runs, coverage (90% bars) and mutants
-(28 of 30, 20 of 20 in control logic) in `signoff`, and `signoff crossings`
-passed on a placed database. The flow runs through synthesis, floorplan, scan
-flop swap, timing-driven placement, scan stitching into 16 chains, the clock
-trees, hold repair in both modes and global routing with no overflow. On the
-clock-tree database, `signoff` passed size, structure, equivalence with the
-synthesized netlist, crossings and gate-level simulation (bench on the
-synthesized netlist and on the clock-tree database's netlist), and failed
-`rtl`: 111 registers of the load queue differ from the RTL in its proof and
-random runs, which the bench does not show. The scan shift simulation passes
-on all 16 chains of the clock-tree netlist. Open:
+Nothing is signed off, and no routed database exists yet. The design is one
+flat level, so the sign-off's own timing is the flat timing.
 
-- Setup is -123.7 ps at global route, on the paths from the invalidation's
-  line search, the store broadcast and load pipe LS5 into
-  `rob_violation_lq_index`, which no stage of the flow could repair
-  (`runs/first_global_route.rst`). The tree's skew between gated and ungated
-  branches drove hold repair to 17,670 buffers (`runs/second_clock_tree.rst`).
-- Detailed routing, antenna repair, fill and the GDS have not completed on
-  this RTL, so the full sign-off, the power and IR-drop checks, the scan shift
-  simulation on the routed netlist and the routed own checks have not run.
-  `make signoff` is the command that runs them.
-- RTL freeze is not declared, because the report index path above still calls
-  for an RTL change.
+- RTL freeze is declared at c8e5dd5, with the outline above (also in
+  `doc/specification.rst`, Floorplan). Later RTL changes name their reason in
+  the commit.
+- The RTL passes the bench's eleven runs, coverage (90% bars) and mutants (28
+  of 30, 20 of 20 in control logic) in `signoff`, and CI runs all three.
+- Placed timing meets the 5% bar: WNS -4.5 ps at c8e5dd5, after the report
+  pick of the load queue became two log-depth searches
+  (`runs/sixth_placement.rst`).
+- On the global-route database of 8140dcf, `signoff` passed size, structure,
+  crossings, equivalence with the synthesized netlist, `rtl` against the
+  frozen RTL, and gate-level simulation (`runs/second_route.rst`).
+- The flow runs through synthesis, floorplan, scan flop swap, timing-driven
+  placement, scan stitching into 16 chains, the clock trees, hold repair in
+  both modes and global routing.
+
+Open:
+
+- Detailed routing has not finished on any database: the 8140dcf route ended
+  its first pass with 47,984 violations, mostly on M2, and was still running
+  at the end of the session. So the GDS, the full sign-off in both modes, the
+  power and IR-drop checks, the scan shift simulation on the routed netlist
+  and the routed own checks have not run. `make signoff` is the command that
+  runs them. The misses known so far are in `signoff/pending`.
+- The 91cdb35 database did not clear global-route overflow at the west pin
+  edge, where the port buffers of the west pins sit.
+- Hold repair adds about 17,800 buffers, over the budget of review R12. Two
+  thirds of the misses are scan hops and a fifth input ports
+  (`runs/clock_tree_hold_study.rst`).
+- The tree builder moves the core clock mux into the middle of the block,
+  over the clock slew limit (review R30).
 - Review finding R28 (atomic operations between cores) is open with no fix.
-  It needs new ports. R11, R12, R13 and R22 are open (`doc/design_review.rst`).
+  It needs new ports. R11, R12, R13, R22 and R30 are open
+  (`doc/design_review.rst`).
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 `SIGNOFF PASS` is signed off. It also needs OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`) and its ASAP7 platform, Yosys with its slang front end, OpenSTA,
-Verilator, Icarus Verilog, KLayout and, for `make model`, Rumur (Debian package
-`rumur`).
+Verilator, Icarus Verilog, KLayout, jemalloc for the detailed router (Debian
+package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 
 ## Use
 
