@@ -160,7 +160,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        are scan hops from QN to SI, which miss the 20 ps margin without skew,
        and a fifth are input ports, whose minimum delay counts from the
        tree's early arrival. No tree setting moved the count by more than 3%
-       (``runs/clock_tree_hold_study.rst``).
+       (``runs/clock_tree_hold_study.rst``). With the core clock mux kept by
+       the ports and a 10 ps margin, the tree of c8e5dd5 needs 10,778 and 95
+       (``runs/third_clock_tree.rst``); no route of it has run.
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -356,9 +358,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        ports to the middle of the block, and most clock gates by about 18 um.
        The 170 um of unbuffered wire from the ports to the mux costs 89 ps of
        latency at FF and puts the mux over the 320 ps slew limit (512 ps).
-     - None yet. Holding the mux beside the ports before the tree clears the
-       three slew misses and shortens the tree from 523 to 429 ps at SS, for a
-       few picoseconds of hold and setup.
-     - ``runs/clock_tree_hold_study.rst``; ``signoff`` electrical on the
-       routed database
-     - open
+     - After the tree, the mux goes back beside the ports and drives the root
+       wire through a tree buffer. That cleared the three slew misses and
+       shortened the tree from 548 to 446 ps at SS.
+     - ``runs/clock_tree_hold_study.rst``, ``runs/third_clock_tree.rst``;
+       ``signoff`` electrical on the routed database
+     - open: fixed at the tree of c8e5dd5; no routed database has run

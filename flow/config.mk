@@ -74,7 +74,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CTS_BUFFER = BUFx12f_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Hold margin at FF. The route lost about 4 ps of hold from the tree to
+# global route, and each picosecond of margin costs about 500 scan hops.
+export HOLD_SLACK_MARGIN = 10
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_RING_STEP = 16

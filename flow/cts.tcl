@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
+# The tree builder moves the core clock mux to the middle of its sinks,
+# which leaves the clock ports about 170 um of unbuffered wire to it.
+set core_mux [[[$block findNet core_clk] getFirstOutput] getInst]
+set core_mux_location [$core_mux getLocation]
+
 # build the core and ring trees
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -101,6 +106,14 @@ foreach {iterm old_net} $sram_clocks {
     [$branch getName] [expr {double($best_distance) / $dbu}]]
   incr count
 }
+
+# Put the core clock mux back beside the clock ports and drive the root
+# wire from a tree buffer beside it.
+$core_mux setLocation {*}$core_mux_location
+set location [lmap value $core_mux_location {expr {double($value) / $dbu}}]
+insert_buffer -net core_clk -buffer_cell $::env(CTS_BUFFER) -location $location \
+  -buffer_name core_clock_root -net_name core_clock_root
+repair_clock_nets -max_wire_length 60
 
 # legalize the tree
 detailed_placement

@@ -49,6 +49,8 @@ routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `route2`_ 8140dcf      | detailed route      | -134.2   | -702.5    | 15.9   | 0        |     | 12,750    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `third_clock_tree`_    | clock tree          | -38.4    | -73.3     | 9.9    |          |     | 12,125    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 Area is standard-cell area without the 14,348 um2 of SRAMs.
 
@@ -68,3 +70,4 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _sixth_placement: sixth_placement.rst
 .. _hold_study: clock_tree_hold_study.rst
 .. _route2: second_route.rst
+.. _third_clock_tree: third_clock_tree.rst

@@ -123,3 +123,6 @@ must on a database without detailed wires::
 ``make own-checks-selftest`` passed on this machine: every own check refused
 its bad cases (SLVT share over the limit, wires on M8 and on M1, chains that
 mix domains, hold a synchronizer first stage or break).
+
+The second pass stood at 60% with 29,149 violations 45 minutes in, when the
+session's runs ended, so this route has no DRC count and no GDS.

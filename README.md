@@ -26,12 +26,12 @@ RTL). Each row names the RTL that its figure comes from.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -4.5 ps, TNS -8.1 ps, ideal clocks (c8e5dd5); -6.2 ps (91cdb35) | `runs/sixth_placement.rst` |
-| Core clock after the clock tree | 1.2195 ns | WNS -39.7 ps, TNS -77.6 ps, propagated clocks, placement parasitics (91cdb35) | `runs/second_route.rst` |
+| Core clock after the clock tree | 1.2195 ns | WNS -38.4 ps, TNS -73.3 ps, propagated clocks, placement parasitics (c8e5dd5) | `runs/third_clock_tree.rst` |
 | Core clock at global route | 1.2195 ns | WNS -134.2 ps, TNS -702.5 ps, router's parasitics (8140dcf); 91cdb35 did not finish global route | `runs/second_route.rst` |
 | Core clock at sign-off, routed | 820 MHz (1.2195 ns) | not reached: detailed route has not finished | |
 | Core clock after ECO | 850 MHz (1.1765 ns) | not run | |
-| Hold at FF | no violation | +15.9 ps at global route after repair, functional mode (8140dcf); +17.6 ps in shift mode after the tree (91cdb35) | `runs/second_route.rst` |
-| Hold buffers (review R12) | 5,000 to 10,000 | 13,376 at the tree and 4,390 in shift mode (91cdb35) | `runs/second_route.rst`, `runs/clock_tree_hold_study.rst` |
+| Hold at FF | no violation | +15.9 ps at global route after repair, functional mode (8140dcf); +9.9 ps functional and +10.0 ps shift mode after the tree, 10 ps margin (c8e5dd5) | `runs/second_route.rst`, `runs/third_clock_tree.rst` |
+| Hold buffers (review R12) | 5,000 to 10,000 | 10,778 at the tree and 95 in shift mode, with a 10 ps margin (c8e5dd5); 13,376 and 4,390 with 20 ps (91cdb35) | `runs/third_clock_tree.rst`, `runs/second_route.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
 | SLVT share of cells | at most 35% | 0% (LVT 36.5%, RVT 63.5% after synthesis, c8e5dd5) | `runs/sixth_placement.rst` |
@@ -75,11 +75,15 @@ Open:
   runs them. The misses known so far are in `signoff/pending`.
 - The 91cdb35 database did not clear global-route overflow at the west pin
   edge, where the port buffers of the west pins sit.
-- Hold repair adds about 17,800 buffers, over the budget of review R12. Two
-  thirds of the misses are scan hops and a fifth input ports
-  (`runs/clock_tree_hold_study.rst`).
+- Hold repair adds 10,873 buffers with the 10 ps margin, still over the
+  budget of review R12. Two thirds of the misses at 20 ps were scan hops and
+  a fifth input ports (`runs/clock_tree_hold_study.rst`). Whether 10 ps holds
+  through routing is not known yet.
 - The tree builder moves the core clock mux into the middle of the block,
-  over the clock slew limit (review R30).
+  over the clock slew limit (review R30). The clock tree script now puts it
+  back beside the ports, which cleared the misses at the tree
+  (`runs/third_clock_tree.rst`), but leaves one data net in bank control at
+  374 ps of slew against 320 ps.
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. R11, R12, R13, R22 and R30 are open
   (`doc/design_review.rst`).
