@@ -68,8 +68,8 @@ flat level, so the sign-off's own timing is the flat timing.
 Open:
 
 - Detailed routing has not finished on any database: the 8140dcf route ended
-  its first pass with 47,984 violations, mostly on M2, and was still running
-  at the end of the session. So the GDS, the full sign-off in both modes, the
+  its first pass with 47,984 violations, mostly on M2, and was stopped in its
+  second pass (60%, 29,149 violations). So the GDS, the full sign-off in both modes, the
   power and IR-drop checks, the scan shift simulation on the routed netlist
   and the routed own checks have not run. `make signoff` is the command that
   runs them. The misses known so far are in `signoff/pending`.
