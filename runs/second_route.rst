@@ -124,5 +124,5 @@ must on a database without detailed wires::
 its bad cases (SLVT share over the limit, wires on M8 and on M1, chains that
 mix domains, hold a synchronizer first stage or break).
 
-The route was stopped in its second pass, at 60% with 29,149 violations 45
+The route was stopped in its second pass, at 90% with 19,431 violations 65
 minutes in, so it has no DRC count and no GDS.

@@ -69,7 +69,7 @@ Open:
 
 - Detailed routing has not finished on any database: the 8140dcf route ended
   its first pass with 47,984 violations, mostly on M2, and was stopped in its
-  second pass (60%, 29,149 violations). So the GDS, the full sign-off in both modes, the
+  second pass (90%, 19,431 violations). So the GDS, the full sign-off in both modes, the
   power and IR-drop checks, the scan shift simulation on the routed netlist
   and the routed own checks have not run. `make signoff` is the command that
   runs them. The misses known so far are in `signoff/pending`.
