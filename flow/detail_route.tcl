@@ -13,8 +13,15 @@ if {![grt::have_routes]} {
 # M8 and M9 belong to the grid.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# DETAILED_ROUTE_END_ITERATION, when set, stops the router after that
+# many passes and keeps what violations remain, so that a run ends
+# inside a known time; they are then listed as misses.
+set drt_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 1 -verbose 1 {*}$drt_args
 
 # The platform's LEF has no antenna rules, so the check only confirms
 # that none apply.

@@ -19,6 +19,14 @@ set_wire_rc -clock -layer M5
 # channels near their read pins. At 0.25 the router still had 944 of
 # overflow there after five rounds, at 0.1 it had 433 and at 0 it had 63.
 set_global_routing_layer_adjustment M6 $::env(GRT_M6_ADJUSTMENT)
+
+# Optional further adjustments, as pairs of layer and fraction, to keep
+# room on the lower layers for the detailed router's pin access.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layer fraction} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $fraction
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # read the constraints against the built tree
@@ -30,7 +38,17 @@ set_propagated_clock [all_clocks]
 # route every net
 pin_access
 set congestion $::env(REPORTS_DIR)/grt_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -congestion_report_iter_step 5 -verbose} message]} {
+# GRT_ALLOW_CONGESTION = 1 keeps the routes when overflow remains after
+# the router's extra rounds, so that a run can go on to the detailed
+# router; the overflow is then a listed miss.
+set grt_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) == 1} {
+  lappend grt_args -allow_congestion
+}
+if {[info exists ::env(GRT_CONGESTION_ITERATIONS)]} {
+  lappend grt_args -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+}
+if {[catch {global_route -congestion_report_file $congestion -congestion_report_iter_step 5 -verbose {*}$grt_args} message]} {
   write_db $::env(RESULTS_DIR)/5_1_grt_failed.odb
   utl::error FLW 31 "global route failed: $message"
 }
@@ -56,7 +74,7 @@ proc repair_nets {} {
 repair_nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_design.rpt {*}$grt_args
 
 # Repair setup, then hold with the scan enable released as after the
 # clock tree, then setup and the nets again where the hold buffers cost
@@ -70,7 +88,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_timing.rpt {*}$grt_args
 check_placement -verbose
 global_connect
 
