@@ -87,3 +87,14 @@ export BUMP_PAD = 16
 
 # global route
 export GRT_M6_ADJUSTMENT = 0.05
+
+# First pass to the GDS. The global route of c8e5dd5 kept 37 overflow
+# (30 on M6 over data banks 3 to 5) after 30 extra rounds, and its
+# repair then took most of an hour, so this pass keeps the overflow,
+# routes without repair at this stage and stops the detailed router after
+# its pass numbered DETAILED_ROUTE_END_ITERATION (0 is the first; the
+# first pass of 8140dcf took 53 minutes). What remains is listed as misses.
+export GRT_ALLOW_CONGESTION ?= 1
+export GRT_CONGESTION_ITERATIONS ?= 30
+export GRT_REPAIR ?= 0
+export DETAILED_ROUTE_END_ITERATION ?= 0

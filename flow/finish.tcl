@@ -61,7 +61,7 @@ report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
-report_power -scenes slow
+report_power -scene slow
 
 # Place the supply bumps on a square lattice of BUMP_PITCH for each
 # rail, centred on the die, with the ground lattice offset by half a

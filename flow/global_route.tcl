@@ -61,6 +61,13 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Legalize after repair. Buffers that repair_design puts on long wires
+# over an SRAM can lie more than the default 100 rows from a free row
+# (the data banks are 311 rows tall), which stopped a run with DPL-0036.
+proc legalize {} {
+  detailed_placement -max_displacement {100 100}
+}
+
 # Repair slew, capacitance and long nets on the routed lengths, which
 # can be several times the placement estimate. The scan controls are
 # released while it runs, because repair_design leaves nets that case
@@ -71,24 +78,29 @@ proc repair_nets {} {
   repair_design
   set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 }
-repair_nets
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_design.rpt {*}$grt_args
+# GRT_REPAIR = 0 leaves out every repair at this stage, so that a first
+# pass reaches the detailed router soon; its slew and timing misses then
+# stand as routed and are listed.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR) != 0} {
+  repair_nets
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_design.rpt {*}$grt_args
 
-# Repair setup, then hold with the scan enable released as after the
-# clock tree, then setup and the nets again where the hold buffers cost
-# them.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_nets
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_timing.rpt {*}$grt_args
+  # Repair setup, then hold with the scan enable released as after the
+  # clock tree, then setup and the nets again where the hold buffers cost
+  # them.
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  unset_case_analysis [get_ports scan_enable]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_nets
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_timing.rpt {*}$grt_args
+}
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,7 @@
 # Layout picture for the README and runs/
 
 import os
+import re
 import struct
 import sys
 import zlib
@@ -68,6 +69,26 @@ for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), MACRO)
 
+# Optionally mark each violation box of a detailed-route report
+# (PICTURE_DRC) in black, at least 3 pixels wide so that a lone one shows.
+# A line of the report that names a box but cannot be read stops the
+# picture, so that no marker is dropped silently.
+markers = 0
+if os.environ.get("PICTURE_DRC"):
+    unit = database.getTech().getDbUnitsPerMicron()
+    for line in open(os.environ["PICTURE_DRC"]):
+        if "bbox" not in line:
+            continue
+        found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+        if not found:
+            sys.exit(f"layout_picture: cannot read the box in: {line.strip()}")
+        x0, y0, x1, y1 = (int(float(value) * unit) for value in found.groups())
+        pad = int(1.5 / scale)
+        fill(odb.Rect(x0 - pad, y0 - pad, x1 + pad, y1 + pad), (0, 0, 0))
+        markers += 1
+    if markers == 0:
+        sys.exit(f"layout_picture: no violation box in {os.environ['PICTURE_DRC']}")
+
 # write the PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
@@ -75,5 +96,5 @@ with open(os.environ["PICTURE_PNG"], "wb") as image:
     image.write(b"\x89PNG\r\n\x1a\n")
     for kind, data in chunks:
         image.write(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
-print(f"layout_picture: {count} cells and the macros drawn into {os.environ['PICTURE_PNG']} ({width} x {height})")
+print(f"layout_picture: {count} cells, the macros and {markers} violation markers drawn into {os.environ['PICTURE_PNG']} ({width} x {height})")
 sys.exit(0)
