@@ -143,7 +143,12 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        detailed route without pin-access errors), floorplan check script
      - open: no overflow at the trial route and at the global routes after
        the clock trees of 5f0c47a and 8140dcf (``runs/first_global_route.rst``,
-       ``runs/second_route.rst``); detailed route has not finished
+       ``runs/second_route.rst``), nor at the tag banks in the global route of
+       c8e5dd5, whose 37 overflow lie at data banks 3 to 5. That run's one
+       detailed pass left 874 of the 41,437 violation boxes that the router
+       reported beside the tag banks (x 85 to 160 um above y 136 um), against
+       3,767 at the west pin edge and 29,208 in the logic
+       (``runs/third_route.rst``); no detailed route has converged
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -162,7 +167,10 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        tree's early arrival. No tree setting moved the count by more than 3%
        (``runs/clock_tree_hold_study.rst``). With the core clock mux kept by
        the ports and a 10 ps margin, the tree of c8e5dd5 needs 10,778 and 95
-       (``runs/third_clock_tree.rst``); no route of it has run.
+       (``runs/third_clock_tree.rst``), 873 over the budget. Its first pass
+       to the GDS (``runs/third_route.rst``) kept them and added no hold
+       repair after the tree; hold at FF there is in the sign-off rows of
+       that record.
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -174,7 +182,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        falls below it.
      - ``signoff`` grid and ir on the first routed database with the workload at
        820 MHz, and on the 850 MHz database
-     - open: not run, because no routed database of the current RTL exists
+     - open: on the first pass to the GDS of c8e5dd5 at 820 MHz
+       (``runs/third_route.rst``), grid and power pass and ir fails: VDD
+       8.10% (56.7 mV at data bank 4), VSS 5.16% (36.1 mV at data bank 5),
+       against 3%. The cause is not analysed; the 850 MHz database does not
+       exist yet
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -363,4 +375,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        shortened the tree from 548 to 446 ps at SS.
      - ``runs/clock_tree_hold_study.rst``, ``runs/third_clock_tree.rst``;
        ``signoff`` electrical on the routed database
-     - open: fixed at the tree of c8e5dd5; no routed database has run
+     - open: fixed at the tree of c8e5dd5. On its first pass to the GDS
+       (``runs/third_route.rst``), ``signoff`` electrical lists no clock pin
+       of the mux among its 690 slew misses, which lie on data nets left
+       unrepaired after the tree; the check passes only when those are
+       repaired

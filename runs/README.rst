@@ -9,8 +9,10 @@ Clock tree and route rows use propagated clocks and give hold at FF; the
 route rows use the router's parasitics. The first route and the 8140dcf
 database of the second stopped in detailed routing and give their figures at
 global route. The 91cdb35 database of the second route did not finish global
-route and gives its figures after the tree. No run has finished detailed
-routing, so there is no DRC count yet.
+route and gives its figures after the tree. The third route is the first
+pass to the GDS: its figures are ``signoff``'s on the routed layout (hold at
+FF in functional mode), and its DRC count is the detailed router's after its
+one pass.
 
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | Run                    | Stage reached       | WNS ps   | TNS ps    | Hold   | Overflow | DRC | Area um2  |
@@ -51,8 +53,16 @@ routing, so there is no DRC count yet.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `third_clock_tree`_    | clock tree          | -38.4    | -73.3     | 9.9    |          |     | 12,125    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `third_route`_         | GDS, ``signoff``    | -705.5   | -135,084  | -24.5  | 37       | (1) | 12,132    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
-Area is standard-cell area without the 14,348 um2 of SRAMs.
+``signoff.csv`` holds the main figures of the full ``signoff`` run on the
+third route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
+``record`` check compares later runs with it.
+
+Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
+violations after one detailed-route pass. The third route's TNS is the
+flow's report on the same layout; ``signoff`` gives 135.1 ns.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -71,3 +81,4 @@ Area is standard-cell area without the 14,348 um2 of SRAMs.
 .. _hold_study: clock_tree_hold_study.rst
 .. _route2: second_route.rst
 .. _third_clock_tree: third_clock_tree.rst
+.. _third_route: third_route.rst
