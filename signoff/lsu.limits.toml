@@ -103,3 +103,9 @@ min = 1.99
 [[goal]]
 figure = "bench_load_to_use_cycles"
 max = 6
+
+# outline fixed at RTL freeze, 56% starting utilization at 1.3 to 1:
+# die 245.700 x 189.810 um
+[[goal]]
+figure = "die_area_um2"
+max = 46680
