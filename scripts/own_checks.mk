@@ -61,12 +61,13 @@ define own_case
   || { tail -5 $(OWN_CHECKS_CASES)/$(1).log; echo "own-checks-selftest: FAIL, case $(1) could not be written"; exit 1; }
 endef
 
-# $(call own_expect,CHECK,DATABASE,RESULT) runs a check on a database.
-# RESULT PASS wants it to pass, and any other text wants it to fail
-# with a FAIL line that contains the text.
+# $(call own_expect,CHECK,DATABASE,RESULT[,SETTINGS]) runs a check on a
+# database, with SETTINGS put in front of the flow's. RESULT PASS wants
+# it to pass, and any other text wants it to fail with a FAIL line that
+# contains the text.
 define own_expect
-@echo "own-checks-selftest: check_$(1) on $(notdir $(2)) must $(if $(filter PASS,$(3)),pass,fail with '$(3)')"
-@CHECK_DB=$(2) $(OWN_CHECKS_OPENROAD) $(OWN_CHECKS_DIR)/check_$(1).tcl > $(OWN_CHECKS_CASES)/$(notdir $(2)).check_$(1) 2>&1; \
+@echo "own-checks-selftest: check_$(1) on $(notdir $(2)) $(4) must $(if $(filter PASS,$(3)),pass,fail with '$(3)')"
+@$(4) CHECK_DB=$(2) $(OWN_CHECKS_OPENROAD) $(OWN_CHECKS_DIR)/check_$(1).tcl > $(OWN_CHECKS_CASES)/$(notdir $(2)).check_$(1) 2>&1; \
   status=$$?; \
   grep -E "check_$(1): (PASS|FAIL)" $(OWN_CHECKS_CASES)/$(notdir $(2)).check_$(1); \
   if [ "$(3)" = PASS ]; then \
@@ -85,13 +86,10 @@ own-checks-selftest-run:
 	$(call own_expect,vt_share,$(OWN_CHECKS_CASES)/vt_share_at_limit.odb,PASS)
 	$(call own_case,vt_share_over_limit,$(OWN_CHECKS_CASES)/vt_share_at_limit.odb)
 	$(call own_expect,vt_share,$(OWN_CHECKS_CASES)/vt_share_over_limit.odb,above the limit)
-	$(call own_expect,route_layers,$(OWN_CHECKS_CASE_DB),no signal net has a detailed wire)
-	$(call own_case,route_layers_legal,$(OWN_CHECKS_CASE_DB))
-	$(call own_expect,route_layers,$(OWN_CHECKS_CASES)/route_layers_legal.odb,PASS)
-	$(call own_case,route_layers_m8_wire,$(OWN_CHECKS_CASES)/route_layers_legal.odb)
-	$(call own_expect,route_layers,$(OWN_CHECKS_CASES)/route_layers_m8_wire.odb,reach above M7)
-	$(call own_case,route_layers_m1_wire,$(OWN_CHECKS_CASES)/route_layers_legal.odb)
-	$(call own_expect,route_layers,$(OWN_CHECKS_CASES)/route_layers_m1_wire.odb,use M1 beyond a via)
+	$(call own_expect,route_layers,$(OWN_CHECKS_CASE_DB),PASS)
+	$(call own_expect,route_layers,$(OWN_CHECKS_CASE_DB),MAX_ROUTING_LAYER names M8,MAX_ROUTING_LAYER=M8)
+	$(call own_case,route_layers_pin_on_m8,$(OWN_CHECKS_CASE_DB))
+	$(call own_expect,route_layers,$(OWN_CHECKS_CASES)/route_layers_pin_on_m8.odb,signal pins lie outside M1 to M7)
 	$(call own_expect,scan_chains,$(OWN_CHECKS_CASE_DB),no stitched chains)
 	$(call own_case,scan_chains_stitched,$(OWN_CHECKS_CASE_DB))
 	$(call own_expect,scan_chains,$(OWN_CHECKS_CASES)/scan_chains_stitched.odb,PASS)
