@@ -9,8 +9,9 @@ JOBS ?= 8
 # CI entry: lock, sources, bench, coverage and mutants, the flow through
 # scan stitching with its constraint, chain and early sign-off checks,
 # and the floorplan check. CI places for wire length only; make place is
-# the timing-driven placement.
+# the timing- and routability-driven placement.
 test ci: export GPL_TIMING_DRIVEN = 0
+test ci: export GPL_ROUTABILITY_DRIVEN = 0
 test ci: mutants flow-ci check-floorplan check-floorplan-selftest xcheck-selftest
 
 # bench and lock on the RTL

@@ -452,18 +452,34 @@ layers, a pin sits on about every sixth M4 track and every fifth M6 track.
 Power
 -----
 
-Rails are on M1 and M2, vertical M5 straps connect them up, and M8 and M9 carry
-the mesh. No signal or clock net is routed above M7. Over every macro a grid of
-M5 straps at about 2 um pitch, with multi-cut via stacks and M8 straps at 10 um
-or less, carries the macro's current from its M4 pins.
+Rails are on M1 and M2, and vertical M5 straps at 10.8 um pitch lift them to
+a mesh of M8 and M9 straps at 10 um pitch. The mesh spans the whole core, banks
+included, and its straps are 2 um wide, the widest that the deck allows on those
+layers, so that each layer is 40% metal. No signal or clock net is routed above
+M7. Over every macro, M5 straps at 4 um pitch cross its M4 supply pins and meet
+the mesh's M8 straps.
 
 The static IR drop must stay within 3% of the supply on each rail. Sign-off
 measures it at the typical corner, so the budget is 3% of 0.7 V, 21 mV. Each data
 bank is taken at 3 mW and each tag bank at 4 mW, added to the macros' own Liberty
 power, which is on the safe side. A data bank then draws about 4.3 mA and a tag
-bank about 5.7 mA. A single sparse strap and via stack would lose about 19 mV of
-the 21 mV on one bank, which is why the macro grid is dense. The grid is frozen
-with the netlist, so it is sized for the 850 MHz workload.
+bank about 5.7 mA. Supply bumps stand on a 50 um lattice for each rail, with
+16 um pads, and feed the M9 straps under them.
+
+Almost all of the drop is in the mesh, between the bumps and the banks, so the
+mesh must cross the banks in both directions. When the M8 straps over a bank
+ended at its halo, a bank drew its whole current through one M9 strap from the
+bump row above it, and the drop reached 8.1% on VDD. The logic needs little: at
+about 1 uW per square micron, a rail segment of 5.4 um, half the M5 strap pitch,
+carries a few microamperes and loses well under 1 mV. The M5 strap pitch is
+therefore set by the signal tracks that its V2 to V4 stacks take at every rail,
+not by the drop.
+
+Each via stack from M5 to M8 has three cuts in a row. Its M6 and M7 pads then
+close about three signal tracks under each M8 strap instead of all 25, which
+keeps M6, the only horizontal signal layer over the banks, open between the
+straps. The grid is frozen with the netlist, so it is sized for the 850 MHz
+workload.
 
 Timing
 ------

@@ -54,16 +54,22 @@ export SCAN_FLOP_MASTER = SDFH
 export SCAN_SKIP_PATTERN = *stage1_reg*
 
 # power grid
-export MACRO_STRAP_PITCH = 2.0
-export MACRO_M8_PITCH = 10.0
+export CORE_STRAP_PITCH = 10.8
+export MACRO_STRAP_PITCH = 4.0
 export MESH_PITCH = 10.0
+export MESH_WIDTH = 2.0
+export STACK_ROWS = 3
 
 # taps
 export TAP_DISTANCE = 25
 
 # placement and routing layers
-export PLACE_DENSITY = 0.62
+# The cells fill 35% of the area that the banks leave free at placement
+# and 40% once the tree, hold and repair buffers are in. A target of 0.48
+# spreads them over the free area and leaves room for those buffers.
+export PLACE_DENSITY = 0.48
 export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

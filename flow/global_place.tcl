@@ -25,11 +25,16 @@ foreach name {scan_mode scan_enable} {
 # -7 ps here (runs/timing_driven_placement.rst). CI places for wire
 # length only (GPL_TIMING_DRIVEN = 0), because it judges constraints and
 # the floorplan and not slack, and the timing passes take half an hour.
+# Routability-driven placement spreads cells where its congestion
+# estimate overflows.
+set options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
-  global_placement -timing_driven -density $::env(PLACE_DENSITY)
-} else {
-  global_placement -density $::env(PLACE_DENSITY)
+  lappend options -timing_driven
 }
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
 
 # Move each port buffer beside its pin, so that the weak outside driver
 # and the outside load see a short wire. Wire length placement leaves
