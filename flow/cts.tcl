@@ -158,6 +158,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Reorder the scan chains by leaf clock net, so that most scan hops
+# launch and capture on one leaf buffer and need no hold buffer.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_clock_skew -setup
 report_clock_skew -hold

@@ -24,7 +24,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_PLATFORM_SHELL=1 \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route final gds
+.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route final gds clock-skew
 
 synth:
 	$(FLOW_ORFS) synth
@@ -67,6 +67,10 @@ flow-ci: floorplan
 check-floorplan-selftest: floorplan
 	$(FLOW_STAGE) $(FLOW_RESULTS)/3_2_place_gp.odb
 	$(FLOW_STAGE) check-floorplan-selftest-run
+
+# Clock arrivals at the registers of the tree database, or of SKEW_DB.
+clock-skew:
+	$(FLOW_STAGE) clock-skew-run
 
 # Leave the including Makefile's default target alone.
 .DEFAULT_GOAL := $(FLOW_SAVED_GOAL)
@@ -113,7 +117,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_scan_stitch.odb $(FLOW_DIR)/det
 $(FLOW_REPORTS)/route_trial.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/route_trial.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_route_trial.log $(FLOW_DIR)/route_trial.tcl
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/cts.tcl $(SDC_FILE)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(SDC_FILE)
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_1_cts.log $(FLOW_DIR)/cts.tcl
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_DIR)/shift_hold.tcl $(SHIFT_SDC_FILE)
@@ -144,7 +148,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_OBJECTS)/klayout
 	  -rd out_file=$@ -rd tech_file=$(FLOW_OBJECTS)/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: flow-ci-checks check-floorplan-run check-floorplan-selftest-run
+.PHONY: flow-ci-checks check-floorplan-run check-floorplan-selftest-run clock-skew-run
+
+SKEW_DB ?= $(FLOW_RESULTS)/4_1_cts_tree.odb
+clock-skew-run:
+	SKEW_DB=$(SKEW_DB) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/clock_skew.log $(FLOW_PROJECT)/scripts/clock_skew.tcl
 
 flow-ci-checks:
 	CHECK_DB=$(FLOW_RESULTS)/3_3_scan_stitch.odb CHECK_SDC=$(SDC_FILE) \
