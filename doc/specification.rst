@@ -555,3 +555,20 @@ which is carried on top of the logic estimate. About three quarters of it belong
 in the four bank channels (4 x 15 x 84 um, 5,040 um2 in all, of which it takes
 about 5 to 10%) and the rest beside the tag banks. Macro clocks may arrive slightly
 early to reduce it, within the port skew limit.
+
+Clock tree skew
+---------------
+
+The core tree is built for a spread of register clock arrivals of at most
+122 ps at SS, 10% of the period. A path launched by the latest register and
+captured by the earliest one loses the whole spread from its cycle, and the
+binding stage LS5 keeps only 127 ps of margin at 820 MHz (table above), so a
+wider spread would use it up. At FF the tree is about 0.6 times as slow, and
+the same tree gives about 75 ps. Registers behind a clock gate arrive one gate
+and one or two buffers later than free-running ones, which is most of the
+spread. ``make clock-skew`` measures the arrivals at every register on the
+tree database, at both corners, with placement parasitics.
+
+The scan chains are stitched by location during placement and reordered by
+leaf clock net once the tree is built, so that most scan hops launch and
+capture on one leaf buffer, where the spread does not reach them.

@@ -39,10 +39,13 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 set core_mux [[[$block findNet core_clk] getFirstOutput] getInst]
 set core_mux_location [$core_mux getLocation]
 
-# build the core and ring trees
+# Build the core and ring trees. The root wires are repaired only once
+# the muxes are back by the ports: repaired here, the wire from each
+# clock port to its moved mux kept four buffers that then led 30 um away
+# and back, 145 ps at SS.
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
 # Give each SRAM a clock buffer of its own beside its clock pin, fed
 # from two levels above the nearest leaf buffer of its own clock. The
