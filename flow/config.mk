@@ -92,15 +92,17 @@ export BUMP_PITCH = 50
 export BUMP_PAD = 16
 
 # global route
+# M2 and M3 keep half and 60% of their tracks for global routes, so that
+# the detailed router has room for pin access there; the first pass to
+# the GDS had half of its violations on M2.
 export GRT_M6_ADJUSTMENT = 0.05
+export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4
 
-# First pass to the GDS. The global route of c8e5dd5 kept 37 overflow
-# (30 on M6 over data banks 3 to 5) after 30 extra rounds, and its
-# repair then took most of an hour, so this pass keeps the overflow,
-# routes without repair at this stage and stops the detailed router after
-# its pass numbered DETAILED_ROUTE_END_ITERATION (0 is the first; the
-# first pass of 8140dcf took 53 minutes). What remains is listed as misses.
-export GRT_ALLOW_CONGESTION ?= 1
+# Global route must end without overflow, and repairs the design on the
+# routed lengths (GRT_REPAIR = 0 leaves the repairs out, for a quick
+# look at congestion). The detailed router runs until it converges, or
+# stops after the pass numbered DETAILED_ROUTE_END_ITERATION if that is
+# set (0 is the first pass).
+export GRT_ALLOW_CONGESTION ?= 0
 export GRT_CONGESTION_ITERATIONS ?= 30
-export GRT_REPAIR ?= 0
-export DETAILED_ROUTE_END_ITERATION ?= 0
+export GRT_REPAIR ?= 1
