@@ -33,6 +33,7 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/scan_shift/scan_shift.mk
 include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk

@@ -159,6 +159,16 @@ LS3 to LS5 stage timing, the hold repair at the macro inputs, the macro power an
 the IR drop. Treat the timing abstract of paths that start or end at a macro the
 same way.
 
+``make views`` writes the hand-off views to ``build/views/820``: ``lsu.gds``,
+``lsu.lef``, ``lsu.v``, and for each of SS, TT and FF a timing model
+``lsu_<corner>.lib``, parasitics ``lsu_<corner>.spef`` and standalone functional
+constraints ``lsu_func_<corner>.sdc``. The timing models hold the block's nominal
+timing without its 5% OCV, so they read setup and hold up to about 50 ps
+optimistic at SS. Each output carries one clock-to-output arc, from its longest
+path, so the models cannot judge hold at the block's edge. Take hold across the
+boundary from flat timing. ``runs/views.rst`` compares the models with flat
+timing.
+
 The 850 MHz database
 --------------------
 

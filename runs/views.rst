@@ -1,0 +1,212 @@
+Hand-off views of the third route
+=================================
+
+``make views`` writes the hand-off views of one revision from its final
+database and reads each of them back into OpenROAD. Its first run took the
+database of the `third_route <third_route.rst>`_, the first pass to the GDS,
+which misses setup by 672 ps. Its figures therefore show what the views hold
+and how far the timing model follows the flat timing, not a timing result. The
+SRAMs have typical-only views, so every figure on a path through them is an
+estimate.
+
+Running it
+----------
+
+Run ``make views`` once ``make gds`` has built the database. It reads
+``build/flow/results/asap7/lsu/base`` and writes ``build/views/820``. For the
+850 MHz revision, give the folder of its ``6_final.odb`` (with its ``.v`` and
+``.gds``), its functional constraints and a folder of its own::
+
+    make views VIEWS_INPUT=FOLDER VIEWS_SDC=constraints/lsu_func_850.sdc VIEWS_OUTPUT=build/views/850
+
+Each OpenROAD session loads the whole database at two threads, and make runs
+them one at a time. From an empty folder the target took 28 minutes, and no
+session held more than 1.8 GB.
+
++----------------------------------------+---------+
+| Step                                   | Minutes |
++========================================+=========+
+| copies, abstract and extraction        | 2.0     |
++----------------------------------------+---------+
+| standalone constraints, three corners  | 8.5     |
++----------------------------------------+---------+
+| timing models and flat port timing     | 8.1     |
++----------------------------------------+---------+
+| read-back checks                       | 9.4     |
++----------------------------------------+---------+
+
+The views
+---------
+
++------------------------------+------------------------------------------------+------------------------------+
+| File                         | View                                           | Written by                   |
++==============================+================================================+==============================+
+| ``lsu.gds``                  | layout                                         | copy of ``6_final.gds``      |
++------------------------------+------------------------------------------------+------------------------------+
+| ``lsu.lef``                  | abstract with every signal pin, VDD and VSS on | ``write_abstract_lef``       |
+|                              | the M9 straps, and blockages on M1 to M9       |                              |
++------------------------------+------------------------------------------------+------------------------------+
+| ``lsu.v``                    | netlist without taps and fill                  | copy of ``6_final.v``        |
++------------------------------+------------------------------------------------+------------------------------+
+| ``lsu_SS.lib``, ``_TT``,     | timing model in functional mode, scan ports    | ``write_timing_model``, one  |
+| ``_FF``                      | included                                       | session for each corner      |
++------------------------------+------------------------------------------------+------------------------------+
+| ``lsu_SS.spef``, ``_TT``,    | parasitics                                     | ``extract_parasitics`` in    |
+| ``_FF``                      |                                                | the views flow               |
++------------------------------+------------------------------------------------+------------------------------+
+| ``lsu_func_SS.sdc``,         | functional constraints that stand alone        | written from                 |
+| ``_TT``, ``_FF``             |                                                | ``constraints/lsu_func.sdc`` |
++------------------------------+------------------------------------------------+------------------------------+
+
+The parasitics are extracted once with the platform's rules and via
+resistances. The kit has one set of rules, so the three files are equal. Apart
+from the hierarchy divider, they match sign-off's ``SS.spef`` of the same
+database line for line.
+
+The project's constraints set each port budget against the register nearest
+the mean clock arrival, by a reference pin. The standalone files write each
+budget as a number instead. They add the reference pin's late arrival to each
+``-max`` input delay and take it from each ``-max`` output delay, and the early
+arrival likewise for ``-min``, as OpenSTA does with a reference pin. The
+arrival changes with the corner, so each corner has its own file:
+
++--------+-------------+------------+------------------+-----------------+
+| Corner | clk early ps| clk late ps| ring_clk early ps| ring_clk late ps|
++========+=============+============+==================+=================+
+| SS     | 405.8       | 470.7      | 415.1            | 479.1           |
++--------+-------------+------------+------------------+-----------------+
+| TT     | 302.5       | 353.2      | 311.8            | 358.2           |
++--------+-------------+------------+------------------+-----------------+
+| FF     | 247.3       | 285.0      | 253.9            | 290.1           |
++--------+-------------+------------+------------------+-----------------+
+
+At SS the DTLB inputs thus read ``set_input_delay 1019.4694 ... -max``, which is
+45% of the period (548.8 ps) and the late arrival.
+
+Read-back checks
+----------------
+
++-----------------------+--------------------------------------+---------------------------------------+
+| Script                | Reads                                | Passes when                           |
++=======================+======================================+=======================================+
+| ``check_netlist``     | the netlist with the cells, the      | every one of the 1,954 ports is in    |
+|                       | abstract, the three models and the   | the abstract and the models, the      |
+|                       | three parasitics files               | abstract's 2,003 pin shapes and its   |
+|                       |                                      | size equal the database's, VDD and    |
+|                       |                                      | VSS are there, M1 to M9 hold          |
+|                       |                                      | blockages, and no loaded net lacks    |
+|                       |                                      | parasitics                            |
++-----------------------+--------------------------------------+---------------------------------------+
+| ``check_constraints`` | each standalone file on the database | every port's setup and hold slack     |
+|                       | and its parasitics                   | equals that under the project's       |
+|                       |                                      | constraints within 0.01 ps            |
++-----------------------+--------------------------------------+---------------------------------------+
+| ``check_model``       | each model under a top of its own    | each input's setup and hold lie       |
+|                       |                                      | within 1 ps of the flat timing        |
+|                       |                                      | without derates, and each output's    |
+|                       |                                      | longest clock-to-output 0 to 10 ps    |
+|                       |                                      | above it                              |
++-----------------------+--------------------------------------+---------------------------------------+
+
+All passed at every corner. The port slacks under the standalone files differed
+from the project's by at most 0.0005 ps over 3,896 figures a corner. The
+parasitics report 762 unannotated drivers at each corner. They are pins
+without a net (the tree's dummy loads and unread SRAM outputs), and no loaded
+net lacks parasitics.
+
+Each check was seen to refuse a bad view:
+
++---------------------------------------------+------------------------------------------------------+
+| Bad view                                    | Result                                               |
++=============================================+======================================================+
+| SS constraints with the DTLB ``-max`` input | ``check_constraints: FAIL at SS, 115 differences``,  |
+| budget 5 ps later                           | such as ``dtlb_rsp0_fault setup slack -14.001356 ps, |
+|                                             | against -9.001355 ps``                               |
++---------------------------------------------+------------------------------------------------------+
+| abstract without its VDD pin                | ``check_netlist: the abstract has no pin VDD``, then |
+|                                             | ``FAIL, 26 faults``                                  |
++---------------------------------------------+------------------------------------------------------+
+| TT model given as the SS one                | ``check_model: FAIL at SS, 3140 faults``, setup up   |
+|                                             | to 83 ps off                                         |
++---------------------------------------------+------------------------------------------------------+
+
+Model against flat timing
+-------------------------
+
+Each port was timed against its own clock with a budget of zero, no
+uncertainty and no path to the other clock, on the routed database with the
+corner's parasitics and again on the model. Setup and hold are an input's
+setup and hold time at the port. Longest and shortest are an output's
+clock-to-output delays into 10 fF. "Flat" is without derates, "OCV" with the
+constraints' 5% (10% on the SRAMs). All figures are in ps.
+
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| Port                    | Figure   | SS     | SS     | SS     | FF     | FF     | FF     |
+|                         |          | model  | flat   | OCV    | model  | flat   | OCV    |
++=========================+==========+========+========+========+========+========+========+
+| ``ld0_base[17]``        | setup    | -252.8 | -252.8 | -223.8 | -175.8 | -175.8 | -159.0 |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``ld0_base[17]``        | hold     | 305.4  | 305.4  | 335.3  | 210.3  | 210.3  | 227.6  |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``l2_fill_data[100]``   | setup    | -242.8 | -242.8 | -214.5 | -173.3 | -173.3 | -156.9 |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``ring_in_data[5]``     | hold     | 320.7  | 320.7  | 348.9  | 211.1  | 211.1  | 228.0  |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``ldres0_data[64]``     | longest  | 534.4  | 534.0  | 560.6  | 310.6  | 310.4  | 325.9  |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``ldres0_data[64]``     | shortest | 528.2  | 500.2  | 475.2  | 310.6  | 296.7  | 281.9  |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``rob_violation_valid`` | longest  | 745.8  | 743.5  | 780.7  | 425.0  | 423.7  | 444.8  |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+| ``l2_wb_data[24]``      | shortest | 1078.5 | 634.4  | 602.6  | 624.2  | 381.7  | 362.6  |
++-------------------------+----------+--------+--------+--------+--------+--------+--------+
+
+``build/views/820/check/model_CORNER.rpt`` lists 14 ports a corner, and the
+``.tsv`` files beside it every port. Over all ports:
+
++-------------------------------------------+---------------------+----------------------+----------------------+
+| Model minus flat                          | SS                  | TT                   | FF                   |
++===========================================+=====================+======================+======================+
+| setup, hold, without derates              | within 0.01         | within 0.01          | within 0.01          |
++-------------------------------------------+---------------------+----------------------+----------------------+
+| longest clock-to-output, without derates  | +0.4 to +7.1        | up to +4.7           | up to +3.2           |
++-------------------------------------------+---------------------+----------------------+----------------------+
+| shortest clock-to-output, without derates | up to +444.2        | up to +336.6         | up to +277.1         |
++-------------------------------------------+---------------------+----------------------+----------------------+
+| setup, with OCV                           | down to -50.8       | down to -37.5        | down to -30.5        |
++-------------------------------------------+---------------------+----------------------+----------------------+
+| hold, with OCV                            | down to -36.9       | down to -28.4        | down to -24.4        |
++-------------------------------------------+---------------------+----------------------+----------------------+
+| longest clock-to-output, with OCV         | down to -54.4       | down to -41.3        | down to -34.0        |
++-------------------------------------------+---------------------+----------------------+----------------------+
+| shortest clock-to-output, with OCV        | up to +476.1        | up to +359.6         | up to +294.6         |
++-------------------------------------------+---------------------+----------------------+----------------------+
+
+What the models leave out
+-------------------------
+
+``write_timing_model`` times the block without its derates, so each model holds
+the nominal timing of its corner. Against the 5% OCV of the sign-off
+constraints it reads every figure optimistic, by up to 51 ps at SS
+(``dtlb_wake`` setup). A top that applies its own 5% to the model's
+clock-to-output arcs reads the longest figure 0 to 7.4 ps long at SS, but its
+derates don't reach the model's setup and hold values.
+
+Each output has one clock-to-output arc, from its longest path, which serves
+both analyses. Its shortest clock-to-output therefore equals its longest,
+and reads up to 444 ps too long where an output has a short path as well
+(``l2_wb_data[24]`` at SS). The models cannot judge hold across the block's
+edge: take hold at a top from flat timing. The longest figures read 0.4 to
+7.1 ps long at SS, because 10 fF falls between the tables' load points of
+5.76 and 11.52 fF.
+
+Input setup and hold are single numbers at a zero input slew, since the models
+are written without driving cells, and the clock-to-output tables follow the
+output load alone. VDD and VSS appear in the models as plain input pins.
+
+Not run
+-------
+
+The 850 MHz revision has not been through the target yet. The GDS is a copy
+and is not read back. Shift mode has no views. The models were timed only at
+a zero input slew and a 10 fF load.
