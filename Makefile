@@ -12,7 +12,7 @@ JOBS ?= 8
 # the timing- and routability-driven placement.
 test ci: export GPL_TIMING_DRIVEN = 0
 test ci: export GPL_ROUTABILITY_DRIVEN = 0
-test ci: mutants flow-ci check-floorplan check-floorplan-selftest xcheck-selftest
+test ci: mutants flow-ci check-floorplan check-floorplan-selftest xcheck-selftest eco-sdc-check eco-touch-selftest
 
 # bench and lock on the RTL
 bench:
@@ -34,6 +34,7 @@ signoff: gds
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 include scripts/scan_shift/scan_shift.mk
 include model/protocol/model.mk
 include scripts/xcheck/xcheck.mk

@@ -1,0 +1,118 @@
+ECO rounds
+==========
+
+The 850 MHz database is made from the signed-off 820 MHz database by ECO
+rounds, each a script in ``eco/`` that runs on the routed database of the round
+before. You run round 1 on the frozen database, and a later round on the one
+before it with that round's sign-off parasitics::
+
+    make -f eco/eco.mk eco-round
+    make -f eco/eco.mk eco-round ECO_ROUND=round_2 ECO_INPUT_DB=build/eco/round_1/6_final.odb \
+      ECO_SPEF_DIR=build/signoff/lsu_850/parasitics
+
+A round repairs setup at 850 MHz by Vt swap, resizing and load splitting, and
+hold at FF with the flow's 10 ps margin. Every start cell stays where it is,
+and a widened cell that no longer fits beside its neighbours goes back to its
+own drive strength in its new Vt flavour. The new buffers are legalized around
+the locked start cells, and the changed nets are rerouted. The round then
+counts what it touched with ``scripts/eco_touch.tcl`` (against its input and
+against the frozen database, where the 4% limit applies), checks the SLVT
+share, and proves its netlist equal to the frozen synthesized one with
+``signoff run signoff/lsu_850.toml --only equiv``. ``ECO_STOP_AFTER=global_route``
+ends a round before its detailed route.
+
+Timing is at SS in functional mode with sign-off's parasitics on every net
+that the round left alone. Hold is at FF.
+
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| Round      | Database            | Stage        | WNS ps   | TNS ps     | Hold ps, | Hold ps, | Touched | Touched |
+|            |                     |              |          |            | func     | shift    | (round) | (total) |
++============+=====================+==============+==========+============+==========+==========+=========+=========+
+| start      | first pass, 15fa1fa | routed       | -747.2   | -175,511   | -24.5    | -14.0    |         |         |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1, trial   | first pass, 15fa1fa | global route | -412.1   | -39,901    | +10.0    |          | 4,368   | 4,368,  |
+|            |                     | (1)          |          |            | (1)      |          |         | 5.04%   |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+
+The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
+session with both corners loaded, in which the nets that the round changed are
+estimated from placement. Shift-mode hold of a round needs sign-off's
+extraction of its routed layout and was not measured.
+
+Round 1 on the first-pass database
+----------------------------------
+
+These runs developed the round on the first pass to the GDS (commit 15fa1fa,
+run `third_route <third_route.rst>`_), not on the signed-off database. That
+database misses setup by about 700 ps at 820 MHz, so its figures test the
+script and not the 850 MHz target. Each run was set to stop after the
+incremental global route (``ECO_STOP_AFTER=global_route``) and ran at two
+threads.
+
+The first run stopped in setup repair after 190 moves::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_load_pipe\[1\].u_load_pipe/place8232/Y'
+    and net 'g_load_pipe\[1\].u_load_pipe/net8231' at grid (77805, 58425): found route to 1 pins, expected 17
+
+Rebuffering builds its trees from the routes that the incremental global
+route reads back from the database, and those did not reach every pin. The
+round now repairs setup by Vt swap, resizing and load splitting only. The
+incremental global route must stay open across the repair, because a net that
+is made before it opens gets no guides.
+
+The second run reached legalization and stopped on five cells that had been
+widened onto taps (``DPL-0033``), and it had used no SLVT cell. The fit check
+now counts taps as neighbours. The SLVT LEF is now read before the Liberty
+files, since Liberty cells without a master are made dont-use when the
+database is read (``ORD-2056``).
+
+The third run reached the global route in 29 minutes, and its memory stood
+at 3.9 GB during hold repair:
+
++------------------------------------+-----------+------------+--------------+
+| step                               | WNS ps    | TNS ps     | hold WNS ps  |
++====================================+===========+============+==============+
+| start                              | -747.2    | -173,465   | -40.9        |
++------------------------------------+-----------+------------+--------------+
+| setup repair (2,717 Vt swaps, 504  | -389.7    | -29,629    | -40.9        |
+| upsized, 62 load-splitting buffers)|           |            |              |
++------------------------------------+-----------+------------+--------------+
+| hold repair (1,727 buffers)        | -389.7    | -29,915    | +10.0        |
++------------------------------------+-----------+------------+--------------+
+| fit in place (98 kept, 126 back to | -412.1    | -39,901    | +10.0        |
+| their drive), legalization and     |           |            |              |
+| incremental global route           |           |            |              |
++------------------------------------+-----------+------------+--------------+
+
+Its checks gave these lines::
+
+    eco_touch: added          1789  u_store_queue/hold26692
+    eco_touch: resized           4  g_load_pipe\[0\].u_load_pipe/_3579_
+    eco_touch: swapped        2575  g_load_pipe\[0\].u_load_pipe/_3324_
+    eco_touch: moved             0  -
+    eco_touch: FAIL 4368 of 86605 instances touched, 5.044%, above the limit of 4%
+    check_vt_share: PASS SLVT share 2.938% of 88384 cells (2597), 2.31% of 12101.9 um2 by area, the limit is 35%
+    PASS  equiv        6 of 6 items passed, 48 s
+
+A fourth run, with the scripts as committed (``make -f eco/eco.mk eco-round``),
+gave the same figures in 32 minutes, and ``eco-round-checks`` failed on the
+touch count alone. It also showed that the incremental global route had
+already taken the wires off all 8,248 nets of the new and changed cells, for
+the detailed route to route again.
+
+``signoff run signoff/lsu_850.toml --only frozen`` on the same database passed
+all 11 items with no exception (logic, ports, pins, pin order, outline,
+placement, clock tree, and the grid on V7 to M9), and counted the same 1,789
+added and 2,579 resized cells. With ``placement,goals`` added, its goal failed
+as the count did (``touched_pct: 5.0442 (at most 4)``).
+
+The hold buffers are two fifths of the touched cells. With both corners
+loaded, the session sees 726 hold misses at -40.9 ps, as the flow's own
+finish report does, where a session with FF alone sees 106 at -24.5 ps and
+sign-off 121 at -24.5 ps. Hold repair in a session with the fast corner alone is
+the next thing to try. The worst setup path is still the wound data bank
+control net of the first pass, which no resizing mends.
+
+Not run or not checked: the detailed route, fill and the writing of the
+database, DEF, netlist and GDS, which need about 35 GB here; the timing of the
+round after extraction; shift-mode hold of the round.
