@@ -74,20 +74,6 @@ proc root_domain {root} {
   utl::error FLW 62 "[$root getName] reads neither clk nor ring_clk through buffers"
 }
 
-# A scan flop whose D comes from a plain flop, through inverters or
-# buffers at most, is a synchronizer's second stage.
-proc is_second_stage {flop} {
-  set driver [[[$flop findITerm D] getNet] getFirstOutput]
-  while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set master [[$driver getInst] getMaster]
-  expr {[$master isSequential] && ![$master isBlock] && [$master findMTerm SI] eq "NULL"}
-}
-
 # Find the SI pins and scan_out ports that a chain net reaches through
 # buffers. Each comes with the pin on the net itself that leads to it
 # and the buffers on the way.
@@ -244,7 +230,7 @@ dict for {root indices} $pools {
   set domain [root_domain $root]
   set members [dict create]
   foreach index $indices {
-    foreach flop [dict get $walks $index flops] {
+    foreach flop [lrange [dict get $walks $index flops] 0 end-1] {
       dict lappend members [leaf_driver $flop] $flop
     }
   }
@@ -267,7 +253,11 @@ dict for {root indices} $pools {
   set taken 0
   foreach index [lsort -integer $indices] {
     set walk [dict get $walks $index]
-    set length [llength [dict get $walk flops]]
+    # Keep the stitched last flop at the end. The pin that leads from its
+    # QN to scan_out can be a repair buffer that also drives logic, so
+    # moving that pin to another flop would change the function.
+    set last_flop [lindex [dict get $walk flops] end]
+    set length [expr {[llength [dict get $walk flops]] - 1}]
     set share [lrange $queue $taken [expr {$taken + $length - 1}]]
     incr taken $length
 
@@ -281,7 +271,7 @@ dict for {root indices} $pools {
       set driver [lindex [[dict get $walk head] getBTerms] 0]
     }
     set start_point [pin_point $driver]
-    set end_point [pin_point [dict get $walk tail]]
+    set end_point [pin_point [$last_flop findITerm SI]]
     set centers {}
     dict for {leaf flops} $groups {
       set points [lmap flop $flops {cell_center $flop}]
@@ -302,22 +292,14 @@ dict for {root indices} $pools {
       set here [cell_center [lindex $flops end]]
     }
 
-    # Move a synchronizer's second stage off the end of the chain, so
-    # that scan_out never carries a synchronizer output straight to a
-    # port.
-    set last [llength $order]
-    while {[incr last -1] >= 0 && [is_second_stage [lindex $order $last]]} {}
-    if {$last < 0} {
-      utl::error FLW 68 "chain $index holds only synchronizer second stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    lappend order $last_flop
     dict set orders $index $order
     dict set walks $index domain $domain
     dict set walks $index groups [dict size $groups]
   }
 }
 
-# reconnect SI pins and tails
+# reconnect SI pins
 set moved 0
 dict for {index order} $orders {
   set net [dict get $walks $index head]
@@ -332,8 +314,7 @@ dict for {index order} $orders {
   }
   set tail [dict get $walks $index tail]
   if {[$tail getNet] ne $net} {
-    $tail disconnect
-    $tail connect $net
+    utl::error FLW 69 "chain $index no longer ends on the flop that leads to scan_out"
   }
 }
 
