@@ -141,14 +141,12 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - open: no overflow at the trial route and at the global routes after
-       the clock trees of 5f0c47a and 8140dcf (``runs/first_global_route.rst``,
-       ``runs/second_route.rst``), nor at the tag banks in the global route of
-       c8e5dd5, whose 37 overflow lie at data banks 3 to 5. That run's one
-       detailed pass left 874 of the 41,437 violation boxes that the router
-       reported beside the tag banks (x 85 to 160 um above y 136 um), against
-       3,767 at the west pin edge and 29,208 in the logic
-       (``runs/third_route.rst``); no detailed route has converged
+     - open: no overflow at the tag banks in any global route, and none
+       anywhere in the repaired global routes of the fourth route (02191b8,
+       ``runs/fourth_route.rst``). Its one detailed pass left 805 of the
+       25,789 violation boxes that the router reported beside the tag banks,
+       against 20,112 elsewhere in the logic; no detailed route has
+       converged
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -159,18 +157,15 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        port skew limit.
      - clock tree and hold repair run at the fast corner on the first floorplan,
        buffer count per region against the budget
-     - open: over budget. The clock trees of 8140dcf and 91cdb35 added
-       13,198 and 13,376 hold buffers (962 and 975 um2), and 4,472 and 4,390
-       more in shift mode (``runs/second_route.rst``). Two thirds of the misses
-       are scan hops from QN to SI, which miss the 20 ps margin without skew,
-       and a fifth are input ports, whose minimum delay counts from the
-       tree's early arrival. No tree setting moved the count by more than 3%
-       (``runs/clock_tree_hold_study.rst``). With the core clock mux kept by
-       the ports and a 10 ps margin, the tree of c8e5dd5 needs 10,778 and 95
-       (``runs/third_clock_tree.rst``), 873 over the budget. Its first pass
-       to the GDS (``runs/third_route.rst``) kept them and added no hold
-       repair after the tree; hold at FF there is in the sign-off rows of
-       that record.
+     - open: within the budget on the fourth route (02191b8,
+       ``runs/fourth_route.rst``): with the scan chains reordered by leaf
+       clock net once the tree is built (``runs/scan_reorder.rst``) and the
+       root wires repaired after the clock muxes go back by the ports, hold
+       repair added 7,385 buffers after the tree, 129 in shift mode and 225
+       at global route, 7,739 in all, against 10,873 on the tree of
+       c8e5dd5. Hold at FF after the first detailed pass is -2.9 ps in
+       functional mode and -7.1 ps in shift mode (``signoff`` slack), which a
+       post-route repair must close
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -182,11 +177,19 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        falls below it.
      - ``signoff`` grid and ir on the first routed database with the workload at
        820 MHz, and on the 850 MHz database
-     - open: on the first pass to the GDS of c8e5dd5 at 820 MHz
-       (``runs/third_route.rst``), grid and power pass and ir fails: VDD
-       8.10% (56.7 mV at data bank 4), VSS 5.16% (36.1 mV at data bank 5),
-       against 3%. The cause is not analysed; the 850 MHz database does not
-       exist yet
+     - open: on the first pass to the GDS, ``signoff`` ir gave VDD 8.10% and
+       VSS 5.16%. Its segment currents showed the cause: the macro grid's M8
+       straps ended at each bank's halo, so each bank drew its current down
+       one M9 strap from the bump row above it. The grid of the fourth route
+       (02191b8) runs the core M8 and M9 mesh, 2 um wide, across the banks,
+       keeps M5 straps at 4 um over them, and cuts the rows at the banks so
+       that no rail crosses one. A scratch estimate on the placed design
+       with sign-off's sheet resistances and feed points dropped from 5.14%
+       to 0.95% on VDD and from 3.49% to 0.75% on VSS
+       (``runs/fourth_route.rst``). ``signoff`` ir could not run on the
+       fourth route's routed database, whose netlist fails the workload
+       (scan reorder fault, fixed at 487a619); the 850 MHz database does
+       not exist yet
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -277,7 +280,13 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        keeps whitespace and threshold-voltage headroom along the bank row.
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
-     - open
+     - open: the fourth route (02191b8) timed at 1.1765 ns with its 3%
+       uncertainty and sign-off's SS parasitics misses by 94.2 ps, TNS
+       -17,894 ps, at 632 endpoints with 3,054 instances on their paths
+       (4% of the instances allow about 3,400 changes); at 820 MHz the same
+       database misses by 52.5 ps at 188 endpoints. The first pass to the
+       GDS missed by 747.2 ps at 850 MHz (``runs/timing_850.rst``). No ECO
+       round has run on a routed database of this flow
    * - R23
      - high
      - A line search flags two returned loads in one cycle. The report names the
@@ -375,8 +384,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        shortened the tree from 548 to 446 ps at SS.
      - ``runs/clock_tree_hold_study.rst``, ``runs/third_clock_tree.rst``;
        ``signoff`` electrical on the routed database
-     - open: fixed at the tree of c8e5dd5. On its first pass to the GDS
-       (``runs/third_route.rst``), ``signoff`` electrical lists no clock pin
-       of the mux among its 690 slew misses, which lie on data nets left
-       unrepaired after the tree; the check passes only when those are
-       repaired
+     - open: fixed at the tree of c8e5dd5. With the logic spread over the
+       core, the tree builder's own root-wire repair left four buffers on a
+       detour from the port to the moved mux (145 ps); the root wires are now
+       repaired only after the move (9550b2f, ``runs/fourth_route.rst``),
+       and the tree is 483 ps long at SS. On the fourth route ``signoff``
+       electrical lists no clock pin of the mux among its 74 slew misses,
+       which lie on data nets that the unfinished route lengthened; the
+       check passes only when those are repaired

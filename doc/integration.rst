@@ -140,12 +140,26 @@ Physical data
      - west and east on M4 and M6, north and south on M5 and M7
    * - routing
      - signals on M1 to M7. M8 and M9 carry only the power mesh
+   * - outline (fixed)
+     - die 245.700 x 189.810 um, core 241.380 x 185.490 um
    * - supply
-     - fed on the M9 mesh
+     - VDD and VSS pins on the M9 straps, 2 um wide at 10 um pitch, VSS 5 um
+       beside VDD. M8 straps of the same size cross the whole block, banks
+       included
+   * - supply bumps assumed
+     - a 50 um lattice for each rail, 16 um pads, the VSS lattice offset by
+       half a pitch in both directions and the VDD lattice centred on the die,
+       each bump feeding the M9 straps under its pad at three points
    * - static IR drop
-     - 3% of the supply from the block's own supply pins. The core and chip grid
-       above must keep its own drop to those pins within its share of the chip's
-       budget, because the drops add.
+     - 3% of the supply from those feed points, with the specification's
+       macro power. The chip's bumps and grid above must keep their own drop
+       to the feed points within their share of the chip's budget, because
+       the drops add.
+
+The drop analysis rests on the bump lattice above. It is an assumption about
+the chip, not part of the block: if the chip's bumps fall elsewhere or
+farther apart, the block's drop must be judged again with them, and the mesh
+may need the chip's straps to land on it at more points.
 
 The block's area counts sixteen times in the die, once per core.
 

@@ -55,13 +55,36 @@ one pass.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `third_route`_         | GDS, ``signoff``    | -705.5   | -135,084  | -24.5  | 37       | (1) | 12,132    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `scan_reorder`_        | clock tree (hold    | -151.4   | -19,076   |        |          |     |           |
+|                        | repair only)        |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_route`_ place  | detailed placement  | -30.7    | -31.4     |        | 0 (2)    |     | 10,817    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_route`_ tree   | clock tree          | -26.9    | -93.8     | 8.1    |          |     | 11,964    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_route`_ route  | global route        | -8.7     | -19.3     | 6.7    | 0        |     | 12,013    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_route`_ GDS    | GDS, ``signoff``    | -52.5    | -2,689    | -2.9   | 0        | (3) | 12,013    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `views`_               | hand-off views of   |          |           |        |          |     |           |
+|                        | the third route     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `timing_850`_          | third route timed   | -747.2   | -175,511  | -24.5  |          |     |           |
+|                        | at 850 MHz          |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eco_rounds`_ round 1  | ECO to global route | -412.1   | -39,901   | 10.0   |          |     |           |
+|                        | on the third route  |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the full ``signoff`` run on the
 third route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
 ``record`` check compares later runs with it.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
-violations after one detailed-route pass. The third route's TNS is the
+violations after one detailed-route pass. (2) Trial global route without
+the clock nets. (3) 26,087 violations after one detailed-route pass. The
+``timing_850`` and ``eco_rounds`` rows are at 850 MHz; the ECO round on the
+third route stopped before its detailed route. The third route's TNS is the
 flow's report on the same layout; ``signoff`` gives 135.1 ns.
 
 .. _first_synthesis: first_synthesis.rst
@@ -82,3 +105,8 @@ flow's report on the same layout; ``signoff`` gives 135.1 ns.
 .. _route2: second_route.rst
 .. _third_clock_tree: third_clock_tree.rst
 .. _third_route: third_route.rst
+.. _scan_reorder: scan_reorder.rst
+.. _fourth_route: fourth_route.rst
+.. _views: views.rst
+.. _timing_850: timing_850.rst
+.. _eco_rounds: eco_rounds.rst

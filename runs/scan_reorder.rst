@@ -147,3 +147,15 @@ above come from a hold repair straight on the tree database, without the
 setup repair that the stage runs first, and differ from the stage's own
 count. The longer chains were not routed, so their cost in congestion is not
 known. No design has a lockup latch on a chain, so that case was not tried.
+
+Fault found on the fourth route
+-------------------------------
+
+As first written, the reorder moved the pin that leads from each chain's
+last QN to ``scan_out`` onto the chain's new last flop. On one chain of the
+`fourth route <fourth_route.rst>`_ that pin was the input of a repair
+buffer that also drives logic of load pipe 1, and ``signoff equiv`` found 20
+registers whose next states differed. The reorder now keeps each chain's
+stitched last flop at its end and refuses a chain whose end would move. On
+a tree rebuilt from the fourth route's placed database it passes ``signoff
+equiv`` and the chain check, with 9,526 of 10,849 hops within one leaf net.
