@@ -32,21 +32,23 @@ its M1 and M2 obstructions, because the rows were cut only when the taps were
 placed.
 
 A static drop estimate on the placed design, with sign-off's sheet
-resistances, the same feed points and the specification's macro power (3 mW
-a data bank, 4 mW a tag bank) on top of the cells' default power at SS:
+resistances, the same feed points, the cells' default power at SS and each
+macro set to the specification's power (3 mW a data bank, 4 mW a tag bank):
 
 +-------------------------------------------+-------------+-------------+
 | placed design                             | VDD         | VSS         |
 +===========================================+=============+=============+
-| c8e5dd5, third placement, old grid        | 5.14%       | 3.49%       |
+| c8e5dd5 as placed for the third tree, old | 5.14%       | 3.49%       |
+| grid                                      |             |             |
 +-------------------------------------------+-------------+-------------+
 | this run, new grid                        | 0.95%       | 0.75%       |
 +-------------------------------------------+-------------+-------------+
 
-The estimate scales with power: the same method on the old grid gives 8.1%
-at the 65.5 mW that sign-off's activity gave the third route, as sign-off
-did. It is a scratch estimate, not the sign-off check, and is kept here only
-to judge the grid before routing.
+Both runs drew 41.5 mW. Scaled linearly to the 65.5 mW that sign-off's
+activity gave the third route, the old grid's 5.14% becomes 8.1%, which is
+what sign-off measured there. The estimate came from a scratch script that
+is not in the repository; it is not the sign-off check and serves only to
+judge the grid before routing.
 
 Placement
 ---------
@@ -119,9 +121,9 @@ clock path showed why::
     30.7  174.5 ^ u_core_clock_mux/_4_/Y (AO21x2_ASAP7_75t_L)
 
 With the logic spread over the core, the tree builder moved the core clock
-mux about 30 um from the clock port, to (47, 28) um, and its own root-wire
-repair (``-repair_clock_nets``) buffered the wire from the port to that
-spot. ``flow/cts.tcl`` then put the mux back beside the port, as it does
+mux away from the clock port, and its own root-wire repair
+(``-repair_clock_nets``) buffered the wire from the port to that spot; the
+four buffers sat up to 30 um away, at (47, 28) um. ``flow/cts.tcl`` then put the mux back beside the port, as it does
 since the third clock tree, and the four buffers stayed where they were: a
 detour of 145 ps. The third run repairs the root wires only after the move.
 That also shortened the ring tree, which is delayed to the core tree's mean
