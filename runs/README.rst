@@ -66,6 +66,9 @@ one pass.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `fourth_route`_ GDS    | GDS, ``signoff``    | -52.5    | -2,689    | -2.9   | 0        | (3) | 12,013    |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_route`_ fixed  | global route        | -16.0    | -71.0     | 5.8    | 0        |     | 12,016    |
+| reorder                |                     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `views`_               | hand-off views of   |          |           |        |          |     |           |
 |                        | the third route     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+

@@ -351,3 +351,36 @@ On the routed database and netlist of this run, ``make own-checks`` passes
 block pins, the 16 scan chains), and ``make scan-shift`` passes: every chain
 shifts its stitched length. The shift simulation does not read the
 functional cone that the reorder fault changed.
+
+Tree and global route with the fixed reorder
+--------------------------------------------
+
+With the reorder fixed (487a619), the tree and global route ran again from
+the same placed database, with the committed flow. They are the starting
+point of the next detailed route, which did not fit in this session.
+
++---------------------------------------------+----------------------------+
+| stage                                       | figures                    |
++=============================================+============================+
+| tree: mean core latency at SS / FF          | 483.3 / 291.8 ps           |
++---------------------------------------------+----------------------------+
+| tree: hold buffers, functional / shift      | 7,388 / 122                |
++---------------------------------------------+----------------------------+
+| tree: setup at SS, hold at FF               | -26.9 ps (TNS -93.8 ps),   |
+|                                             | +8.1 ps and +10.0 ps       |
++---------------------------------------------+----------------------------+
+| ``signoff equiv`` on the tree database      | pass, 6 of 6               |
++---------------------------------------------+----------------------------+
+| global route: overflow                      | 0, after 11 extra rounds   |
++---------------------------------------------+----------------------------+
+| global route: setup before repair           | -184.9 ps, TNS -32,871 ps  |
++---------------------------------------------+----------------------------+
+| global route: repairs                       | 48 slew misses, 286 hold   |
+|                                             | buffers                    |
++---------------------------------------------+----------------------------+
+| global route: setup and hold after repair   | -16.0 ps (TNS -71.0 ps),   |
+|                                             | hold +5.8 ps               |
++---------------------------------------------+----------------------------+
+
+Hold repair now needs 7,796 buffers in all, within the budget of review
+R12.
