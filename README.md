@@ -89,6 +89,9 @@ Open:
   of the specification: the tree builder delays the free-running registers
   past the gated ones, and one leaf of 30 registers arrives 60 ps after the
   rest.
+- The tree and global route of the fixed flow (487a619) are built and
+  equivalent, without overflow at -16.0 ps, and wait for their detailed
+  route (`runs/fourth_route.rst`).
 - Post-route repair on the extracted parasitics is not yet a stage of the
   flow.
 - The 850 MHz ECO machinery (`eco/`, `signoff/lsu_850.toml`,
