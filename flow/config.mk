@@ -106,3 +106,19 @@ export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4
 export GRT_ALLOW_CONGESTION ?= 0
 export GRT_CONGESTION_ITERATIONS ?= 30
 export GRT_REPAIR ?= 1
+
+# post-route repair on sign-off's parasitics (flow/post_route.tcl)
+# Setup is repaired with a margin for the rerouted nets, which the stage
+# can only estimate from placement. Rebuffering stays out of the moves
+# (see flow/post_route.tcl).
+export POST_ROUTE_SETUP_MARGIN ?= 5
+export POST_ROUTE_SETUP_SEQUENCE ?= vt_swap,sizeup,swap,split,clone
+# Clock-pin slew at SS above which a clock net's slow sinks get a buffer
+# of their own. Sign-off's limit is 60 ps at TT, and SS ran 1.13 times TT
+# on the slow pins of the fourth route, so 55 ps at SS is about 49 ps at TT.
+export POST_ROUTE_CLOCK_SLEW ?= 55
+export POST_ROUTE_CLOCK_BUFFER ?= $(CTS_BUFFER)
+# Core registers on port paths later than this past their mean clock
+# arrival at SS are listed in the stage's log. Sign-off allows 5% of the
+# period (61 ps).
+export POST_ROUTE_LATE_CLOCK ?= 50

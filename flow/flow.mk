@@ -24,7 +24,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_PLATFORM_SHELL=1 \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route final gds clock-skew
+.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route post-route final gds clock-skew
 
 synth:
 	$(FLOW_ORFS) synth
@@ -45,7 +45,10 @@ cts: place
 route: cts
 	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_route.odb
 
-final: route
+post-route: route
+	$(FLOW_STAGE) $(FLOW_RESULTS)/5_3_post_route.odb
+
+final: post-route
 	$(FLOW_STAGE) $(FLOW_RESULTS)/6_final.odb
 
 gds: final
@@ -131,7 +134,20 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route.
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
 	LD_PRELOAD=libjemalloc.so.2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/finish.tcl
+# Sign-off's parasitics of the routed database, one file a corner, for
+# the post-route repair. The run judges nothing else.
+POST_ROUTE_SIGNOFF := $(FLOW_WORK)/post_route_signoff
+$(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route.odb
+	cd $(FLOW_PROJECT) && signoff run signoff/lsu.toml --only parasitics --out $(POST_ROUTE_SIGNOFF) \
+	  -D stage=5_2_route -j $(FLOW_THREADS)
+	test -f $(POST_ROUTE_SIGNOFF)/parasitics/FF.spef
+
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef \
+	  $(FLOW_DIR)/post_route.tcl $(SDC_FILE)
+	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics LD_PRELOAD=libjemalloc.so.2 \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_post_route.odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl
 
 # Stream the GDS the way the platform's own flow does. The technology

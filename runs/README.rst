@@ -78,6 +78,10 @@ one pass.
 | `eco_rounds`_ round 1  | ECO to global route | -412.1   | -39,901   | 10.0   |          |     |           |
 |                        | on the third route  |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `post_route`_          | post-route repair   | -55.1    | -695.9    | 10.0   |          |     |           |
+|                        | to global route on  |          |           |        |          |     |           |
+|                        | the fourth route    |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the full ``signoff`` run on the
 third route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
@@ -87,7 +91,9 @@ Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
 violations after one detailed-route pass. (2) Trial global route without
 the clock nets. (3) 26,087 violations after one detailed-route pass. The
 ``timing_850`` and ``eco_rounds`` rows are at 850 MHz; the ECO round on the
-third route stopped before its detailed route. The third route's TNS is the
+third route stopped before its detailed route. The ``post_route`` row
+gives the stage's own figures on sign-off's parasitics, with the nets that
+it changed estimated from placement. The third route's TNS is the
 flow's report on the same layout; ``signoff`` gives 135.1 ns.
 
 .. _first_synthesis: first_synthesis.rst
@@ -113,3 +119,4 @@ flow's report on the same layout; ``signoff`` gives 135.1 ns.
 .. _views: views.rst
 .. _timing_850: timing_850.rst
 .. _eco_rounds: eco_rounds.rst
+.. _post_route: post_route.rst

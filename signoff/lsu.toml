@@ -2,10 +2,15 @@ include = "signoff/lsu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's post-route repair reads this stage's parasitics from a
+# run with stage = "5_2_route" (flow/flow.mk).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/lsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lsu/base/6_final.odb"
-gds = "build/flow/results/asap7/lsu/base/6_final.gds"
+odb = "build/flow/results/asap7/lsu/base/$stage.odb"
+gds = "build/flow/results/asap7/lsu/base/$stage.gds"
 
 [[mode]]
 name = "func"

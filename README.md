@@ -92,8 +92,9 @@ Open:
 - The tree and global route of the fixed flow (487a619) are built and
   equivalent, without overflow at -16.0 ps, and wait for their detailed
   route (`runs/fourth_route.rst`).
-- Post-route repair on the extracted parasitics is not yet a stage of the
-  flow.
+- Post-route repair on sign-off's extracted parasitics is a stage of the
+  flow (`make post-route`), run so far only to its global route on the
+  fourth route's database (`runs/post_route.rst`).
 - The 850 MHz ECO machinery (`eco/`, `signoff/lsu_850.toml`,
   `make -f eco/eco.mk eco-round`) has run only to global route on the first
   pass to the GDS. The locked limits fix the core clock's setup uncertainty
@@ -118,7 +119,7 @@ package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 | `make test` | the CI: lock, bench, coverage and mutants, the flow through scan stitching with its constraint and chain checks and the early sign-off, the floorplan check, the self-tests of the floorplan, four-state and ECO touch checks, and the check of the 850 MHz constraints |
 | `make bench` | the bench's eleven runs through `signoff` |
 | `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
-| `make cts`, `make route`, `make final`, `make gds` | the clock trees with scan reorder and hold repair in both modes, global route with repair and detailed routing, fill and the final database, and the GDS |
+| `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder and hold repair in both modes, global route with repair and detailed routing, repair on sign-off's extracted parasitics with an incremental route, fill and the final database, and the GDS |
 | `make clock-skew` | the core clock's arrivals at every register on the tree database |
 | `make views` | the hand-off views of the final database (GDS, LEF, Liberty, netlist, SPEF and SDC at SS, TT and FF) with their read-back checks |
 | `make -f eco/eco.mk eco-round` | an 850 MHz ECO round on the routed database, with its touch count, SLVT share and equivalence checks |
