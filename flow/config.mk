@@ -113,6 +113,10 @@ export GRT_REPAIR ?= 1
 # (see flow/post_route.tcl).
 export POST_ROUTE_SETUP_MARGIN ?= 5
 export POST_ROUTE_SETUP_SEQUENCE ?= vt_swap,sizeup,swap,split,clone
+# Loads over this slew at SS get a buffer: the Liberty limit of 320 ps
+# less a margin for the rerouted wires.
+export POST_ROUTE_MAX_SLEW ?= 300
+export POST_ROUTE_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 # Clock-pin slew at SS above which a clock net's slow sinks get a buffer
 # of their own. Sign-off's limit is 60 ps at TT, and SS ran 1.13 times TT
 # on the slow pins of the fourth route, so 55 ps at SS is about 49 ps at TT.

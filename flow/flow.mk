@@ -142,10 +142,18 @@ $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route.odb
 	  -D stage=5_2_route -j $(FLOW_THREADS)
 	test -f $(POST_ROUTE_SIGNOFF)/parasitics/FF.spef
 
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef \
-	  $(FLOW_DIR)/post_route.tcl $(SDC_FILE)
-	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics LD_PRELOAD=libjemalloc.so.2 \
+# Repair in functional mode, then hold in shift mode, whose constraints
+# can't share a timing session with the functional ones, and route the
+# changed nets.
+$(FLOW_RESULTS)/5_3_post_route_func.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef \
+	  $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/post_route_common.tcl $(SDC_FILE)
+	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics \
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
+
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_func.odb $(FLOW_DIR)/post_route_shift.tcl \
+	  $(FLOW_DIR)/post_route_common.tcl $(SHIFT_SDC_FILE)
+	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics LD_PRELOAD=libjemalloc.so.2 \
+	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_post_route_shift.log $(FLOW_DIR)/post_route_shift.tcl
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_post_route.odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl

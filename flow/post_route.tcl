@@ -1,73 +1,11 @@
-# Ouse-LSU post-route repair
-#
-# Repairs what sign-off's extracted parasitics show on the routed
-# database: slew, capacitance and fanout, setup at SS, and hold at FF
-# with the scan enable released, so that scan hops are repaired as well.
-# Only the changed nets are routed again. POST_ROUTE_SPEF_DIR holds
-# sign-off's SS.spef and FF.spef of 5_2_route.odb, which flow/flow.mk
-# extracts before this stage.
+# Ouse-LSU post-route repair in functional mode
 
-proc say {message} {
-  puts "post_route: $message"
-  flush stdout
-}
-
-set spef_dir $::env(POST_ROUTE_SPEF_DIR)
-foreach corner {SS FF} {
-  if {![file readable $spef_dir/$corner.spef]} {
-    utl::error FLW 71 "sign-off's parasitics $spef_dir/$corner.spef are missing"
-  }
-}
-
-# load both corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(RESULTS_DIR)/5_2_route.odb
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer M5
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] post_route_common.tcl]
+load_design $::env(RESULTS_DIR)/5_2_route.odb $::env(SDC_FILE)
 set block [ord::get_db_block]
-
-# read the constraints against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Read sign-off's parasitics, one file a corner: setup is judged at SS
-# with the slow extraction and hold at FF with the fast one, as sign-off
-# does.
-say "reading $spef_dir/SS.spef and $spef_dir/FF.spef"
-read_spef -corner slow $spef_dir/SS.spef
-read_spef -corner fast $spef_dir/FF.spef
-report_parasitic_annotation
-
-# Estimate the nets that the repair changes from their placement, and
-# keep sign-off's parasitics on every other net.
-est::set_parasitics_src placement
-
-proc report_stage {stage} {
-  say $stage
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-  say "$stage, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints fail"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
 report_stage "start"
 
-# Record every cell by name, master and location, so that the stage
-# knows afterwards which cells it added, changed or moved.
-set start [dict create]
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-say "[dict size $start] cells at the start"
+set start [record_cells $block]
 
 # Open the incremental global route before any change, so that it
 # reroutes every net that the stage changes.
@@ -162,6 +100,34 @@ set port_regs [port_registers $block {clk ring_clk scan_clk scan_enable scan_mod
 say "[dict size $port_regs] registers on port paths"
 report_late_registers $port_regs "before the clock slew repair"
 
+# Give each net a buffer at the centre of the loads listed for it,
+# driving those loads. Every slew is read before the first buffer goes
+# in, since each insertion sends the next query through a timing update.
+proc buffer_loads {nets master prefix stage} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set plans {}
+  dict for {name pins} $nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+      set x [expr {$x + double($px) / $dbu / [llength $pins]}]
+      set y [expr {$y + double($py) / $dbu / [llength $pins]}]
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    lappend plans [list $name $pins $worst $x $y]
+  }
+  set count 0
+  foreach plan $plans {
+    lassign $plan name pins worst x y
+    say [format "%s: net %s, %d loads, worst %.1f ps, %s at %.1f %.1f" $stage $name [llength $pins] $worst $master $x $y]
+    insert_buffer -buffer_cell $master -net [get_nets $name] -load_pins $pins -location [list $x $y] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  say "$stage: [llength $plans] buffers inserted"
+}
+
 # Clock pins whose slew is over POST_ROUTE_CLOCK_SLEW at SS sit far from
 # their driver: a clock gate's few registers in the load queue spread
 # over 50 um, and the tree's wire buffers drive them in one net (clock
@@ -182,28 +148,7 @@ proc slow_clock_sinks {limit} {
 set clock_limit $::env(POST_ROUTE_CLOCK_SLEW)
 set slow_nets [slow_clock_sinks $clock_limit]
 say "[dict size $slow_nets] clock nets have sinks over $clock_limit ps at SS"
-set clock_buffers 0
-dict for {name pins} $slow_nets {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {$x / [llength $pins] / $dbu}]
-  set y [expr {$y / [llength $pins] / $dbu}]
-  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  say [format "clock net %s: %d sinks over the limit, worst %.1f ps, buffer at %.1f %.1f" \
-    $name [llength $pins] $worst $x $y]
-  insert_buffer -buffer_cell $::env(POST_ROUTE_CLOCK_BUFFER) -net [get_nets $name] \
-    -load_pins $pins -location [list $x $y] \
-    -buffer_name post_route_clkbuf_$clock_buffers -net_name post_route_clknet_$clock_buffers
-  incr clock_buffers
-}
-say "$clock_buffers clock buffers inserted"
+buffer_loads $slow_nets $::env(POST_ROUTE_CLOCK_BUFFER) post_route_clock "clock slew repair"
 set slow_nets [slow_clock_sinks $clock_limit]
 say "[dict size $slow_nets] clock nets have sinks over $clock_limit ps at SS after the insertion, on estimated wires"
 report_late_registers $port_regs "after the clock slew repair"
@@ -216,6 +161,25 @@ unset_case_analysis [get_ports {scan_mode scan_enable}]
 repair_design -verbose
 set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 report_stage "after repair_design"
+
+# Buffer the data loads whose slew on sign-off's wires is over
+# POST_ROUTE_MAX_SLEW at SS. repair_design judges a net on its placement
+# estimate, which falls short of the routed wire: on the fourth route it
+# found 18 nets and left 74 pins over the Liberty limit of 320 ps. Each
+# net gets a buffer at the centre of its slow loads.
+proc buffer_slow_loads {limit prefix stage} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [string match */CLK [get_full_name $pin]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  say "$stage: [dict size $nets] nets have loads over $limit ps at SS"
+  buffer_loads $nets $::env(POST_ROUTE_SLEW_BUFFER) $prefix $stage
+}
+buffer_slow_loads $::env(POST_ROUTE_MAX_SLEW) post_route_slew "after repair_design"
+report_stage "after the slow load repair"
 
 # Repair setup. Rebuffering is left out: on the fourth route's database
 # it added 12 buffers and ended with more failing endpoints than without
@@ -235,95 +199,13 @@ repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
   -sequence $::env(POST_ROUTE_SETUP_SEQUENCE) -verbose
 report_stage "after hold repair"
 
-# Repair the slews that the upsized cells left on their inputs.
-unset_case_analysis [get_ports {scan_mode scan_enable}]
-repair_design -verbose
-set_case_analysis 0 [get_ports {scan_mode scan_enable}]
-report_stage "after the second repair_design"
+# Buffer the slow loads that the upsized cells left.
+buffer_slow_loads $::env(POST_ROUTE_MAX_SLEW) post_route_late_slew "after the repairs"
+report_stage "after the second slow load repair"
 
-# Legalize only the new and resized cells: every other start cell is
-# locked, so that its routed wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {100 100}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the nets of every new, resized or moved cell, take off any
-# routed wire that they still have, and reroute them globally.
-set added 0
-set changed 0
-set moved 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    incr added
-  } else {
-    lassign [dict get $start $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
-      incr changed
-    } elseif {$location ne [$inst getLocation]} {
-      incr moved
-    } else {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set removed 0
-dict for {name value} $start {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-say "$added cells added, $removed removed, $changed resized and $moved moved"
-say "[dict size $nets] nets of those cells, $destroyed of which still had wires"
-set grt_args {}
-if {$::env(GRT_ALLOW_CONGESTION) == 1} {
-  lappend grt_args -allow_congestion
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/post_route_congestion.rpt {*}$grt_args
+legalize_and_reroute $block $start
 report_stage "after the incremental global route, changed nets estimated from placement"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
-if {[info exists ::env(POST_ROUTE_STOP_AFTER)] && $::env(POST_ROUTE_STOP_AFTER) eq "global_route"} {
-  write_db $::env(RESULTS_DIR)/5_3_post_route_grt.odb
-  say "stopped after the global route, as POST_ROUTE_STOP_AFTER asks"
-  exit
-}
-
-# route the changed nets
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/post_route_drc.rpt -drc_report_iter_step 1 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 72 "the design has unrouted nets after the post-route repair"
-}
-global_connect
-report_design_area
-
-write_db $::env(RESULTS_DIR)/5_3_post_route.odb
+write_db $::env(RESULTS_DIR)/5_3_post_route_func.odb

@@ -1,15 +1,20 @@
 Post-route repair: first trials on the fourth route's database
 ==============================================================
 
-``flow/post_route.tcl`` is the flow's stage between the detailed route and
-the finish. It reads sign-off's parasitics of ``5_2_route.odb`` (SS and FF,
-extracted by ``signoff run --only parasitics`` with ``stage = "5_2_route"``),
+The post-route repair stage runs between the detailed route and the
+finish, in two sessions. ``flow/post_route.tcl`` reads sign-off's parasitics
+of ``5_2_route.odb`` (SS and FF, extracted by ``signoff run --only
+parasitics`` with ``stage = "5_2_route"``) under the functional constraints,
 repairs clock-pin slew, slew and capacitance, setup at SS and hold at FF,
-legalizes only the new and resized cells, and routes the changed nets again.
-These trials ran it on the fourth route's one-pass database (flow 02191b8,
+legalizes only the new and resized cells and routes the changed nets
+globally. ``flow/post_route_shift.tcl`` then repairs hold at FF under the
+shift constraints, which can't share a timing session with the functional
+ones (the sign-off helper refuses a second input delay with a reference
+pin), and runs the detailed router on every changed net. These trials ran
+the stage on the fourth route's one-pass database (flow 02191b8,
 `fourth_route <fourth_route.rst>`_) with ``POST_ROUTE_STOP_AFTER =
-global_route``, at 4 threads, so no trial reached its incremental detailed
-route. They judge the repairs, not the routing.
+global_route``, at 4 threads, so no trial reached the detailed router. They
+judge the repairs, not the routing.
 
 Clock-pin slew
 --------------
@@ -63,12 +68,25 @@ Setup is at SS and hold at FF, in functional mode with the scan enable
 released for hold. repair_design buffered 18 nets over the 320 ps slew limit
 (22 buffers, 4 resized cells). Setup repair resized 275 cells (60 up, 215
 to LVT) and swapped pins on 101; hold repair added 134 buffers. In all the
-stage added 216 cells and resized 266, and 1,099 nets went back to the
-global router.
+functional session added 232 cells and resized 264, and 1,126 nets went
+back to the global router.
 
-The upsized cells left three input pins of load pipe 1 at 323 to 325 ps,
-over the 320 ps limit, so the stage now runs repair_design once more after
-the last setup repair.
+repair_design judges each net on its placement estimate, which falls short
+of the routed wires. On sign-off's parasitics it left eleven input pins of
+load pipe 1 at 321 to 325 ps, over the Liberty limit of 320 ps, and a second
+repair_design with a 10% slew margin added 36 buffers on 28 other nets,
+fixed none of those pins and broke hold on two endpoints (-9.5 ps). The
+stage therefore finds every input pin over 300 ps at SS on sign-off's
+parasitics itself and gives each such net a ``BUFx4f`` at the centre of its
+slow loads: 15 nets after repair_design and one more after the setup and
+hold repairs, after which no pin is over the limit.
+
+The shift session found two hold endpoints at -1.9 ps (-3.2 ps in all)
+and added 35 buffers, after which hold in shift mode is +10.0 ps.
+
+``insert_buffer`` without ``-buffer_name`` stopped OpenROAD with signal 11
+in ``dbBlock::makeNewInstName``, so the stage names every buffer that it
+inserts.
 
 With rebuffering among the setup moves (``buffer``), the repair added 12
 buffers and ended at -56.1 ps, -947.5 ps in all and 43 endpoints, worse
