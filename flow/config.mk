@@ -107,6 +107,10 @@ export GRT_ALLOW_CONGESTION ?= 0
 export GRT_CONGESTION_ITERATIONS ?= 30
 export GRT_REPAIR ?= 1
 
+# The finish fills the post-route stage's database. FINISH_INPUT =
+# 5_2_route finishes the detailed route as routed, without that repair.
+export FINISH_INPUT ?= 5_3_post_route
+
 # post-route repair on sign-off's parasitics (flow/post_route.tcl)
 # Setup is repaired with a margin for the rerouted nets, which the stage
 # can only estimate from placement. Rebuffering stays out of the moves

@@ -8,7 +8,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/5_3_post_route.odb
+read_db $::env(RESULTS_DIR)/$::env(FINISH_INPUT).odb
 source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

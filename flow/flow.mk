@@ -48,7 +48,7 @@ route: cts
 post-route: route
 	$(FLOW_STAGE) $(FLOW_RESULTS)/5_3_post_route.odb
 
-final: post-route
+final: route
 	$(FLOW_STAGE) $(FLOW_RESULTS)/6_final.odb
 
 gds: final
@@ -155,7 +155,7 @@ $(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_func.odb $(FL
 	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics LD_PRELOAD=libjemalloc.so.2 \
 	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_post_route_shift.log $(FLOW_DIR)/post_route_shift.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_post_route.odb $(FLOW_DIR)/finish.tcl
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl
 
 # Stream the GDS the way the platform's own flow does. The technology
