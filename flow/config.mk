@@ -86,6 +86,9 @@ export HOLD_SLACK_MARGIN = 10
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_RING_STEP = 16
+# Leaf nets whose registers span more than this, in um of width plus
+# height, are split by location.
+export CTS_LEAF_SPAN = 30
 
 # supply bumps, for the drop analysis
 export BUMP_PITCH = 50

@@ -34,6 +34,143 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
+# clock tree helpers
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_loads {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [lmap load [[$iterm getNet] getITerms] {if {[$load isInputSignal]} {$load getInst} else continue}]
+    }
+  }
+  return {}
+}
+
+proc median_of {values} {
+  lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+# Arrival of each core register's clock at SS, midway between early and
+# late, in ps, as the port budgets count it.
+proc register_arrivals {} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set arrivals {}
+  dict for {pin corners} $latencies {
+    dict set arrivals [sta::sta_to_db_inst [$pin instance]] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+# arrivals below each tree cell
+proc subtree_arrivals {arrivals} {
+  set below {}
+  dict for {register time} $arrivals {
+    dict lappend below $register $time
+    set inst $register
+    while {1} {
+      set input [clock_input $inst]
+      if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} break
+      set inst [[[$input getNet] getFirstOutput] getInst]
+      dict lappend below $inst $time
+    }
+  }
+  return $below
+}
+
+# delay buffers in a chain of single loads above a tree cell
+proc delay_chain {inst} {
+  set chain {}
+  while {[clock_input $inst] ne "NULL"} {
+    set driver [[[clock_input $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^(delaybuf|clock_balance)_} [$buffer getName]] || [llength [clock_loads $buffer]] != 1} break
+    lappend chain $buffer
+    set inst $buffer
+  }
+  return $chain
+}
+
+# put a delay buffer between a cell's clock input and its net
+proc add_delay_buffer {inst master} {
+  set block [ord::get_db_block]
+  set input [clock_input $inst]
+  set net [$input getNet]
+  set name clock_balance_[incr ::balance_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Take delay buffers out above each subtree whose fifth percentile stays
+# above low, else add them while its latest register stays below high.
+# Registers count as subtrees of their own.
+proc balance_tree {inst below low high step {shift 0.0}} {
+  set removed 0
+  set added 0
+  if {[dict exists $below $inst] && [clock_input $inst] ne "NULL"} {
+    set times [lsort -real [dict get $below $inst]]
+    set early [expr {[lindex $times [expr {[llength $times] / 20}]] + $shift}]
+    set late [expr {[lindex $times end] + $shift}]
+    foreach buffer [delay_chain $inst] {
+      if {$early - $step < $low} break
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      set load [lindex [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0]
+      $load disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $load connect $input
+      set early [expr {$early - $step}]
+      set late [expr {$late - $step}]
+      set shift [expr {$shift - $step}]
+      incr removed
+    }
+    # A register alone gets delay only when it is two buffers early.
+    if {[is_register $inst] && $late + 2 * $step > $high} {
+      set high $late
+    }
+    while {!$removed && $late + $step <= $high} {
+      add_delay_buffer $inst $::env(CTS_BUFFER)
+      set late [expr {$late + $step}]
+      set shift [expr {$shift + $step}]
+      incr added
+    }
+  }
+  foreach load [clock_loads $inst] {
+    lassign [balance_tree $load $below $low $high $step $shift] more fewer
+    incr removed $more
+    incr added $fewer
+  }
+  list $removed $added
+}
+set balance_buffers 0
+
 # The tree builder moves the core clock mux to the middle of its sinks,
 # which leaves the clock ports about 170 um of unbuffered wire to it.
 set core_mux [[[$block findNet core_clk] getFirstOutput] getInst]
@@ -43,14 +180,20 @@ set core_mux_location [$core_mux getLocation]
 # the muxes are back by the ports: repaired here, the wire from each
 # clock port to its moved mux kept four buffers that then led 30 um away
 # and back, 145 ps at SS.
+#
+# The tree builder runs without obstruction awareness. With it, branch
+# points that fall on a bank were pushed to its edge, and the leaves
+# west of data bank 0 hung on a level-3 buffer 100 um away, behind two
+# wire buffers, about 100 ps after the mean arrival at SS.
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -no_obstruction_aware
 
 # Give each SRAM a clock buffer of its own beside its clock pin, fed
 # from two levels above the nearest leaf buffer of its own clock. The
-# SRAM then arrives about one buffer ahead of the flops, which suits
-# its 50 ps hold time and its tight output paths (the tag banks' read
+# SRAM then arrives ahead of the flops, by about 60 ps at SS once the
+# registers' subtrees are balanced below, which suits its 50 ps hold
+# time and its tight output paths (the tag banks' read
 # into LS5 has the least setup slack of any SRAM path). Hanging it on a
 # leaf net would clock it late instead, since its 25 fF clock pin and up
 # to 60 um of wire beside the tag banks, whose own flops all sit behind
@@ -116,12 +259,126 @@ $core_mux setLocation {*}$core_mux_location
 set location [lmap value $core_mux_location {expr {double($value) / $dbu}}]
 insert_buffer -net core_clk -buffer_cell $::env(CTS_BUFFER) -location $location \
   -buffer_name core_clock_root -net_name core_clock_root
-repair_clock_nets -max_wire_length 60
+
+# Split the registers of each wide leaf net by location. The tree
+# builder clusters only nets of more than about 200 sinks, so a small
+# gated net, such as a load queue entry's, gets leaves of up to 15
+# registers spread over 50 um, whose clock pins broke the slew limit
+# once routed. The leaf buffer keeps the group nearest to it, and each
+# other group gets a copy of the buffer at its centre, fed from the same
+# net, so that every register keeps its number of stages.
+set leaf_span [expr {$::env(CTS_LEAF_SPAN) * $dbu}]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_register $load]} {
+      lappend sinks $iterm
+    } elseif {[$load findITerm Y] eq "NULL" || [[$load findITerm Y] getNet] ne "NULL"} {
+      incr others
+    }
+  }
+  if {$others || [llength $sinks] < 2} continue
+  set groups [list $sinks]
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    set xs [lmap iterm $group {lindex [center [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [center [$iterm getInst]] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span && [llength $group] <= $::env(CTS_CLUSTER_SIZE)} {
+      lappend done $group
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap item [lsort -integer -index 0 [lmap iterm $group {list [lindex [center [$iterm getInst]] $axis] $iterm}]] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    lappend groups [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+  }
+  if {[llength $done] < 2} continue
+  lassign [center $inst] buffer_x buffer_y
+  set placed {}
+  foreach group $done {
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [center [$iterm getInst]] 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [center [$iterm getInst]] 1}]] / [llength $group]}]
+    lappend placed [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $x $y $group]
+  }
+  set input [[$inst findITerm A] getNet]
+  foreach item [lrange [lsort -integer -index 0 $placed] 1 end] {
+    lassign $item distance x y group
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$split]
+    set net [odb::dbNet_create $block clock_split_$split]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "cts: $split leaf buffers added to split wide leaf nets"
+
+# Repair the long clock wires with LVT buffers only, and give each wire
+# buffer at least the tree buffer's drive. The repair picked RVT and
+# drives down to BUFx3, which made single branches up to 70 ps late.
+# Below 80 um it put two buffers in series on some branches of a gated
+# tree, about 60 ps after the median, which the balancing below can't
+# take back. The leaf nets are short by now, so the longer wires are
+# all between tree buffers.
+estimate_parasitics -placement
+set_dont_use {*_ASAP7_75t_R}
+repair_clock_nets -max_wire_length 80
+unset_dont_use {*_ASAP7_75t_R}
+set_dont_use $::env(DONT_USE_CELLS)
+set resized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx(\d+)(f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive fast vt]} continue
+  if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set wanted [expr {$drive < 12 ? $::env(CTS_BUFFER) : "BUFx${drive}${fast}_ASAP7_75t_L"}]
+  if {$wanted ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $wanted]
+    incr resized
+  }
+}
+puts "cts: $resized clock wire buffers resized"
 
 # legalize the tree
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# Balance the tree against the registers' median arrival at SS. The
+# tree builder balances with its own delay model, which put the
+# free-running registers about 35 ps after the gated ones. Walk the
+# tree from the root, take delay buffers out above a subtree while its
+# early registers stay within 30 ps of the median, then add them above
+# each subtree while its latest register stays within 25 ps after it.
+# CTS_RING_STEP is the delay of one tree buffer.
+set step $::env(CTS_RING_STEP)
+set arrivals [register_arrivals]
+set median [median_of [dict values $arrivals]]
+lassign [balance_tree $core_mux [subtree_arrivals $arrivals] [expr {$median - 30}] -1e9 $step] removed added
+puts [format "cts: %d delay buffers taken out, median arrival %.1f ps at SS" $removed $median]
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set median [median_of [dict values $arrivals]]
+lassign [balance_tree $core_mux [subtree_arrivals $arrivals] 1e9 [expr {$median + 25}] $step] removed added
+puts [format "cts: %d delay buffers added, median arrival %.1f ps at SS" $added $median]
+detailed_placement
+estimate_parasitics -placement
 
 # Delay the ring tree to the core tree's mean latency at the slow
 # corner. The scan clock drives both trees in shift mode, and the ring
@@ -175,6 +432,63 @@ report_worst_slack -min -digits 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+
+# Delay the clock of each register that still misses setup by whole
+# tree buffers, as far as its own outgoing paths allow and no later
+# than 40 ps after the mean arrival at SS, inside the port skew limit.
+# The old tree clocked the load queue's flags about 50 ps late, and
+# their paths from rob_flush_lq_index had come to rely on it.
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set latest [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + 40}]
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+  set register [sta::sta_to_db_inst [[$path_end pin] instance]]
+  if {[dict exists $arrivals $register]} {
+    lappend misses [list $register [expr {[$path_end slack] * 1e12}] [[$path_end pin] instance]]
+  }
+}
+set delayed {}
+foreach miss $misses {
+  lassign $miss register slack instance
+  set room [expr {$latest - [dict get $arrivals $register]}]
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin direction] eq "output"} {
+      set room [expr {min($room, [get_property $pin slack_max] - 10)}]
+    }
+  }
+  set count [expr {min(int(ceil(-$slack / $step)), int(floor($room / $step)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    add_delay_buffer $register $::env(CTS_BUFFER)
+  }
+  if {$count > 0} {
+    puts [format "cts: %s misses setup by %.1f ps, clock delayed by %d buffers" [$register getName] [expr {-$slack}] $count]
+    lappend delayed $register
+  }
+}
+puts "cts: [llength $misses] registers miss setup, [llength $delayed] of them clocked later"
+
+# Take one buffer back from each of them that now arrives more than
+# 42 ps after the mean. A buffer that drives a single clock pin is
+# slower than one in a chain.
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set latest [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + 42}]
+set taken 0
+foreach register $delayed {
+  if {[dict get $arrivals $register] <= $latest} continue
+  set buffer [lindex [delay_chain $register] 0]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set pin [clock_input $register]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $pin connect $input
+  incr taken
+}
+puts "cts: $taken of them one buffer earlier again"
 detailed_placement
 
 # Repair hold with the scan enable released, so that the shift paths
