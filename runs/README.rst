@@ -69,6 +69,10 @@ one pass.
 | `fourth_route`_ fixed  | global route        | -16.0    | -71.0     | 5.8    | 0        |     | 12,016    |
 | reorder                |                     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fifth_route`_ GDS     | GDS, ``signoff``    | -51.1    | -1,433    | -6.3   | 0        | 0   | 11,846    |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourth_clock_tree`_   | global route        | -17.5    | -26.4     | 1.1    | 0        |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `views`_               | hand-off views of   |          |           |        |          |     |           |
 |                        | the third route     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
@@ -84,7 +88,7 @@ one pass.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the full ``signoff`` run on the
-third route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
+fifth route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
 ``record`` check compares later runs with it.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -94,7 +98,8 @@ the clock nets. (3) 26,087 violations after one detailed-route pass. The
 third route stopped before its detailed route. The ``post_route`` row
 gives the stage's own figures on sign-off's parasitics, with the nets that
 it changed estimated from placement. The third route's TNS is the
-flow's report on the same layout; ``signoff`` gives 135.1 ns.
+flow's report on the same layout; ``signoff`` gives 135.1 ns. The fifth
+route's hold figure is the shift mode's at FF; functional hold passes.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -120,3 +125,5 @@ flow's report on the same layout; ``signoff`` gives 135.1 ns.
 .. _timing_850: timing_850.rst
 .. _eco_rounds: eco_rounds.rst
 .. _post_route: post_route.rst
+.. _fifth_route: fifth_route.rst
+.. _fourth_clock_tree: fourth_clock_tree.rst
