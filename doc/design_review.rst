@@ -141,12 +141,10 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - open: no overflow at the tag banks in any global route, and none
-       anywhere in the repaired global routes of the fourth route (02191b8,
-       ``runs/fourth_route.rst``). Its one detailed pass left 805 of the
-       25,789 violation boxes that the router reported beside the tag banks,
-       against 20,112 elsewhere in the logic; no detailed route has
-       converged
+     - closed: no overflow at the tag banks in any global route, and the
+       fifth route's detailed route converged with no violation in seven
+       passes; ``signoff`` routing, drc and lvs pass on it (f0db21a,
+       ``runs/fifth_route.rst``)
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -163,9 +161,13 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        root wires repaired after the clock muxes go back by the ports, hold
        repair added 7,385 buffers after the tree, 129 in shift mode and 225
        at global route, 7,739 in all, against 10,873 on the tree of
-       c8e5dd5. Hold at FF after the first detailed pass is -2.9 ps in
-       functional mode and -7.1 ps in shift mode (``signoff`` slack), which a
-       post-route repair must close
+       c8e5dd5. On the fifth route (f0db21a, ``runs/fifth_route.rst``),
+       with 7,388 after the tree, 122 in shift mode and 286 at global
+       route, 7,796 in all, functional hold at FF passes and shift mode misses by
+       6.3 ps on 28 ring ports (``signoff`` slack); the post-route stage
+       closes those on its own estimate but did not finish its route. The
+       new tree needs 6,395 after the tree, 17 in shift mode and 393 at
+       global route (``runs/fourth_clock_tree.rst``)
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -186,8 +188,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        that no rail crosses one. A scratch estimate on the placed design
        with sign-off's sheet resistances and feed points dropped from 5.14%
        to 0.95% on VDD and from 3.49% to 0.75% on VSS
-       (``runs/fourth_route.rst``). ``signoff`` ir could not run on the
-       fourth route's routed database, whose netlist fails the workload
+       (``runs/fourth_route.rst``). On the fifth route (f0db21a,
+       ``runs/fifth_route.rst``) ``signoff`` ir gives VDD 2.91% and VSS
+       1.26% with the workload at 820 MHz; the worst point is the rail
+       under the tag banks whose stacks the grid generator removes
+       (PDN-0195). The 850 MHz database is not built
        (scan reorder fault, fixed at 487a619); the 850 MHz database does
        not exist yet
    * - R14
@@ -285,7 +290,10 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        -17,894 ps, at 632 endpoints with 3,054 instances on their paths
        (4% of the instances allow about 3,400 changes); at 820 MHz the same
        database misses by 52.5 ps at 188 endpoints. The first pass to the
-       GDS missed by 747.2 ps at 850 MHz (``runs/timing_850.rst``). No ECO
+       GDS missed by 747.2 ps at 850 MHz (``runs/timing_850.rst``). The
+       fifth route (f0db21a), converged but without post-route repair,
+       misses by 86.2 ps at 617 endpoints with 3,098 instances on their
+       paths, and by 52.2 ps at 820 MHz (``runs/fifth_route.rst``). No ECO
        round has run on a routed database of this flow
    * - R23
      - high
@@ -388,7 +396,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        core, the tree builder's own root-wire repair left four buffers on a
        detour from the port to the moved mux (145 ps); the root wires are now
        repaired only after the move (9550b2f, ``runs/fourth_route.rst``),
-       and the tree is 483 ps long at SS. On the fourth route ``signoff``
-       electrical lists no clock pin of the mux among its 74 slew misses,
-       which lie on data nets that the unfinished route lengthened; the
-       check passes only when those are repaired
+       and the tree is 483 ps long at SS. On the fifth route (f0db21a)
+       ``signoff`` electrical lists no pin of the mux or its root buffer
+       among its 43 slew misses at SS, which lie on data nets in the load
+       queue and load pipes; the check passes only when those are repaired

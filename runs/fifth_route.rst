@@ -61,7 +61,8 @@ The functional session buffered 28 clock nets for clock-pin slew, 22 nets
 in repair_design and 20 more for slow loads on sign-off's wires, resized
 277 cells (52 up, 224 to LVT), swapped pins on 101 and added 84 hold
 buffers: 188 cells added and 257 resized, 1,060 nets routed again. The
-shift session added 55 hold buffers to reach its 10 ps margin.
+shift session added 55 cells to reach its 10 ps hold margin, of which the
+repair reported 15 as hold buffers.
 
 The core registers on port paths more than 64 ps (sign-off's 61 ps with the
 late derate) after their mean arrival at SS went from 6 to 21 with the
@@ -136,3 +137,28 @@ um (PDN-0195), as in the fourth route. It passes by 0.09 points.
 
 ``runs/fifth_route_final.png`` is this database (cells coloured by unit,
 SRAMs in dark red; no violation is left to draw).
+
+At 850 MHz (review R22)
+-----------------------
+
+``make eco-timing`` timed this database with sign-off's parasitics, one
+corner a session:
+
++-------------------------------+----------+-------------+-----------+-----------+
+| constraints, corner           | WNS ps   | TNS ps      | endpoints | instances |
++===============================+==========+=============+===========+===========+
+| 850 MHz functional, SS setup  | -86.2    | -14,591.7   | 617       | 3,098     |
++-------------------------------+----------+-------------+-----------+-----------+
+| 850 MHz functional, FF hold   | met      |             | 0         |           |
++-------------------------------+----------+-------------+-----------+-----------+
+| 850 MHz shift, FF hold        | met      |             | 0         |           |
++-------------------------------+----------+-------------+-----------+-----------+
+| 820 MHz functional, SS setup  | -52.2    | -1,524.4    | 122       | 996       |
++-------------------------------+----------+-------------+-----------+-----------+
+
+The 820 MHz row is within 1.1 ps of ``signoff`` slack (-51.1 ps, 115
+endpoints). The shift-mode hold that ``signoff`` finds at FF (-6.3 ps on
+28 ring ports) does not show in this report, which reads the same
+constraints and parasitics; the difference was not analysed. The 3,098
+instances on the failing paths at 850 MHz compare with about 3,400 that
+the ECO's 4% allows.

@@ -67,7 +67,7 @@ Results
 | register-arrival spread (``make       | 165.9 / 111.1 ps   | 62.9 / 53.7 ps     |
 | clock-skew``), SS / FF                |                    |                    |
 +---------------------------------------+--------------------+--------------------+
-| hold buffers after the tree,          | 7,385 / 129        | 6,395 / 17         |
+| hold buffers after the tree,          | 7,388 / 122        | 6,395 / 17         |
 | functional / shift                    |                    |                    |
 +---------------------------------------+--------------------+--------------------+
 | clock buffers                         | 2,043 (530.9 um2)  | 3,193 (839.7 um2)  |

@@ -31,7 +31,7 @@ route.
 | Core clock after ECO | 850 MHz (1.1765 ns) | not run on a routed database of this flow; the first pass to the GDS misses by 747.2 ps at 850 MHz | `runs/timing_850.rst` |
 | Detailed-route violations | none | 0 after seven passes in 2 h 55 min; `signoff` routing, drc and lvs pass (f0db21a) | `runs/fifth_route.rst` |
 | Hold at FF | no violation | functional mode met (+3.8 ps); shift mode -6.3 ps on 28 ring ports (f0db21a) | `runs/fifth_route.rst` |
-| Hold buffers (review R12) | 5,000 to 10,000 | 7,385 after the tree, 129 in shift mode and 286 at global route (487a619); 6,395, 17 and 393 with the new tree | `runs/fourth_clock_tree.rst` |
+| Hold buffers (review R12) | 5,000 to 10,000 | 7,388 after the tree, 122 in shift mode and 286 at global route, 7,796 in all (487a619); 6,395, 17 and 393 with the new tree | `runs/fourth_clock_tree.rst` |
 | Core tree skew | register arrivals within 122 ps at SS | 165.9 ps at SS on the routed tree; 62.9 ps at SS and 53.7 ps at FF with the new tree | `runs/fourth_clock_tree.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
