@@ -100,3 +100,7 @@ against it, which is the free-running registers arriving after the gated
 ones. On the data side an ``AOI22x1`` drives 24.9 fF of wire at 320.9 ps of
 slew. Both causes are in the tree and in the placement of the bank
 control logic, not in what a post-route repair can change.
+
+On the fifth route the whole stage ran, and its detailed route did not
+stay incremental: its first pass worked over the whole design at the pace
+of a full route and was stopped (`fifth_route <fifth_route.rst>`_).
