@@ -114,22 +114,15 @@ export GRT_REPAIR ?= 1
 # 5_2_route finishes the detailed route as routed, without that repair.
 export FINISH_INPUT ?= 5_3_post_route
 
-# post-route repair on sign-off's parasitics (flow/post_route.tcl)
-# Setup is repaired with a margin for the rerouted nets, which the stage
-# can only estimate from placement. Rebuffering stays out of the moves
-# (see flow/post_route.tcl).
-export POST_ROUTE_SETUP_MARGIN ?= 5
-export POST_ROUTE_SETUP_SEQUENCE ?= vt_swap,sizeup,swap,split,clone
-# Loads over this slew at SS get a buffer: the Liberty limit of 320 ps
-# less a margin for the rerouted wires.
+# post-route repair by Vt swap on sign-off's parasitics
+# (flow/post_route.tcl, flow/post_route_hold.tcl)
+# Drivers of pins over this slew at SS go to SLVT. Sign-off's limit is
+# the Liberty's 320 ps.
 export POST_ROUTE_MAX_SLEW ?= 300
-export POST_ROUTE_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
-# Clock-pin slew at SS above which a clock net's slow sinks get a buffer
-# of their own. Sign-off's limit is 60 ps at TT, and SS ran 1.13 times TT
-# on the slow pins of the fourth route, so 55 ps at SS is about 49 ps at TT.
-export POST_ROUTE_CLOCK_SLEW ?= 55
-export POST_ROUTE_CLOCK_BUFFER ?= $(CTS_BUFFER)
-# Core registers on port paths later than this past their mean clock
-# arrival at SS are listed in the stage's log. Sign-off allows 5% of the
-# period (61 ps).
-export POST_ROUTE_LATE_CLOCK ?= 50
+export POST_ROUTE_SETUP_MARGIN ?= 5
+# Cells with less setup slack than this at SS keep their flavour when a
+# hold session slows the cells on a short path.
+export POST_ROUTE_SETUP_RESERVE ?= 60
+export POST_ROUTE_HOLD_MARGIN ?= 5
+# A swap from LVT to SLVT gains about this share of a cell's delay at SS.
+export POST_ROUTE_SWAP_GAIN ?= 15

@@ -24,6 +24,10 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_PLATFORM_SHELL=1 \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# The post-route repair may swap cells to SLVT, so the stages from it on
+# load that flavour too.
+FLOW_LATE_STAGE = $(FLOW_STAGE) ASAP7_USE_VT='LVT RVT SLVT'
+
 .PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route post-route final gds clock-skew
 
 synth:
@@ -46,13 +50,13 @@ route: cts
 	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_route.odb
 
 post-route: route
-	$(FLOW_STAGE) $(FLOW_RESULTS)/5_3_post_route.odb
+	$(FLOW_LATE_STAGE) $(FLOW_RESULTS)/5_3_post_route.odb
 
 final: route
-	$(FLOW_STAGE) $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_LATE_STAGE) $(FLOW_RESULTS)/6_final.odb
 
 gds: final
-	$(FLOW_STAGE) $(FLOW_RESULTS)/6_final.gds
+	$(FLOW_LATE_STAGE) $(FLOW_RESULTS)/6_final.gds
 
 # The check holds the design that CI places. Give FLOORPLAN_DB to check
 # another one, such as 3_place.odb.
@@ -142,18 +146,33 @@ $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route.odb
 	  -D stage=5_2_route -j $(FLOW_THREADS)
 	test -f $(POST_ROUTE_SIGNOFF)/parasitics/FF.spef
 
-# Repair in functional mode, then hold in shift mode, whose constraints
-# can't share a timing session with the functional ones, and route the
-# changed nets.
-$(FLOW_RESULTS)/5_3_post_route_func.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef \
-	  $(FLOW_DIR)/post_route.tcl $(FLOW_DIR)/post_route_common.tcl $(SDC_FILE)
-	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics \
-	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
+# The clock gates' Liberty for the post-route sessions
+# (flow/clock_gate_liberty.sh)
+POST_ROUTE_LIBERTY := $(FLOW_WORK)/liberty
+POST_ROUTE_SEQ_LIBS := $(sort $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+$(POST_ROUTE_LIBERTY)/done: $(POST_ROUTE_SEQ_LIBS) $(FLOW_DIR)/clock_gate_liberty.sh
+	$(FLOW_DIR)/clock_gate_liberty.sh $(POST_ROUTE_LIBERTY) $(POST_ROUTE_SEQ_LIBS)
+	touch $@
 
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_func.odb $(FLOW_DIR)/post_route_shift.tcl \
-	  $(FLOW_DIR)/post_route_common.tcl $(SHIFT_SDC_FILE)
-	POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics LD_PRELOAD=libjemalloc.so.2 \
-	  $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_post_route_shift.log $(FLOW_DIR)/post_route_shift.tcl
+# Repair setup and slew at SS in functional mode, then hold at FF in
+# each mode, one corner and one mode a session as sign-off times them.
+POST_ROUTE_RUN = POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics POST_ROUTE_LIBERTY_DIR=$(POST_ROUTE_LIBERTY) \
+	POST_ROUTE_CRITICAL=$(FLOW_RESULTS)/5_3_setup_critical.txt \
+	POST_ROUTE_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_OPENROAD)
+POST_ROUTE_INPUTS = $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef $(POST_ROUTE_LIBERTY)/done \
+	$(FLOW_DIR)/post_route_common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+$(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_ROUTE_INPUTS) $(FLOW_DIR)/post_route.tcl
+	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
+	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
+
+$(FLOW_RESULTS)/5_3_post_route_hold_func.odb: $(FLOW_RESULTS)/5_3_post_route_setup.odb $(FLOW_DIR)/post_route_hold.tcl
+	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
+	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_func.log $(FLOW_DIR)/post_route_hold.tcl
+
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_hold_func.odb $(FLOW_DIR)/post_route_hold.tcl
+	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SHIFT_SDC_FILE) \
+	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_shift.log $(FLOW_DIR)/post_route_hold.tcl
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl

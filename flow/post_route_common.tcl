@@ -5,36 +5,43 @@ proc say {message} {
   flush stdout
 }
 
-# Load both corners, the database and one mode's constraints, then
-# sign-off's parasitics of the routed database, one file a corner: setup
-# is judged at SS with the slow extraction and hold at FF with the fast
-# one, as sign-off does. The nets that a repair changes are estimated
-# from their placement.
-proc load_design {database sdc} {
-  set spef_dir $::env(POST_ROUTE_SPEF_DIR)
-  foreach corner {SS FF} {
-    if {![file readable $spef_dir/$corner.spef]} {
-      utl::error FLW 71 "sign-off's parasitics $spef_dir/$corner.spef are missing"
+# Load one corner, the database and one mode's constraints, the way
+# sign-off times them: one corner a session, the extracted parasitics
+# before the constraints, and the clock gates' Liberty without the
+# condition on their clock arc. The port budgets count from the register
+# nearest the mean clock arrival, which the constraints pick as they are
+# read, so a session with two corners or with estimated wires picks
+# another register than sign-off and times the ports against it.
+proc load_design {database sdc corner} {
+  set spef $::env(POST_ROUTE_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
+  if {![file readable $spef]} {
+    utl::error FLW 71 "sign-off's parasitics $spef are missing"
+  }
+  set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  foreach lib $libs {
+    set gated $::env(POST_ROUTE_LIBERTY_DIR)/[file tail $lib]
+    if {[string match *_SEQ_* $lib]} {
+      if {![file readable $gated]} {
+        utl::error FLW 73 "the clock gates' Liberty $gated is missing"
+      }
+      set lib $gated
     }
-  }
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+    read_liberty $lib
   }
   read_db $database
+
+  # Add the SLVT cells' LEF, which the routed database lacks when no
+  # stage before this one used them.
+  if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+    read_lef -library $::env(POST_ROUTE_SLVT_LEF)
+  }
   source $::env(SET_RC_TCL)
-  set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
+  read_spef $spef
+  report_parasitic_annotation
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-  report_parasitic_annotation
-  est::set_parasitics_src placement
 }
 
 proc report_stage {stage} {
@@ -47,81 +54,200 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Record every cell by name, master and location, so that a session
-# knows afterwards which cells it added, changed or moved.
+# The Vt flavours of a cell share one footprint and differ only in their
+# implant layers, so a swap keeps every routed wire where it is.
+proc flavour_of {master_name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+proc swap_flavour {inst flavour} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(SL|L|R)$} $name _ASAP7_75t_$flavour new_name
+  set master [[ord::get_db] findMaster $new_name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc is_sequential {inst} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set name [$master getName]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} $name]}
+}
+
+# Read every path's slack and pins before any other timing query, which
+# frees the paths (OpenROAD stops with signal 11 on a freed one).
+proc failing_paths {side margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths [list [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]]
+  }
+  return $paths
+}
+
+# Give the database's name of a timer instance. The two spell the
+# brackets in a name differently.
+proc db_name {sta_inst} {
+  [sta::sta_to_db_inst $sta_inst] getName
+}
+
+# Record every cell by name and master, so that a session can count the
+# cells that it swapped.
 proc record_cells {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells [$inst getName] [[$inst getMaster] getName]
   }
-  say "[dict size $cells] cells at the start"
   return $cells
 }
 
-# Legalize only the new and resized cells, with every other cell
-# locked so that its routed wires stay valid. Then take the wires off
-# the nets of every new, resized or moved cell and route them globally.
-proc legalize_and_reroute {block start} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {100 100}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set added 0
-  set changed 0
-  set moved 0
-  set nets [dict create]
+# Count the cells that changed master since the record, and fail on any
+# added, removed or resized cell, since the routed wires would no longer
+# fit them.
+proc count_swaps {block start stage} {
+  set swapped 0
+  set flavours [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name]} {
-      incr added
+      utl::error FLW 74 "$stage added $name, which has no routed wires"
+    }
+    set master [[$inst getMaster] getName]
+    set start_master [dict get $start $name]
+    if {$master eq $start_master} continue
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+    regsub {_ASAP7_75t_(SL|L|R)$} $start_master {} start_base
+    if {$base ne $start_base} {
+      utl::error FLW 75 "$stage changed $name from $start_master to $master, another footprint"
+    }
+    incr swapped
+    dict incr flavours "[flavour_of $start_master] to [flavour_of $master]"
+  }
+  if {[llength [$block getInsts]] != [dict size $start]} {
+    utl::error FLW 76 "$stage removed cells"
+  }
+  say "$stage swapped $swapped cells: [join [lmap {kind count} $flavours {format "%d %s" $count $kind}] {, }]"
+  return $swapped
+}
+
+# Swap the driver of every pin over a slew limit at SS to SLVT.
+# Sign-off's limit is the Liberty's 320 ps. The timer lists the pins
+# over a limit only, so the stage lowers it for the list.
+proc slow_drivers {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 77 "the slew report names $name, which is no pin or port"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [db_name [$driver instance]] $slew
+    }
+  }
+  return $drivers
+}
+
+proc repair_slew_by_swap {limit} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set kept {}
+  dict for {name slew} [slow_drivers $limit] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 78 "the database has no cell $name"
+    }
+    if {[flavour_of [[$inst getMaster] getName]] in {L R} && [swap_flavour $inst SL]} {
+      incr swapped
     } else {
-      lassign [dict get $start $name] master location
-      if {$master ne [[$inst getMaster] getName]} {
-        incr changed
-      } elseif {$location ne [$inst getLocation]} {
-        incr moved
-      } else {
-        continue
+      lappend kept $name
+    }
+  }
+  say "slew repair swapped $swapped drivers to SLVT; [llength $kept] drivers had no faster flavour: $kept"
+}
+
+# Repair setup by swapping the cells on each failing path to SLVT, the
+# slowest of them first, until the estimated gain covers the path's
+# miss and margin. The resizer's own Vt swap crashes in the global
+# router's callback on a database that was not globally routed in the
+# session. A swap gains about gain percent of a cell's delay at SS, and
+# the rounds correct the estimate.
+proc path_cells {pins} {
+  set cells {}
+  set later ""
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} break
+    set inst [$pin instance]
+    if {[is_sequential $inst]} break
+    set arrival [get_property $pin arrival_max_fall]
+    set rise [get_property $pin arrival_max_rise]
+    if {$rise ne "" && ($arrival eq "" || $rise > $arrival)} {
+      set arrival $rise
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set later [list [db_name $inst] $arrival]
+    } elseif {$later ne ""} {
+      lassign $later name output_arrival
+      lappend cells [list $name [expr {$output_arrival - $arrival}]]
+      set later ""
+    }
+  }
+  return $cells
+}
+
+proc repair_setup_by_swap {margin gain rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [failing_paths max $margin]
+    if {![llength $paths]} break
+    set plan [dict create]
+    foreach path $paths {
+      lassign $path slack pins
+      set needed [expr {$margin - $slack}]
+      foreach cell [lsort -real -decreasing -index 1 [path_cells $pins]] {
+        if {$needed <= 0} break
+        lassign $cell name delay
+        if {![dict exists $plan $name]} {
+          if {[flavour_of [[[$block findInst $name] getMaster] getName]] ni {L R}} continue
+          dict set plan $name 1
+        }
+        set needed [expr {$needed - $gain / 100.0 * $delay}]
       }
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
+    set swapped 0
+    foreach name [dict keys $plan] {
+      incr swapped [swap_flavour [$block findInst $name] SL]
+    }
+    say "round $round: [llength $paths] endpoints under $margin ps, $swapped cells swapped to SLVT"
+    if {$swapped == 0} break
+  }
+}
+
+# List the cells whose output has less setup slack than the reserve at
+# SS. The hold sessions leave them at their flavour.
+proc write_setup_critical {reserve file} {
+  set critical [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $reserve} {
+      dict set critical [db_name [$pin instance]] 1
     }
   }
-  set removed 0
-  dict for {name value} $start {
-    if {[$block findInst $name] eq "NULL"} {
-      incr removed
-    }
-  }
-  set destroyed 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  say "$added cells added, $removed removed, $changed resized and $moved moved"
-  say "[dict size $nets] nets of those cells, $destroyed of which still had wires"
-  set grt_args {}
-  if {$::env(GRT_ALLOW_CONGESTION) == 1} {
-    lappend grt_args -allow_congestion
-  }
-  global_route -end_incremental {*}$grt_args \
-    -congestion_report_file $::env(REPORTS_DIR)/[file rootname [file tail [info script]]]_congestion.rpt
+  set stream [open $file w]
+  puts $stream [join [dict keys $critical] \n]
+  close $stream
+  say "[dict size $critical] cells have less than $reserve ps of setup slack at SS"
 }
