@@ -17,15 +17,10 @@ ECO_INPUT_DB ?= $(ECO_FROZEN_DB)
 ECO_SPEF_DIR ?= $(ECO_PROJECT)/build/signoff/lsu/parasitics
 ECO_OUTPUT_DIR ?= $(ECO_WORK)/$(ECO_ROUND)
 
-# Give ECO_STOP_AFTER=global_route to end a round before its detailed
-# route, which needs about 35 GB on this design.
-ECO_STOP_AFTER ?=
-ECO_OUTPUT_STAGE = $(if $(filter global_route,$(ECO_STOP_AFTER)),5_1_grt,6_final)
-ECO_OUTPUT_DB = $(ECO_OUTPUT_DIR)/$(ECO_OUTPUT_STAGE).odb
+ECO_OUTPUT_DB = $(ECO_OUTPUT_DIR)/6_final.odb
 
 ECO_THREADS ?= 2
-ECO_SETUP_MARGIN ?= 0
-ECO_BUFFER_PERCENT ?= 1
+ECO_SETUP_MARGIN ?= 2
 ECO_TOUCH_LIMIT_PCT ?= 4
 ECO_EQUIV_OUT ?= build/signoff-850-equiv
 
@@ -73,7 +68,7 @@ eco-touch-selftest:
 
 # Prove the round's netlist equal to the frozen synthesized one.
 ECO_EQUIV = cd $(ECO_PROJECT) && signoff run signoff/lsu_850.toml --only equiv --out $(ECO_EQUIV_OUT) \
-	-D eco_dir=$(ECO_OUTPUT_DIR) -D eco_stage=$(ECO_OUTPUT_STAGE)
+	-D eco_dir=$(ECO_OUTPUT_DIR) -D eco_stage=6_final
 eco-equiv:
 	$(ECO_EQUIV)
 
@@ -116,18 +111,35 @@ include $(ECO_PROJECT)/flow/config.mk
 include $(FLOW_HOME)/scripts/variables.mk
 
 ECO_OPENROAD = openroad -exit -no_init -threads $(ECO_THREADS)
-export ECO_DIR ECO_INPUT_DB ECO_OUTPUT_DIR ECO_STOP_AFTER ECO_SETUP_MARGIN ECO_BUFFER_PERCENT
-export ECO_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ECO_DIR ECO_INPUT_DB ECO_OUTPUT_DIR ECO_SETUP_MARGIN FLOW_DIR
 export ECO_SDC = $(ECO_PROJECT)/constraints/lsu_func_850.sdc
-export ECO_SPEF_SLOW = $(ECO_SPEF_DIR)/SS.spef
-export ECO_SPEF_FAST = $(ECO_SPEF_DIR)/FF.spef
+export ECO_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: eco-round-run eco-touch-run eco-vt-share-run eco-timing-run eco-touch-selftest-run
 
-# Run the round on jemalloc, as the flow's detailed route does.
+# A round times one corner and one mode a session, as sign-off does:
+# setup at SS in the round's script, then hold at FF in each mode with
+# the flow's post-route hold session, which slows short paths by Vt
+# swap. The clock gates' Liberty comes from the flow's script.
+ECO_LIBERTY = $(ECO_OUTPUT_DIR)/liberty
+ECO_SEQ_LIBS = $(sort $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+ECO_RUN = POST_ROUTE_SPEF_DIR=$(ECO_SPEF_DIR) POST_ROUTE_LIBERTY_DIR=$(ECO_LIBERTY) \
+	POST_ROUTE_CRITICAL=$(ECO_OUTPUT_DIR)/setup_critical.txt \
+	POST_ROUTE_SLVT_LEF=$(ECO_SLVT_LEF) $(ECO_OPENROAD)
 eco-round-run:
 	mkdir -p $(ECO_OUTPUT_DIR)
-	LD_PRELOAD=libjemalloc.so.2 $(ECO_OPENROAD) -log $(ECO_OUTPUT_DIR)/$(ECO_ROUND).log $(ECO_DIR)/$(ECO_ROUND).tcl
+	$(FLOW_DIR)/clock_gate_liberty.sh $(ECO_LIBERTY) $(ECO_SEQ_LIBS)
+	$(ECO_RUN) -log $(ECO_OUTPUT_DIR)/$(ECO_ROUND).log $(ECO_DIR)/$(ECO_ROUND).tcl
+	POST_ROUTE_INPUT=$(ECO_OUTPUT_DIR)/setup.odb POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold_func.odb \
+	  POST_ROUTE_SDC=$(ECO_PROJECT)/constraints/lsu_func_850.sdc \
+	  $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_func.log $(FLOW_DIR)/post_route_hold.tcl
+	POST_ROUTE_INPUT=$(ECO_OUTPUT_DIR)/hold_func.odb POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold_shift.odb \
+	  POST_ROUTE_SDC=$(ECO_PROJECT)/constraints/lsu_shift_850.sdc \
+	  $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_shift.log $(FLOW_DIR)/post_route_hold.tcl
+	POST_ROUTE_INPUT=$(ECO_OUTPUT_DIR)/hold_shift.odb POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold.odb \
+	  POST_ROUTE_SDC=$(ECO_PROJECT)/constraints/lsu_func_850.sdc \
+	  $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_func_again.log $(FLOW_DIR)/post_route_hold.tcl
+	$(ECO_OPENROAD) -log $(ECO_OUTPUT_DIR)/write_round.log $(ECO_DIR)/write_round.tcl
 
 # Count the round's own changes, then all changes since the frozen
 # database, which the limit applies to.
@@ -148,10 +160,11 @@ eco-vt-share-run:
 ECO_TIMINGS = lsu_func_850:slow:SS lsu_func_850:fast:FF lsu_shift_850:fast:FF lsu_func:slow:SS
 eco-timing-run:
 	mkdir -p $(ECO_TIME_LOG)
+	$(FLOW_DIR)/clock_gate_liberty.sh $(ECO_TIME_LOG)/liberty $(ECO_SEQ_LIBS)
 	@for timing in $(ECO_TIMINGS); do \
 	  sdc=$${timing%%:*}; rest=$${timing#*:}; corner=$${rest%%:*}; spef=$${rest##*:}; \
 	  echo "eco-timing: $$sdc at $$corner"; \
-	  TIME_DB=$(ECO_TIME_DB) TIME_SDC=$(ECO_PROJECT)/constraints/$$sdc.sdc TIME_CORNER=$$corner \
+	  TIME_DB=$(ECO_TIME_DB) TIME_LIBERTY_DIR=$(ECO_TIME_LOG)/liberty TIME_SDC=$(ECO_PROJECT)/constraints/$$sdc.sdc TIME_CORNER=$$corner \
 	    TIME_SPEF=$(ECO_SPEF_DIR)/$$spef.spef \
 	    $(ECO_OPENROAD) -log $(ECO_TIME_LOG)/$${sdc}_$$corner.log $(ECO_DIR)/timing.tcl > /dev/null \
 	    || { echo "eco-timing: FAIL, see $(ECO_TIME_LOG)/$${sdc}_$$corner.log"; exit 1; }; \

@@ -1,13 +1,13 @@
 # Ouse-LSU ECO timing report
 
 # check the inputs
-foreach name {TIME_DB TIME_SDC TIME_SPEF TIME_CORNER} {
+foreach name {TIME_DB TIME_SDC TIME_SPEF TIME_CORNER TIME_LIBERTY_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "timing: FAIL $name is not set"
     exit 1
   }
 }
-foreach name {TIME_DB TIME_SDC TIME_SPEF} {
+foreach name {TIME_DB TIME_SDC TIME_SPEF TIME_LIBERTY_DIR} {
   if {![file exists $::env($name)]} {
     puts "timing: FAIL $name names $::env($name), which is missing"
     exit 1
@@ -27,18 +27,25 @@ read_db $::env(TIME_DB)
 if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
   read_lef -library $::env(ECO_SLVT_LEF)
 }
+# Read the clock gates' Liberty without the condition on their clock
+# arcs (flow/clock_gate_liberty.sh), as sign-off does.
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
 foreach lib $libraries {
+  if {[string match *_SEQ_* $lib]} {
+    set lib $::env(TIME_LIBERTY_DIR)/[file tail $lib]
+  }
   read_liberty $lib
 }
 
-# read the constraints against the built tree and the parasitics
-set ::clock_tree_built 1
-read_sdc $::env(TIME_SDC)
-set_propagated_clock [all_clocks]
+# Read the parasitics before the constraints. The port budgets count
+# from the register nearest the mean clock arrival, which the
+# constraints pick as they are read.
 puts "timing: reading $::env(TIME_SPEF)"
 read_spef $::env(TIME_SPEF)
 report_parasitic_annotation
+set ::clock_tree_built 1
+read_sdc $::env(TIME_SDC)
+set_propagated_clock [all_clocks]
 
 # Count the failing endpoints, and the distinct instances on the worst
 # path to each, from the launching register or port through the

@@ -126,3 +126,6 @@ export POST_ROUTE_SETUP_RESERVE ?= 60
 export POST_ROUTE_HOLD_MARGIN ?= 5
 # A swap from LVT to SLVT gains about this share of a cell's delay at SS.
 export POST_ROUTE_SWAP_GAIN ?= 15
+# Clock buffers above a register that still misses hold with its data
+# path at the slowest flavour go to SLVT, up to this many levels.
+export POST_ROUTE_CLOCK_LEVELS ?= 2

@@ -170,9 +170,14 @@ $(FLOW_RESULTS)/5_3_post_route_hold_func.odb: $(FLOW_RESULTS)/5_3_post_route_set
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_func.log $(FLOW_DIR)/post_route_hold.tcl
 
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_hold_func.odb $(FLOW_DIR)/post_route_hold.tcl
+$(FLOW_RESULTS)/5_3_post_route_hold_shift.odb: $(FLOW_RESULTS)/5_3_post_route_hold_func.odb $(FLOW_DIR)/post_route_hold.tcl
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SHIFT_SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_shift.log $(FLOW_DIR)/post_route_hold.tcl
+
+# Time functional hold again after the shift session's swaps.
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_hold_shift.odb $(FLOW_DIR)/post_route_hold.tcl
+	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
+	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_func_again.log $(FLOW_DIR)/post_route_hold.tcl
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl

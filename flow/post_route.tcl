@@ -13,7 +13,7 @@ set start [record_cells $block]
 repair_slew_by_swap $::env(POST_ROUTE_MAX_SLEW)
 report_stage "after the slew repair"
 
-repair_setup_by_swap $::env(POST_ROUTE_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 8
+repair_setup_by_swap $::env(POST_ROUTE_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 20
 report_stage "after setup repair"
 
 write_setup_critical $::env(POST_ROUTE_SETUP_RESERVE) $::env(POST_ROUTE_CRITICAL)

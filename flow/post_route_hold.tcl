@@ -32,34 +32,85 @@ proc data_cells {pins} {
 # Slow the cells on each path under the margin by one flavour, SLVT to
 # LVT and LVT to RVT, and time again, until every path meets the margin
 # or has no cell left to slow. Cells that setup needs keep their flavour.
+proc slow_data_cells {margin critical} {
+  set block [ord::get_db_block]
+  set slower {SL L L R}
+  for {set round 1} {$round <= 6} {incr round} {
+    set paths [failing_paths min $margin]
+    if {![llength $paths]} break
+    set plan [dict create]
+    foreach path $paths {
+      foreach name [data_cells [lindex $path 1]] {
+        if {![dict exists $critical $name]} {
+          dict set plan $name 1
+        }
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $plan] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 78 "the database has no cell $name"
+      }
+      set flavour [flavour_of [[$inst getMaster] getName]]
+      if {[dict exists $slower $flavour] && [swap_flavour $inst [dict get $slower $flavour]]} {
+        incr swapped
+      }
+    }
+    say "round $round: [llength $paths] endpoints under $margin ps, $swapped cells slowed by one flavour"
+    if {$swapped == 0} break
+  }
+}
 set margin $::env(POST_ROUTE_HOLD_MARGIN)
-set slower {SL L L R}
-for {set round 1} {$round <= 6} {incr round} {
-  set paths [failing_paths min $margin]
-  if {![llength $paths]} break
-  set plan [dict create]
-  foreach path $paths {
-    foreach name [data_cells [lindex $path 1]] {
-      if {![dict exists $critical $name]} {
-        dict set plan $name 1
+slow_data_cells $margin $critical
+report_stage "after hold repair"
+
+# Name the buffers that drive a register's clock pin, up to levels
+# buffers up its tree.
+proc clock_buffers {inst levels} {
+  set buffers {}
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$iterm ne "NULL" && $level < $levels} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend buffers $driver
+    set iterm [$driver findITerm A]
+  }
+  return $buffers
+}
+
+# A register that still misses hold with every cell on its data path at
+# its slowest flavour gets an earlier clock: the buffers that drive its
+# clock pin, up to POST_ROUTE_CLOCK_LEVELS levels, go to SLVT. Then the
+# data cells are slowed again for any path that this made short, such as
+# one launched from those registers.
+set misses [failing_paths min 0]
+if {[llength $misses] && $::env(POST_ROUTE_CLOCK_LEVELS) > 0} {
+  set buffers [dict create]
+  foreach path $misses {
+    set end [lindex $path 1 0]
+    if {[$end is_top_level_port] || ![is_sequential [$end instance]]} continue
+    set inst [$end instance]
+    foreach buffer [clock_buffers [sta::sta_to_db_inst $inst] $::env(POST_ROUTE_CLOCK_LEVELS)] {
+      if {[flavour_of [[$buffer getMaster] getName]] in {L R}} {
+        dict set buffers [$buffer getName] $buffer
       }
     }
   }
-  set swapped 0
-  foreach name [dict keys $plan] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 78 "the database has no cell $name"
-    }
-    set flavour [flavour_of [[$inst getMaster] getName]]
-    if {[dict exists $slower $flavour] && [swap_flavour $inst [dict get $slower $flavour]]} {
-      incr swapped
-    }
+  foreach buffer [dict values $buffers] {
+    swap_flavour $buffer SL
   }
-  say "round $round: [llength $paths] endpoints under $margin ps, $swapped cells slowed by one flavour"
-  if {$swapped == 0} break
+  say "[llength $misses] endpoints miss hold; [dict size $buffers] clock buffers above their registers swapped to SLVT: [dict keys $buffers]"
+  slow_data_cells $margin $critical
+  report_stage "after the clock buffer swap"
 }
-report_stage "after hold repair"
 
 # list what is left under the margin
 foreach path [lrange [failing_paths min $margin] 0 49] {

@@ -3,26 +3,29 @@ ECO rounds
 
 The 850 MHz database is made from the signed-off 820 MHz database by ECO
 rounds, each a script in ``eco/`` that runs on the routed database of the round
-before. You run round 1 on the frozen database, and a later round on the one
-before it with that round's sign-off parasitics::
+before. You run round 1 on the frozen database with the sign-off parasitics of
+that database, and a later round on the one before it::
 
     make -f eco/eco.mk eco-round
     make -f eco/eco.mk eco-round ECO_ROUND=round_2 ECO_INPUT_DB=build/eco/round_1/6_final.odb \
       ECO_SPEF_DIR=build/signoff/lsu_850/parasitics
 
-A round repairs setup at 850 MHz by Vt swap, resizing and load splitting, and
-hold at FF with the flow's 10 ps margin. Every start cell stays where it is,
-and a widened cell that no longer fits beside its neighbours goes back to its
-own drive strength in its new Vt flavour. The new buffers are legalized around
-the locked start cells, and the changed nets are rerouted. The round then
-counts what it touched with ``scripts/eco_touch.tcl`` (against its input and
-against the frozen database, where the 4% limit applies), checks the SLVT
-share, and proves its netlist equal to the frozen synthesized one with
-``signoff run signoff/lsu_850.toml --only equiv``. ``ECO_STOP_AFTER=global_route``
-ends a round before its detailed route.
+A round changes cells by Vt flavour alone. The flavours of a cell share its
+size and pins, so every cell stays where it is, every routed wire stays valid,
+and the round needs neither legalization nor the router. It times one corner
+and one mode a session, as sign-off does: ``eco/round_1.tcl`` swaps the cells
+on each path that misses setup at 850 MHz at SS to SLVT, slowest first, and
+the flow's post-route hold session (``flow/post_route_hold.tcl``) then slows
+the cells on short paths at FF, in functional mode, in shift mode and in
+functional mode again. ``eco/write_round.tcl`` checks the SLVT share and
+writes the database, DEF and netlist. The round then counts what it touched
+with ``scripts/eco_touch.tcl`` (against its input and against the frozen
+database, where the 4% limit applies), checks the SLVT share, and proves its
+netlist equal to the frozen synthesized one with ``signoff run
+signoff/lsu_850.toml --only equiv``.
 
-Timing is at SS in functional mode with sign-off's parasitics on every net
-that the round left alone. Hold is at FF.
+Timing is at SS in functional mode, and hold at FF, with sign-off's
+parasitics of the round's input, which a Vt swap leaves unchanged.
 
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 | Round      | Database            | Stage        | WNS ps   | TNS ps     | Hold ps, | Hold ps, | Touched | Touched |
@@ -34,9 +37,15 @@ that the round left alone. Hold is at FF.
 |            |                     | (1)          |          |            | (1)      |          |         | 5.04%   |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
+| 1, Vt     | fifth route with    | routed, no   | +2.2     | 0          | +3.8     | -0.2     | 524     | 524,    |
+| swap trial | post-route repair,  | router       |          |            |          | (2)      |         | 0.619%  |
+|            | a40b01c             |              |          |            |          |          |         |         |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
 session with both corners loaded, in which the nets that the round changed are
-estimated from placement. Shift-mode hold of a round needs sign-off's
+estimated from placement. (2) The round's own shift session, which reads
+sign-off's parasitics as sign-off does. Shift-mode hold of a round needs sign-off's
 extraction of its routed layout and was not measured.
 
 Round 1 on the first-pass database
@@ -116,3 +125,36 @@ control net of the first pass, which no resizing mends.
 Not run or not checked: the detailed route, fill and the writing of the
 database, DEF, netlist and GDS, which need about 35 GB here; the timing of the
 round after extraction; shift-mode hold of the round.
+
+Round 1 by Vt swap on the fifth route
+-------------------------------------
+
+This trial ran round 1 as it stands on the fifth route after the post-route
+repair (flow a40b01c with the round scripts of this commit, four threads),
+with the parasitics of a full ``signoff`` run on that database. That database
+does not pass sign-off (shift hold -0.2 ps, five slew pins), so the trial
+tests the round, not the release. Setup at 850 MHz, SS, functional mode:
+
++----------------------------------+----------+-----------+-----------+--------+
+| point in the round               | WNS ps   | TNS ps    | endpoints | swaps  |
++==================================+==========+===========+===========+========+
+| start                            | -36.7    | -6,821.5  | 442       |        |
++----------------------------------+----------+-----------+-----------+--------+
+| after 8 swap rounds              | -10.2    | -27.6     | 5         | 492    |
++----------------------------------+----------+-----------+-----------+--------+
+| after 20 swap rounds             | +2.2     | 0         | 0         | 524    |
++----------------------------------+----------+-----------+-----------+--------+
+
+A first run with eight swap rounds stopped with five endpoints left; the
+last rounds each swap one to three cells on paths a fraction of a picosecond
+short, so the script now runs up to 20. Of the 524 swaps, 194 were LVT and
+330 RVT cells. Hold at FF stayed at +3.8 ps in functional mode and at the
+820 MHz database's -0.2 ps on two ring ports in shift mode, with no cell left
+to slow on those paths. Its checks gave::
+
+    eco_touch: PASS 524 of 84593 instances touched, 0.619%, the limit is 4%
+    check_vt_share: PASS SLVT share 0.886% of 84583 cells (749), 0.71% of 11845.7 um2 by area, the limit is 35%
+    PASS  equiv        6 of 6 items passed, 62 s
+
+The round took 8 minutes with its checks. Not run on this trial: the GDS and
+the full ``signoff run signoff/lsu_850.toml``.

@@ -104,3 +104,86 @@ control logic, not in what a post-route repair can change.
 On the fifth route the whole stage ran, and its detailed route did not
 stay incremental: its first pass worked over the whole design at the pace
 of a full route and was stopped (`fifth_route <fifth_route.rst>`_).
+
+Why the router worked over the whole die
+----------------------------------------
+
+A study on the platform's small ``gcd`` example (431 nets, two threads)
+took a routed database, buffered three nets and resized one inverter, and
+ran the detailed router again. Read back from disk, the router keeps the
+wires of the nets that did not change: its first pass rips up only the
+changed and unrouted nets. Each pass still builds a work area for every
+tile of the die, whether anything changed there or not, and while any
+violation is left the router runs two more such passes before it narrows
+to the violations. It also finds a few violations in its own finished
+routing once read back (four on ``gcd``, all on M1 beside the clock buffers),
+so those passes always run. On this design one such pass took 40 minutes at
+eight threads, the pace of a full route. Stepping the router by hand
+(``detailed_route -single_step_dr``, ``drt::step_dr``) limits it to one pass,
+which left violations on ``gcd``. No setting found keeps the repair's
+routing to minutes.
+
+Repair by Vt swap
+-----------------
+
+The stage therefore changes cells only by their Vt flavour. The LVT, RVT and
+SLVT versions of a cell have the same size and pins and differ only in their
+implant layers in the LEF, so every routed wire stays valid and no router
+runs. The stage runs three sessions on ``5_2_route.odb``:
+
++-------------------------------+--------+------------+---------------------------------+
+| session                       | corner | mode       | moves                           |
++===============================+========+============+=================================+
+| ``flow/post_route.tcl``       | SS     | functional | drivers of loads over 300 ps to |
+|                               |        |            | SLVT; cells on failing setup    |
+|                               |        |            | paths to SLVT, slowest first    |
++-------------------------------+--------+------------+---------------------------------+
+| ``flow/post_route_hold.tcl``  | FF     | functional | cells on paths under 5 ps of    |
+|                               |        |            | hold slowed one flavour         |
++-------------------------------+--------+------------+---------------------------------+
+| ``flow/post_route_hold.tcl``  | FF     | shift      | the same                        |
++-------------------------------+--------+------------+---------------------------------+
+
+The hold sessions leave alone every cell with less than 60 ps of setup
+slack at SS, listed by the first session. OpenROAD's own Vt swap in
+``repair_timing`` stopped with signal 11 in the global router's callback
+(``GlobalRouter::addDirtyNet``) on a database that was not globally routed
+in the session, so the stage swaps the cells itself.
+
+Each session times one corner and reads sign-off's parasitics before the
+constraints. The port budgets count from the register nearest the mean
+clock arrival, which the constraints pick as they are read: with both
+corners loaded, or with the constraints read before the parasitics, they
+picked another register, and the ring ports' hold in shift mode came out at
++6.4 ps where sign-off finds -6.3 ps. The sessions also read the clock
+gates' Liberty without the condition on their clock arcs
+(``flow/clock_gate_liberty.sh``), as sign-off's copy of the Liberty has
+it. With the condition, the timer stopped the clock at every gate in shift
+mode, where the scan enable is held at 1, and the registers behind the gates
+had no clock at all. With both changes the shift session's start matches
+sign-off exactly: -6.3 ps on 28 endpoints.
+
+On the fifth route's database (flow a40b01c, four threads):
+
++-----------------------------------+----------+-----------+-----------+----------+
+| point in the stage                | WNS ps   | TNS ps    | endpoints | swaps    |
++===================================+==========+===========+===========+==========+
+| start, SS                         | -51.1    | -1,454.9  | 118       |          |
++-----------------------------------+----------+-----------+-----------+----------+
+| after the slew repair             | -51.1    | -1,383.2  | 115       | 32       |
++-----------------------------------+----------+-----------+-----------+----------+
+| after setup repair (5 rounds)     | +5.0     | 0         | 0         | 193      |
++-----------------------------------+----------+-----------+-----------+----------+
+| hold, FF functional               | +3.8     |           | 0         | 0        |
++-----------------------------------+----------+-----------+-----------+----------+
+| hold, FF shift, start             | -6.3     | -94.2     | 28        |          |
++-----------------------------------+----------+-----------+-----------+----------+
+| hold, FF shift, after             | -0.2     | -0.3      | 2         | 107      |
++-----------------------------------+----------+-----------+-----------+----------+
+
+The SS session swapped 225 cells to SLVT (108 from LVT, 117 from RVT). The
+slew repair left 5 of 48 pins over 320 ps (worst 329.0 ps at
+``u_load_queue/place12919/A``), whose drivers were already SLVT. The shift
+session slowed 107 cells to RVT on the ring ports' paths
+(``ring_in_data`` to ``u_ring_node/ring_out_data``), after which every cell
+on the two paths left under 0 ps is RVT already.
