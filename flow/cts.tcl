@@ -117,7 +117,7 @@ proc add_delay_buffer {inst master} {
   set net [$input getNet]
   set name clock_balance_[incr ::balance_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $net
@@ -314,7 +314,7 @@ foreach inst [$block getInsts] {
   foreach item [lrange [lsort -integer -index 0 $placed] 1 end] {
     lassign $item distance x y group
     set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$split]
-    set net [odb::dbNet_create $block clock_split_$split]
+    set net [odb::dbNet_create $block clock_split_${split}_net]
     $net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $net

@@ -187,3 +187,29 @@ slew repair left 5 of 48 pins over 320 ps (worst 329.0 ps at
 session slowed 107 cells to RVT on the ring ports' paths
 (``ring_in_data`` to ``u_ring_node/ring_out_data``), after which every cell
 on the two paths left under 0 ps is RVT already.
+
+A full ``signoff`` run on that database after the finish and GDS (flow
+a40b01c, ``-j 3``, not recorded) confirmed the session's figures::
+
+    OPEN  slack        35 of 36 items passed
+            fail hold/shift/FF: -0.000201 ns (at least 0), ring_in_data[4] to u_ring_node/ring_out_data[4]$_DFF_P_/D; 2 of 23428 endpoints miss
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst u_load_queue/place12919/A 0.3289 ns (at most 0.32)
+    OPEN  clocks       8 of 13 items passed
+    figures: ... power_mw=65.474 period_ns=1.2195 setup_slack_ns=0.005032 hold_slack_ns=-0.000201 ...
+
+Setup passes at SS (+5.0 ps), and LVS, equivalence, DRC, routing, power
+and IR pass with the 225 SLVT cells. The five slew pins are the far loads of
+one net, ``net12919``: its driver ``place12920`` (``BUFx5``, SLVT after the
+repair) stands at x 156 um and its loads at x 50 to 74 um, 100 um of wire
+that no flavour of the driver can drive within 320 ps. The clocks misses are
+the fifth route's tree (clock slew at TT 80.5 ps, port skew 93.7 ps), which
+the post-route stage does not change.
+
+The two shift-mode misses left every cell on their paths at RVT. The hold
+session now swaps the clock buffers above such registers to SLVT. On the
+same database (flow 250c504) it swapped ``clkbuf_2_2__f_ring_clock`` and
+``clkbuf_0_ring_clock``, after which the shift session ended with no
+endpoint under 0 ps, and the functional session after it found none either.
+A probe with all five ring-tree buffers at SLVT left functional hold at
++3.8 ps, unchanged.
