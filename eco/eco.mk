@@ -118,11 +118,12 @@ export ECO_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 .PHONY: eco-round-run eco-touch-run eco-vt-share-run eco-timing-run eco-touch-selftest-run
 
 # A round times one corner and one mode a session, as sign-off does:
-# setup at SS in the round's script, then hold at FF in each mode with
-# the flow's post-route hold session, which slows short paths by Vt
-# swap. The clock gates' Liberty comes from the flow's script.
+# setup at SS in the round's script, then hold at each corner in each
+# mode with the flow's post-route hold session, which slows short paths
+# by Vt swap. The clock gates' Liberty comes from the flow's script.
+ECO_HOLD_STEPS = fast:func fast:shift slow:func slow:shift typical:func typical:shift fast:func
 ECO_LIBERTY = $(ECO_OUTPUT_DIR)/liberty
-ECO_SEQ_LIBS = $(sort $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+ECO_SEQ_LIBS = $(sort $(foreach lib,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
 ECO_RUN = POST_ROUTE_SPEF_DIR=$(ECO_SPEF_DIR) POST_ROUTE_LIBERTY_DIR=$(ECO_LIBERTY) \
 	POST_ROUTE_CRITICAL=$(ECO_OUTPUT_DIR)/setup_critical.txt \
 	POST_ROUTE_SLVT_LEF=$(ECO_SLVT_LEF) $(ECO_OPENROAD)
@@ -130,15 +131,14 @@ eco-round-run:
 	mkdir -p $(ECO_OUTPUT_DIR)
 	$(FLOW_DIR)/clock_gate_liberty.sh $(ECO_LIBERTY) $(ECO_SEQ_LIBS)
 	$(ECO_RUN) -log $(ECO_OUTPUT_DIR)/$(ECO_ROUND).log $(ECO_DIR)/$(ECO_ROUND).tcl
-	POST_ROUTE_INPUT=$(ECO_OUTPUT_DIR)/setup.odb POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold_func.odb \
-	  POST_ROUTE_SDC=$(ECO_PROJECT)/constraints/lsu_func_850.sdc \
-	  $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_func.log $(FLOW_DIR)/post_route_hold.tcl
-	POST_ROUTE_INPUT=$(ECO_OUTPUT_DIR)/hold_func.odb POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold_shift.odb \
-	  POST_ROUTE_SDC=$(ECO_PROJECT)/constraints/lsu_shift_850.sdc \
-	  $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_shift.log $(FLOW_DIR)/post_route_hold.tcl
-	POST_ROUTE_INPUT=$(ECO_OUTPUT_DIR)/hold_shift.odb POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold.odb \
-	  POST_ROUTE_SDC=$(ECO_PROJECT)/constraints/lsu_func_850.sdc \
-	  $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_func_again.log $(FLOW_DIR)/post_route_hold.tcl
+	input=$(ECO_OUTPUT_DIR)/setup.odb; \
+	for step in $(ECO_HOLD_STEPS); do \
+	  corner=$${step%%:*}; mode=$${step##*:}; \
+	  sdc=$(ECO_PROJECT)/constraints/lsu_$${mode}_850.sdc; \
+	  POST_ROUTE_INPUT=$$input POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold.odb POST_ROUTE_CORNER=$$corner POST_ROUTE_SDC=$$sdc \
+	    $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_$${corner}_$$mode.log $(FLOW_DIR)/post_route_hold.tcl || exit 1; \
+	  cp $(ECO_OUTPUT_DIR)/hold.odb $(ECO_OUTPUT_DIR)/hold_input.odb; input=$(ECO_OUTPUT_DIR)/hold_input.odb; \
+	done
 	$(ECO_OPENROAD) -log $(ECO_OUTPUT_DIR)/write_round.log $(ECO_DIR)/write_round.tcl
 
 # Count the round's own changes, then all changes since the frozen

@@ -9,7 +9,7 @@ set start [record_cells $block]
 # Repair setup at 850 MHz by Vt swap alone. A swap keeps the cell's
 # footprint and pins, so the frozen placement and every routed wire stay
 # as they are and the round needs no router.
-repair_setup_by_swap $::env(ECO_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 20
+repair_setup_by_swap $::env(ECO_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 40
 report_stage "after setup repair"
 
 write_setup_critical $::env(POST_ROUTE_SETUP_RESERVE) $::env(POST_ROUTE_CRITICAL)

@@ -78,6 +78,7 @@ export MAX_ROUTING_LAYER = M7
 # other.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CTS_BUFFER = BUFx12f_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 # Hold margin at FF. The route lost about 4 ps of hold from the tree to
@@ -127,5 +128,7 @@ export POST_ROUTE_HOLD_MARGIN ?= 5
 # A swap from LVT to SLVT gains about this share of a cell's delay at SS.
 export POST_ROUTE_SWAP_GAIN ?= 15
 # Clock buffers above a register that still misses hold with its data
-# path at the slowest flavour go to SLVT, up to this many levels.
-export POST_ROUTE_CLOCK_LEVELS ?= 2
+# path at the slowest flavour go to SLVT, up to this many levels. Six
+# reach into the ring clock's delay chain, which sets the ring tree's
+# arrival against the core tree's in shift mode.
+export POST_ROUTE_CLOCK_LEVELS ?= 6

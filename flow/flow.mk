@@ -149,13 +149,14 @@ $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route.odb
 # The clock gates' Liberty for the post-route sessions
 # (flow/clock_gate_liberty.sh)
 POST_ROUTE_LIBERTY := $(FLOW_WORK)/liberty
-POST_ROUTE_SEQ_LIBS := $(sort $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+POST_ROUTE_SEQ_LIBS := $(sort $(foreach lib,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
 $(POST_ROUTE_LIBERTY)/done: $(POST_ROUTE_SEQ_LIBS) $(FLOW_DIR)/clock_gate_liberty.sh
 	$(FLOW_DIR)/clock_gate_liberty.sh $(POST_ROUTE_LIBERTY) $(POST_ROUTE_SEQ_LIBS)
 	touch $@
 
-# Repair setup and slew at SS in functional mode, then hold at FF in
-# each mode, one corner and one mode a session as sign-off times them.
+# Repair setup and slew at SS in functional mode, then hold at each of
+# sign-off's corners in each mode, one corner and one mode a session as
+# sign-off times them, and functional hold at FF once more at the end.
 POST_ROUTE_RUN = POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics POST_ROUTE_LIBERTY_DIR=$(POST_ROUTE_LIBERTY) \
 	POST_ROUTE_CRITICAL=$(FLOW_RESULTS)/5_3_setup_critical.txt \
 	POST_ROUTE_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_OPENROAD)
@@ -166,18 +167,21 @@ $(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_R
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
 
-$(FLOW_RESULTS)/5_3_post_route_hold_func.odb: $(FLOW_RESULTS)/5_3_post_route_setup.odb $(FLOW_DIR)/post_route_hold.tcl
-	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
-	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_func.log $(FLOW_DIR)/post_route_hold.tcl
-
-$(FLOW_RESULTS)/5_3_post_route_hold_shift.odb: $(FLOW_RESULTS)/5_3_post_route_hold_func.odb $(FLOW_DIR)/post_route_hold.tcl
-	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SHIFT_SDC_FILE) \
-	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_shift.log $(FLOW_DIR)/post_route_hold.tcl
-
-# Time functional hold again after the shift session's swaps.
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_post_route_hold_shift.odb $(FLOW_DIR)/post_route_hold.tcl
-	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
-	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route_hold_func_again.log $(FLOW_DIR)/post_route_hold.tcl
+# $(call post_route_hold,INPUT,CORNER,MODE,OUTPUT) runs one hold session.
+POST_ROUTE_SDC_func = $(SDC_FILE)
+POST_ROUTE_SDC_shift = $(SHIFT_SDC_FILE)
+define post_route_hold
+$(FLOW_RESULTS)/$(4).odb: $(FLOW_RESULTS)/$(1).odb $(FLOW_DIR)/post_route_hold.tcl $(POST_ROUTE_INPUTS)
+	POST_ROUTE_INPUT=$$< POST_ROUTE_OUTPUT=$$@ POST_ROUTE_CORNER=$(2) POST_ROUTE_SDC=$$(POST_ROUTE_SDC_$(3)) \
+	  $$(POST_ROUTE_RUN) -log $(FLOW_LOGS)/$(4).log $(FLOW_DIR)/post_route_hold.tcl
+endef
+$(eval $(call post_route_hold,5_3_post_route_setup,fast,func,5_3_hold_fast_func))
+$(eval $(call post_route_hold,5_3_hold_fast_func,fast,shift,5_3_hold_fast_shift))
+$(eval $(call post_route_hold,5_3_hold_fast_shift,slow,func,5_3_hold_slow_func))
+$(eval $(call post_route_hold,5_3_hold_slow_func,slow,shift,5_3_hold_slow_shift))
+$(eval $(call post_route_hold,5_3_hold_slow_shift,typical,func,5_3_hold_typical_func))
+$(eval $(call post_route_hold,5_3_hold_typical_func,typical,shift,5_3_hold_typical_shift))
+$(eval $(call post_route_hold,5_3_hold_typical_shift,fast,func,5_3_post_route))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl

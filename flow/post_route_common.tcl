@@ -13,11 +13,11 @@ proc say {message} {
 # read, so a session with two corners or with estimated wires picks
 # another register than sign-off and times the ports against it.
 proc load_design {database sdc corner} {
-  set spef $::env(POST_ROUTE_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
+  set spef $::env(POST_ROUTE_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
   if {![file readable $spef]} {
     utl::error FLW 71 "sign-off's parasitics $spef are missing"
   }
-  set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  set libs $::env([dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner])
   foreach lib $libs {
     set gated $::env(POST_ROUTE_LIBERTY_DIR)/[file tail $lib]
     if {[string match *_SEQ_* $lib]} {

@@ -1,7 +1,7 @@
-# Ouse-LSU post-route hold repair at FF
+# Ouse-LSU post-route hold repair
 
 source [file join [file dirname [info script]] post_route_common.tcl]
-load_design $::env(POST_ROUTE_INPUT) $::env(POST_ROUTE_SDC) fast
+load_design $::env(POST_ROUTE_INPUT) $::env(POST_ROUTE_SDC) $::env(POST_ROUTE_CORNER)
 set block [ord::get_db_block]
 report_stage "start"
 set start [record_cells $block]
@@ -118,6 +118,6 @@ foreach path [lrange [failing_paths min $margin] 0 49] {
   say [format "left under the margin: %s at %.1f ps" [get_full_name [lindex $pins 0]] $slack]
 }
 
-count_swaps $block $start "the FF session"
+count_swaps $block $start "the $::env(POST_ROUTE_CORNER) session"
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 write_db $::env(POST_ROUTE_OUTPUT)
