@@ -167,21 +167,22 @@ $(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_R
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
 
-# $(call post_route_hold,INPUT,CORNER,MODE,OUTPUT) runs one hold session.
+# $(call post_route_hold,INPUT,CORNER,MODE,OUTPUT,LOG) runs one hold
+# session.
 POST_ROUTE_SDC_func = $(SDC_FILE)
 POST_ROUTE_SDC_shift = $(SHIFT_SDC_FILE)
 define post_route_hold
 $(FLOW_RESULTS)/$(4).odb: $(FLOW_RESULTS)/$(1).odb $(FLOW_DIR)/post_route_hold.tcl $(POST_ROUTE_INPUTS)
 	POST_ROUTE_INPUT=$$< POST_ROUTE_OUTPUT=$$@ POST_ROUTE_CORNER=$(2) POST_ROUTE_SDC=$$(POST_ROUTE_SDC_$(3)) \
-	  $$(POST_ROUTE_RUN) -log $(FLOW_LOGS)/$(4).log $(FLOW_DIR)/post_route_hold.tcl
+	  $$(POST_ROUTE_RUN) -log $(FLOW_LOGS)/$(5).log $(FLOW_DIR)/post_route_hold.tcl
 endef
-$(eval $(call post_route_hold,5_3_post_route_setup,fast,func,5_3_hold_fast_func))
-$(eval $(call post_route_hold,5_3_hold_fast_func,fast,shift,5_3_hold_fast_shift))
-$(eval $(call post_route_hold,5_3_hold_fast_shift,slow,func,5_3_hold_slow_func))
-$(eval $(call post_route_hold,5_3_hold_slow_func,slow,shift,5_3_hold_slow_shift))
-$(eval $(call post_route_hold,5_3_hold_slow_shift,typical,func,5_3_hold_typical_func))
-$(eval $(call post_route_hold,5_3_hold_typical_func,typical,shift,5_3_hold_typical_shift))
-$(eval $(call post_route_hold,5_3_hold_typical_shift,fast,func,5_3_post_route))
+$(eval $(call post_route_hold,5_3_post_route_setup,fast,func,5_3_hold_fast_func,5_3_hold_fast_func))
+$(eval $(call post_route_hold,5_3_hold_fast_func,fast,shift,5_3_hold_fast_shift,5_3_hold_fast_shift))
+$(eval $(call post_route_hold,5_3_hold_fast_shift,slow,func,5_3_hold_slow_func,5_3_hold_slow_func))
+$(eval $(call post_route_hold,5_3_hold_slow_func,slow,shift,5_3_hold_slow_shift,5_3_hold_slow_shift))
+$(eval $(call post_route_hold,5_3_hold_slow_shift,typical,func,5_3_hold_typical_func,5_3_hold_typical_func))
+$(eval $(call post_route_hold,5_3_hold_typical_func,typical,shift,5_3_hold_typical_shift,5_3_hold_typical_shift))
+$(eval $(call post_route_hold,5_3_hold_typical_shift,fast,func,5_3_post_route,5_3_hold_fast_func_again))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl
