@@ -155,19 +155,12 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        port skew limit.
      - clock tree and hold repair run at the fast corner on the first floorplan,
        buffer count per region against the budget
-     - open: within the budget on the fourth route (02191b8,
-       ``runs/fourth_route.rst``): with the scan chains reordered by leaf
-       clock net once the tree is built (``runs/scan_reorder.rst``) and the
-       root wires repaired after the clock muxes go back by the ports, hold
-       repair added 7,385 buffers after the tree, 129 in shift mode and 225
-       at global route, 7,739 in all, against 10,873 on the tree of
-       c8e5dd5. On the fifth route (f0db21a, ``runs/fifth_route.rst``),
-       with 7,388 after the tree, 122 in shift mode and 286 at global
-       route, 7,796 in all, functional hold at FF passes and shift mode misses by
-       6.3 ps on 28 ring ports (``signoff`` slack); the post-route stage
-       closes those on its own estimate but did not finish its route. The
-       new tree needs 6,395 after the tree, 17 in shift mode and 393 at
-       global route (``runs/fourth_clock_tree.rst``)
+     - closed: within the budget. The sixth route's tree (5a5589a,
+       ``runs/fourth_clock_tree.rst``) needed 6,395 hold buffers after the
+       tree, 17 in shift mode and 393 at global route, 6,805 in all. After
+       the post-route repair by Vt swap, which slows cells on short paths
+       rather than adding buffers, ``signoff`` finds hold met at FF in
+       both modes on the sixth route (``runs/sixth_route.rst``)
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -179,22 +172,18 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        falls below it.
      - ``signoff`` grid and ir on the first routed database with the workload at
        820 MHz, and on the 850 MHz database
-     - open: on the first pass to the GDS, ``signoff`` ir gave VDD 8.10% and
-       VSS 5.16%. Its segment currents showed the cause: the macro grid's M8
-       straps ended at each bank's halo, so each bank drew its current down
-       one M9 strap from the bump row above it. The grid of the fourth route
-       (02191b8) runs the core M8 and M9 mesh, 2 um wide, across the banks,
-       keeps M5 straps at 4 um over them, and cuts the rows at the banks so
-       that no rail crosses one. A scratch estimate on the placed design
-       with sign-off's sheet resistances and feed points dropped from 5.14%
-       to 0.95% on VDD and from 3.49% to 0.75% on VSS
-       (``runs/fourth_route.rst``). On the fifth route (f0db21a,
-       ``runs/fifth_route.rst``) ``signoff`` ir gives VDD 2.91% and VSS
-       1.26% with the workload at 820 MHz; the worst point is the rail
-       under the tag banks whose stacks the grid generator removes
-       (PDN-0195). The 850 MHz database is not built
-       (scan reorder fault, fixed at 487a619); the 850 MHz database does
-       not exist yet
+     - open: on the sixth route (c820d0f, ``runs/sixth_route.rst``)
+       ``signoff`` ir gives VDD 3.54% with the workload at 820 MHz, over
+       the 3% limit, and VSS passes. The worst point is the rail under the
+       tag banks (y 139.05 um) whose stacks to the M5 straps the grid
+       generator removes along x 89 to 154 um (PDN-0195), so that rail is
+       fed only from its ends; the new tree puts more load queue clock
+       gates and buffers on it than the fifth route's, which passed at
+       2.91% (f0db21a, ``runs/fifth_route.rst``). The grid of the fourth
+       route had already cut the bank drop from 8.10% on the first pass by
+       running the core M8 and M9 mesh across the banks. The fix is in the
+       power grid, before placement, and was not run. The drop with the
+       workload at 850 MHz has not been judged
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -285,16 +274,13 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        keeps whitespace and threshold-voltage headroom along the bank row.
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
-     - open: the fourth route (02191b8) timed at 1.1765 ns with its 3%
-       uncertainty and sign-off's SS parasitics misses by 94.2 ps, TNS
-       -17,894 ps, at 632 endpoints with 3,054 instances on their paths
-       (4% of the instances allow about 3,400 changes); at 820 MHz the same
-       database misses by 52.5 ps at 188 endpoints. The first pass to the
-       GDS missed by 747.2 ps at 850 MHz (``runs/timing_850.rst``). The
-       fifth route (f0db21a), converged but without post-route repair,
-       misses by 86.2 ps at 617 endpoints with 3,098 instances on their
-       paths, and by 52.2 ps at 820 MHz (``runs/fifth_route.rst``). No ECO
-       round has run on a routed database of this flow
+     - open: the fifth route (f0db21a) missed by 86.2 ps at 850 MHz at 617
+       endpoints with 3,098 instances on their paths. ECO round 1 now
+       swaps Vt flavours only, which needs no router: on the fifth route
+       after its post-route repair it took 850 MHz setup at SS from -36.7
+       ps (442 endpoints) to +2.2 ps with 524 swaps, 0.619% of the
+       instances (``runs/eco_rounds.rst``). On the sixth route, see
+       ``runs/eco_rounds.rst``; the full 850 MHz sign-off has not run
    * - R23
      - high
      - A line search flags two returned loads in one cycle. The report names the
@@ -392,11 +378,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        shortened the tree from 548 to 446 ps at SS.
      - ``runs/clock_tree_hold_study.rst``, ``runs/third_clock_tree.rst``;
        ``signoff`` electrical on the routed database
-     - open: fixed at the tree of c8e5dd5. With the logic spread over the
-       core, the tree builder's own root-wire repair left four buffers on a
-       detour from the port to the moved mux (145 ps); the root wires are now
-       repaired only after the move (9550b2f, ``runs/fourth_route.rst``),
-       and the tree is 483 ps long at SS. On the fifth route (f0db21a)
-       ``signoff`` electrical lists no pin of the mux or its root buffer
-       among its 43 slew misses at SS, which lie on data nets in the load
-       queue and load pipes; the check passes only when those are repaired
+     - closed: on the sixth route (c820d0f, ``runs/sixth_route.rst``)
+       ``signoff`` electrical passes with no slew, capacitance or fanout
+       miss, and the clocks check's clock slew passes at 40.3 ps against
+       60 ps; the mux and its root buffer stay beside the ports

@@ -32,11 +32,42 @@ Clocks
      - the tester's shift clock. It is used only while ``scan_mode`` is 1.
 
 Each clock enters on the south edge and drives its own tree inside the block. The
-port registers are budgeted with the clock arriving at the same time at the block
-pin and at the registers on the other side of each interface. If your tree
-delivers ``clk`` to the block earlier or later than to its neighbours, take the
-difference out of the interface budgets, and tell the block owner if it exceeds a
-few tens of picoseconds.
+port budgets count from the mean clock arrival at the block's port registers, and
+they assume that every port register lies within 5% of the period of that mean
+(61.0 ps for ``clk``). Balance your tree to the block's clock pins so that the
+block's mean insertion delay below matches the arrival at the registers on the
+other side of each interface. If it differs, take the difference out of the
+interface budgets, and tell the block owner if it exceeds a few tens of
+picoseconds.
+
+The insertion delays, from the clock pin to the mean of the port registers, are
+``signoff``'s on the sixth route's final database (``runs/sixth_route.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock and mode
+     - SS
+     - TT
+     - FF
+   * - ``clk``, functional
+     - 442.3 ps
+     - 335.6 ps
+     - 275.7 ps
+   * - ``ring_clk``, functional
+     - 457.9 ps
+     - 343.0 ps
+     - 278.4 ps
+   * - ``scan_clk``, shift
+     - 478.6 ps
+     - 361.6 ps
+     - 295.5 ps
+
+On that database five load queue registers arrive up to 70.4 ps after the mean
+of ``clk`` at SS, 9.4 ps beyond what the budgets assume, so the paths between
+them and their ports see that much more skew than budgeted (listed as open in
+the README). At TT and FF every port register is within 55.3 ps of the mean.
 
 Resets
 ------

@@ -86,9 +86,21 @@ one pass.
 |                        | to global route on  |          |           |        |          |     |           |
 |                        | the fourth route    |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `post_route`_ Vt swap  | GDS, ``signoff``    | +5.0     | 0         | -0.2   | 0        | 0   | 11,846    |
+| on the fifth route     |                     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eco_rounds`_ round 1  | ECO by Vt swap on   | +2.2     | 0         | -0.2   |          |     |           |
+| trial                  | the fifth route     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `sixth_route`_ first   | GDS, ``signoff``    | +5.3     | 0         | -6.4   | 0        | 0   | 12,081    |
+| sign-off               |                     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eco_rounds`_ round 1  | ECO by Vt swap on   | -3.1     | -3.3      | +1.0   |          |     |           |
+| on the sixth route     | the sixth route     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the full ``signoff`` run on the
-fifth route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
+sixth route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
 ``record`` check compares later runs with it.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -99,7 +111,11 @@ third route stopped before its detailed route. The ``post_route`` row
 gives the stage's own figures on sign-off's parasitics, with the nets that
 it changed estimated from placement. The third route's TNS is the
 flow's report on the same layout; ``signoff`` gives 135.1 ns. The fifth
-route's hold figure is the shift mode's at FF; functional hold passes.
+route's hold figure is the shift mode's at FF; functional hold passes. The
+Vt swap rows give hold as ``signoff`` or the round's own sessions find it
+at the worst corner and mode (the sixth route's first sign-off: shift mode
+at SS). The ECO rows on the Vt swap are at 850 MHz, timed by the round's
+own sessions on sign-off's parasitics.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -127,3 +143,4 @@ route's hold figure is the shift mode's at FF; functional hold passes.
 .. _post_route: post_route.rst
 .. _fifth_route: fifth_route.rst
 .. _fourth_clock_tree: fourth_clock_tree.rst
+.. _sixth_route: sixth_route.rst

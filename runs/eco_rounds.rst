@@ -158,3 +158,19 @@ to slow on those paths. Its checks gave::
 
 The round took 8 minutes with its checks. Not run on this trial: the GDS and
 the full ``signoff run signoff/lsu_850.toml``.
+
+Round 1 on the sixth route, first run
+-------------------------------------
+
+The first run on the sixth route's database (flow c820d0f, before the hold
+sessions at every corner, up to 20 setup rounds, four threads) started from
+-36.4 ps, -5,405.0 ps in all, on 375 endpoints at 850 MHz and ended at
+-3.1 ps on two endpoints after 407 swaps (272 from RVT, 135 from LVT). The
+worst path left is the clock gate enable of ``u_cache/u_miss_unit/g_mshr[2]``
+from the store queue's head pointer, where the last rounds swapped one to
+three cells each; the round now runs up to 40. Hold at FF was met in both
+modes. Its checks gave::
+
+    eco_touch: PASS 407 of 84761 instances touched, 0.480%, the limit is 4%
+    check_vt_share: PASS SLVT share 0.656% of 84751 cells (556), 0.52% of 12081.4 um2 by area, the limit is 35%
+    PASS  equiv        6 of 6 items passed, 51 s
