@@ -159,8 +159,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        ``runs/fourth_clock_tree.rst``) needed 6,395 hold buffers after the
        tree, 17 in shift mode and 393 at global route, 6,805 in all. After
        the post-route repair by Vt swap, which slows cells on short paths
-       rather than adding buffers, ``signoff`` finds hold met at FF in
-       both modes on the sixth route (``runs/sixth_route.rst``)
+       rather than adding buffers, ``signoff`` finds hold met at every
+       corner in both modes on the sixth route, +2.0 ps at the worst
+       (c2a9e7d, ``runs/sixth_route.rst``)
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -279,8 +280,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        swaps Vt flavours only, which needs no router: on the fifth route
        after its post-route repair it took 850 MHz setup at SS from -36.7
        ps (442 endpoints) to +2.2 ps with 524 swaps, 0.619% of the
-       instances (``runs/eco_rounds.rst``). On the sixth route, see
-       ``runs/eco_rounds.rst``; the full 850 MHz sign-off has not run
+       instances (``runs/eco_rounds.rst``). On the sixth route's final
+       database (c2a9e7d) it went from -36.4 ps on 375 endpoints to
+       +2.1 ps with 419 swaps, 0.494% of the instances, with hold met at
+       every corner by its own sessions and its touch, SLVT share and
+       equivalence checks passing (``runs/eco_rounds.rst``)
    * - R23
      - high
      - A line search flags two returned loads in one cycle. The report names the

@@ -64,8 +64,8 @@ The insertion delays, from the clock pin to the mean of the port registers, are
      - 361.6 ps
      - 295.5 ps
 
-On that database five load queue registers arrive up to 70.4 ps after the mean
-of ``clk`` at SS, 9.4 ps beyond what the budgets assume, so the paths between
+On that database five load queue registers arrive up to 70.5 ps after the mean
+of ``clk`` at SS, 9.5 ps beyond what the budgets assume, so the paths between
 them and their ports see that much more skew than budgeted (listed as open in
 the README). At TT and FF every port register is within 55.3 ps of the mean.
 

@@ -96,6 +96,12 @@ one pass.
 | sign-off               |                     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 | `eco_rounds`_ round 1  | ECO by Vt swap on   | -3.1     | -3.3      | +1.0   |          |     |           |
+| first run              | the sixth route     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `sixth_route`_         | GDS, ``signoff``    | +5.3     | 0         | met    | 0        | 0   | 12,081    |
+| sign-off with record   | with ``--record``   |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eco_rounds`_ round 1  | ECO by Vt swap on   | +2.1     | 0         | +2.0   |          |     |           |
 | on the sixth route     | the sixth route     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 

@@ -174,3 +174,36 @@ modes. Its checks gave::
     eco_touch: PASS 407 of 84761 instances touched, 0.480%, the limit is 4%
     check_vt_share: PASS SLVT share 0.656% of 84751 cells (556), 0.52% of 12081.4 um2 by area, the limit is 35%
     PASS  equiv        6 of 6 items passed, 51 s
+
+Round 1 on the sixth route
+--------------------------
+
+The round as committed (flow c2a9e7d, up to 40 setup rounds, hold at every
+corner in both modes, four threads), on the sixth route's final database
+with the parasitics of its ``--record`` sign-off run, took 19 minutes with
+its checks:
+
++-----------------------------------+----------+-----------+-----------+--------+
+| point in the round                | WNS ps   | TNS ps    | endpoints | swaps  |
++===================================+==========+===========+===========+========+
+| start, 850 MHz at SS              | -36.4    | -5,388.6  | 375       |        |
++-----------------------------------+----------+-----------+-----------+--------+
+| after 29 swap rounds              | +2.1     | 0         | 0         | 419    |
++-----------------------------------+----------+-----------+-----------+--------+
+
+Of the 419 swaps to SLVT, 282 were RVT and 137 LVT cells. The seven hold
+sessions (FF, SS and TT in both modes, then FF in functional mode) found no
+hold miss and swapped nothing. Its checks gave::
+
+    eco_touch: PASS 419 of 84761 instances touched, 0.494%, the limit is 4%
+    check_vt_share: PASS SLVT share 0.680% of 84751 cells (576), 0.55% of 12081.4 um2 by area, the limit is 35%
+    PASS  equiv        6 of 6 items passed, 68 s
+    eco-round-checks: PASS
+
+``make -f eco/eco.mk eco-timing`` on the round's database, one corner a
+session with the frozen database's parasitics, gave::
+
+    timing: lsu_func_850 slow setup WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
+    timing: lsu_func_850 slow hold WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
+    timing: lsu_func_850 fast setup WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
+    timing: lsu_func_850 fast hold WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths

@@ -6,10 +6,10 @@ lsu,core_area_um2,44808.7
 lsu,die_area_um2,46671.9
 lsu,excepted_endpoints,119
 lsu,exceptions,13
-lsu,hold_slack_ns,-0.006435
+lsu,hold_slack_ns,0.001978
 lsu,max_delays_ns,1.2195
 lsu,period_ns,1.2195
-lsu,power_mw,66.7161
+lsu,power_mw,66.7172
 lsu,setup_slack_ns,0.005349
 lsu,synth_cells,74605
 lsu,timed_endpoints,48352

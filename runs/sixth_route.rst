@@ -156,3 +156,35 @@ the flow of c2a9e7d:
 +---------------+-----------------+-----------------------------------------+
 
 Each session ended with no hold miss.
+
+Sign-off with record
+--------------------
+
+The finish and GDS were made again from the post-route database of c2a9e7d,
+and the full ``signoff`` run with ``--record`` (``-j 8``, 36 minutes) ended
+``SIGNOFF OPEN lsu (not signed off): 26 passed; open: ir, clocks``. Every
+check passes but those two, which stand in ``signoff/pending``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  ir           1 of 2 items passed
+            fail drop/VDD: 3.5364 % (at most 3), 24.8 mV at u_load_queue/g_entry[6].u_clock_gate/u_icg (115.209, 139.05)
+    OPEN  clocks       12 of 13 items passed
+            fail port_skew/func/SS/clk: 0.070484 ns (at most 0.060975), u_load_queue/g_entry[21].page[7]$_DFF_P_/CLK
+                 at 0.5128, mean 0.4423; 5 of 6128 port registers over
+    figures: ... cell_area_um2=12081 wire_length_um=1.035e+06 power_mw=66.717 period_ns=1.2195
+             setup_slack_ns=0.005349 hold_slack_ns=0.001978 ...
+
+Setup is met at every corner in both modes (+5.3 ps at SS), and hold at
+every corner in both modes (+2.0 ps at the worst). On the same database the
+own checks pass (floorplan, SLVT share 0.185% of 84,751 cells, signal
+layers, scan chains), and the scan shift simulation shifts all 16 chains.
+
+The layout picture ``sixth_route_final.png`` is this database (cells
+coloured by unit, SRAMs in dark red).
+
+Left open: the drop on VDD needs the rail under the tag banks fed from the
+M5 straps (the power grid, before placement), and the port skew needs the
+tree stage's useful skew held within the port limit on routed wires, or a
+clock step in the post-route stage that moves those five registers earlier
+before it repairs setup. Neither was run.

@@ -26,17 +26,17 @@ sixth route's final database; the others come from the flow's own reports.
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -30.7 ps, TNS -31.4 ps, ideal clocks (b0de0eb) | `runs/fourth_route.rst` |
 | Core clock at global route | within 5% of 1.2195 ns before detailed routing | WNS -17.5 ps, TNS -26.4 ps (5a5589a) | `runs/fourth_clock_tree.rst` |
-| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | met: `signoff` setup +5.3 ps at SS after the post-route repair by Vt swap (c820d0f); -54.5 ps before it, by the stage's own timing on sign-off's parasitics | `runs/sixth_route.rst` |
-| Core clock after ECO | 850 MHz (1.1765 ns) | round 1 by Vt swap on the sixth route: see `runs/eco_rounds.rst` | `runs/eco_rounds.rst` |
+| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | met: `signoff` setup +5.3 ps at SS after the post-route repair by Vt swap (c2a9e7d); -54.5 ps before it, by the stage's own timing on sign-off's parasitics | `runs/sixth_route.rst` |
+| Core clock after ECO | 850 MHz (1.1765 ns) | met by the round's own timing on sign-off's parasitics: +2.1 ps at SS after 419 Vt swaps, 0.494% of the instances touched (c2a9e7d); for the 850 MHz sign-off see Status | `runs/eco_rounds.rst` |
 | Detailed-route violations | none | 0 after eight passes in 2 h 57 min; `signoff` routing, drc and lvs pass | `runs/sixth_route.rst` |
-| Hold at SS, TT and FF | no violation | see Status | `runs/sixth_route.rst` |
+| Hold at SS, TT and FF | no violation | met in both modes at every corner, +2.0 ps at the worst (`signoff` slack, c2a9e7d) | `runs/sixth_route.rst` |
 | Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | `runs/fourth_clock_tree.rst` |
 | Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS and 53.7 ps at FF at the tree; `signoff` clock skew 92.6 ps routed | `runs/fourth_clock_tree.rst`, `runs/sixth_route.rst` |
-| Port register skew | within 5% of the period (61.0 ps) of the mean at each corner | 70.4 ps at SS on 5 of 6,128 registers; 55.3 ps at TT, 46.6 ps at FF | `runs/sixth_route.rst` |
+| Port register skew | within 5% of the period (61.0 ps) of the mean at each corner | not met: 70.5 ps at SS on 5 of 6,128 registers; 55.3 ps at TT, 46.6 ps at FF (`signoff` clocks, c2a9e7d) | `runs/sixth_route.rst` |
 | Clock slew | at most 60 ps at TT | 40.3 ps | `runs/sixth_route.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
-| SLVT share of cells | at most 35% | see Status | `runs/sixth_route.rst` |
+| SLVT share of cells | at most 35% | 0.185% (157 of 84,751 cells) at 820 MHz; 0.680% (576) after the 850 MHz ECO round | `runs/sixth_route.rst`, `runs/eco_rounds.rst` |
 | Starting utilization | 56% | 55.97% (check_floorplan; same floorplan since the fifth placement) | `runs/fifth_placement.rst` |
 | Outline | 1.3 : 1, die area at most 46,680 um2 | die 245.700 x 189.810 um (46,636 um2), core 241.380 x 185.490 um, 1.301 | `runs/fifth_placement.rst` |
 | Overflow at global route | none | none on any layer after repair (5a5589a) | `runs/fourth_clock_tree.rst` |
@@ -49,10 +49,12 @@ estimates.
 
 ## Status
 
-Nothing is signed off. The sixth route took c8e5dd5 through the placement
-of the fifth route, the new clock tree stage and a detailed route that
-converged with no violation, then through the post-route repair by Vt swap,
-to the GDS and a full `signoff` run with `--record`
+Nothing is signed off. The 820 MHz database of the sixth route ends
+`SIGNOFF OPEN`: 26 checks pass, and the two that fail, IR drop and clocks,
+are listed in `signoff/pending`. The sixth route took c8e5dd5 through the
+placement of the fifth route, the new clock tree stage and a detailed route
+that converged with no violation, then through the post-route repair by Vt
+swap, to the GDS and a full `signoff` run with `--record`
 (`runs/sixth_route.rst`). The design is one flat level, so the sign-off's
 own timing is the flat timing.
 
@@ -61,23 +63,31 @@ own timing is the flat timing.
   the commit.
 - The post-route repair changes cells by Vt flavour only, which keeps every
   routed wire valid, so it needs no router (`runs/post_route.rst`). Each of
-  its sessions times one corner and one mode the way sign-off does, and
-  its figures matched sign-off's on the fifth and sixth routes.
-- On the sixth route `signoff` passes setup at every corner (+5.3 ps at
-  SS), electrical, clock slew, routing, drc, lvs, equiv, rtl, power, size,
+  its sessions times one corner and one mode the way sign-off does, and its
+  figures matched sign-off's on the fifth and sixth routes.
+- On the sixth route `signoff` passes slack (setup and hold at every corner
+  in both modes), electrical, routing, drc, lvs, equiv, rtl, power, size,
   placement, structure, grid, design, crossings, bench, coverage, gatesim,
   mutants, corners, parasitics, macros, sdc, constrained, exceptions and
-  goals.
+  goals. The own checks pass on it, and the scan shift simulation shifts all
+  16 chains.
+- The 850 MHz ECO round swaps Vt flavours only (`runs/eco_rounds.rst`). On
+  the sixth route it met 850 MHz setup by its own timing with 419 swaps,
+  0.494% of the instances, and its touch, SLVT share and equivalence checks
+  pass.
 
-Open (listed in `signoff/pending`):
+Open:
 
 - Static IR drop on VDD is 3.54% against 3%, on the rail under the tag
   banks whose stacks to M5 the grid generator removes (PDN-0195). The fix is
-  in the power grid, before placement.
-- Port skew at SS is 70.4 ps against 61.0 ps on five load queue registers
+  in the power grid, before placement, and was not run.
+- Port skew at SS is 70.5 ps against 61.0 ps on five load queue registers
   whose clocks the tree stage delays for setup.
-- The locked limits fix the core clock's setup uncertainty at 36.6 ps in
-  every configuration, against 35.3 ps at 850 MHz.
+- The 850 MHz sign-off: see `runs/eco_rounds.rst`. The locked limits fix
+  the core clock's setup uncertainty at 36.6 ps in every configuration,
+  against 35.3 ps at 850 MHz (listed in `signoff/pending`).
+- The hand-off views of the sixth route and its 850 MHz revision were not
+  built; `runs/views.rst` holds those of the third route.
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
 
