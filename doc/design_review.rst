@@ -183,8 +183,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        2.91% (f0db21a, ``runs/fifth_route.rst``). The grid of the fourth
        route had already cut the bank drop from 8.10% on the first pass by
        running the core M8 and M9 mesh across the banks. The fix is in the
-       power grid, before placement, and was not run. The drop with the
-       workload at 850 MHz has not been judged
+       power grid, before placement, and was not run. With the workload at
+       850 MHz on the ECO round's database the drop is 3.67% on VDD at the
+       same point (``runs/eco_rounds.rst``)
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.

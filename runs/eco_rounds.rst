@@ -207,3 +207,40 @@ session with the frozen database's parasitics, gave::
     timing: lsu_func_850 slow hold WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
     timing: lsu_func_850 fast setup WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
     timing: lsu_func_850 fast hold WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
+
+850 MHz sign-off of round 1
+---------------------------
+
+``make -f eco/eco.mk eco-gds`` streamed the round's GDS, and ``signoff run
+signoff/lsu_850.toml`` (``-j 6``, not recorded) judged the round's
+database. It passed slack (36 of 36 items: setup at 850 MHz and hold at
+every corner in both modes), frozen (11 of 11, with no exception), equiv,
+lvs, electrical, routing, corners, parasitics, placement, size, structure,
+grid, design, crossings, bench, coverage, macros, rtl, gatesim,
+exceptions and constrained. It failed::
+
+    FAIL  power        3 of 4 items passed
+            fail period/clk: the workload test=workload runs clk at 1.22 ns, and the mode func signs it off at 1.1765 ns;
+                 pass the bench that period in power.workload
+    FAIL  clocks       12 of 13 items passed
+            fail port_skew/func/SS/clk: 0.070484 ns (at most 0.058825), u_load_queue/g_entry[21].page[7]$_DFF_P_/CLK
+                 at 0.5128, mean 0.4423; 5 of 6128 port registers over
+    OPEN  sdc          23 of 24 items passed
+
+The sdc item is the pending setup uncertainty of the locked limits. The port
+skew is the 820 MHz database's, against 5% of the shorter period. The
+configuration now passes the bench the 850 MHz period for the power run
+(``power.workload``); with it, a run of power and ir alone passed power.
+
+That run (``signoff run signoff/lsu_850.toml --only power,ir``, ``-j 4``)
+gave::
+
+    PASS  power        4 of 4 items passed, 464 s
+    FAIL  ir           1 of 2 items passed, 786 s
+            fail drop/VDD: 3.6677 % (at most 3), 25.7 mV at u_load_queue/g_entry[6].u_clock_gate/u_icg (115.209, 139.05)
+    figures: power_mw=67.977
+
+The drop at 850 MHz is 3.67% on VDD, at the same rail as at 820 MHz (review
+R13). The drop, the port skew and the setup uncertainty stand in
+``signoff/pending`` under ``lsu_850``. The full run's drc and mutants had not
+ended when this record was written.

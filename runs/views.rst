@@ -210,3 +210,23 @@ Not run
 The 850 MHz revision has not been through the target yet. The GDS is a copy
 and is not read back. Shift mode has no views. The models were timed only at
 a zero input slew and a 10 fF load.
+
+Views of the sixth route
+------------------------
+
+``make views`` on the sixth route's final database (flow c2a9e7d, 820 MHz
+revision) ran for 22 minutes and stopped at the model check at SS::
+
+    check_netlist: PASS
+    check_constraints: PASS at SS, constraints SS: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: dtlb_req0_vpn[7] longest 666.14 ps on the model, 651.85 ps flat
+    check_model: dtlb_req0_vpn[14] longest 621.65 ps on the model, 610.11 ps flat
+    check_model: dtlb_req0_valid longest 620.42 ps on the model, 596.81 ps flat
+    check_model: FAIL at SS, 6 faults
+
+It had written the GDS, LEF, netlist, SPEF at SS, TT and FF, the
+standalone constraints at each corner and the Liberty model at SS. Six DTLB
+request outputs read 11.5 to 23.6 ps longer on the model than flat, beyond
+the check's 10 ps allowance for the model's load points. The cause was not
+analysed, and the TT and FF models, their checks and the 850 MHz revision's
+views were not built in the session.

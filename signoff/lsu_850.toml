@@ -110,6 +110,9 @@ reason = "the request kind is two bits wide for the L2's encoding, and the LSU s
 # its rail under its pad at three points, as written by flow/finish.tcl
 # (6_bumps.toml).
 [power]
+# The power run takes the workload at the 850 MHz period, which the bench
+# reads from its period_ns plusarg.
+workload = "test=workload +period_ns=1.1765"
 sources.VDD = [
   ["M9", 28.160, 39.571], ["M9", 28.160, 44.905], ["M9", 28.160, 50.238], ["M9", 18.160, 39.571], ["M9", 18.160, 44.905], ["M9", 18.160, 50.238],
   ["M9", 28.160, 89.571], ["M9", 28.160, 94.905], ["M9", 28.160, 100.238], ["M9", 18.160, 89.571], ["M9", 18.160, 94.905], ["M9", 18.160, 100.238],

@@ -27,7 +27,7 @@ sixth route's final database; the others come from the flow's own reports.
 | Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -30.7 ps, TNS -31.4 ps, ideal clocks (b0de0eb) | `runs/fourth_route.rst` |
 | Core clock at global route | within 5% of 1.2195 ns before detailed routing | WNS -17.5 ps, TNS -26.4 ps (5a5589a) | `runs/fourth_clock_tree.rst` |
 | Core clock at sign-off, routed | 820 MHz (1.2195 ns) | met: `signoff` setup +5.3 ps at SS after the post-route repair by Vt swap (c2a9e7d); -54.5 ps before it, by the stage's own timing on sign-off's parasitics | `runs/sixth_route.rst` |
-| Core clock after ECO | 850 MHz (1.1765 ns) | met by the round's own timing on sign-off's parasitics: +2.1 ps at SS after 419 Vt swaps, 0.494% of the instances touched (c2a9e7d); for the 850 MHz sign-off see Status | `runs/eco_rounds.rst` |
+| Core clock after ECO | 850 MHz (1.1765 ns) | met: `signoff` slack passes on the 850 MHz configuration after round 1, +2.1 ps at SS by the round's own timing, 419 Vt swaps, 0.494% of the instances touched (c2a9e7d) | `runs/eco_rounds.rst` |
 | Detailed-route violations | none | 0 after eight passes in 2 h 57 min; `signoff` routing, drc and lvs pass | `runs/sixth_route.rst` |
 | Hold at SS, TT and FF | no violation | met in both modes at every corner, +2.0 ps at the worst (`signoff` slack, c2a9e7d) | `runs/sixth_route.rst` |
 | Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | `runs/fourth_clock_tree.rst` |
@@ -40,7 +40,7 @@ sixth route's final database; the others come from the flow's own reports.
 | Starting utilization | 56% | 55.97% (check_floorplan; same floorplan since the fifth placement) | `runs/fifth_placement.rst` |
 | Outline | 1.3 : 1, die area at most 46,680 um2 | die 245.700 x 189.810 um (46,636 um2), core 241.380 x 185.490 um, 1.301 | `runs/fifth_placement.rst` |
 | Overflow at global route | none | none on any layer after repair (5a5589a) | `runs/fourth_clock_tree.rst` |
-| Static IR drop per rail | at most 3% | not met: VDD 3.54%, VSS passes (`signoff` ir) | `runs/sixth_route.rst` |
+| Static IR drop per rail | at most 3% | not met: VDD 3.54% at 820 MHz and 3.67% at 850 MHz, VSS passes (`signoff` ir) | `runs/sixth_route.rst`, `runs/eco_rounds.rst` |
 | Power on the workload at TT | | 66.72 mW (`signoff` power) | `runs/sixth_route.rst` |
 | Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells with buffers at `SQ_DEPTH` 12 (c8e5dd5) | `runs/sixth_placement.rst` |
 
@@ -83,9 +83,12 @@ Open:
   in the power grid, before placement, and was not run.
 - Port skew at SS is 70.5 ps against 61.0 ps on five load queue registers
   whose clocks the tree stage delays for setup.
-- The 850 MHz sign-off: see `runs/eco_rounds.rst`. The locked limits fix
-  the core clock's setup uncertainty at 36.6 ps in every configuration,
-  against 35.3 ps at 850 MHz (listed in `signoff/pending`).
+- The 850 MHz database passes `signoff` slack (setup at 850 MHz, hold at
+  every corner), frozen, equiv, lvs and electrical, and fails on the same
+  drop (VDD 3.67% with the workload at 850 MHz) and port skew (70.5 ps
+  against 58.8 ps), and on the locked limits' setup uncertainty, which they
+  fix at 36.6 ps in every configuration against 35.3 ps at 850 MHz (all in
+  `signoff/pending`; `runs/eco_rounds.rst`).
 - The hand-off views of the sixth route and its 850 MHz revision were not
   built; `runs/views.rst` holds those of the third route.
 - Review finding R28 (atomic operations between cores) is open with no fix.
