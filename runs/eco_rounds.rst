@@ -242,5 +242,12 @@ gave::
 
 The drop at 850 MHz is 3.67% on VDD, at the same rail as at 820 MHz (review
 R13). The drop, the port skew and the setup uncertainty stand in
-``signoff/pending`` under ``lsu_850``. The full run's drc and mutants had not
-ended when this record was written.
+``signoff/pending`` under ``lsu_850``.
+
+The full run ended after 45 minutes with drc, mutants and goals passing
+(``period_ns=1.1765``, ``touched_pct=0.49439``, ``setup_slack_ns=0.002135``,
+``hold_slack_ns=0.001978``) and the verdict ``SIGNOFF FAIL lsu_850 (not
+signed off): 25 passed; failed: power, ir, clocks, record; open: sdc``. Its
+ir check did not run, since its power run had failed on the period, and its
+record check needs ``runs/signoff.csv`` to hold rows for ``lsu_850``, which a
+run with ``--record`` writes; neither full run was repeated in the session.
