@@ -14,3 +14,19 @@ lsu,setup_slack_ns,0.005349
 lsu,synth_cells,74605
 lsu,timed_endpoints,48352
 lsu,wire_length_um,1.03498e+06
+lsu_850,bench_load_to_use_cycles,6
+lsu_850,bench_loads_per_cycle,2
+lsu_850,cell_area_um2,12081.4
+lsu_850,core_area_um2,44808.7
+lsu_850,die_area_um2,46671.9
+lsu_850,excepted_endpoints,119
+lsu_850,exceptions,13
+lsu_850,hold_slack_ns,0.001978
+lsu_850,max_delays_ns,1.1765
+lsu_850,period_ns,1.1765
+lsu_850,power_mw,67.9766
+lsu_850,setup_slack_ns,0.002135
+lsu_850,synth_cells,74605
+lsu_850,timed_endpoints,48352
+lsu_850,touched_pct,0.494389
+lsu_850,wire_length_um,1.03498e+06
