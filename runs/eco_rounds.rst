@@ -251,3 +251,15 @@ signed off): 25 passed; failed: power, ir, clocks, record; open: sdc``. Its
 ir check did not run, since its power run had failed on the period, and its
 record check needs ``runs/signoff.csv`` to hold rows for ``lsu_850``, which a
 run with ``--record`` writes; neither full run was repeated in the session.
+
+A full run with ``--record`` (``signoff run signoff/lsu_850.toml -j 8
+--record``, 43 minutes, commit f660ac9) then judged the same round with the
+bench at the 850 MHz period. Every item that was not pending passed, and
+``runs/signoff.csv`` holds its rows::
+
+    OPEN  ir           1 of 2 items passed, 1438 s
+            fail drop/VDD: 3.6677 % (at most 3), 25.7 mV at u_load_queue/g_entry[6].u_clock_gate/u_icg (115.209, 139.05)
+    OPEN  clocks       12 of 13 items passed, 2519 s
+    OPEN  sdc          23 of 24 items passed, 2522 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN lsu_850 (not signed off): 26 passed; open: ir, clocks, sdc; not applicable: antenna, rebuilt, levels, faults, record
