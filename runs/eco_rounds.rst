@@ -253,7 +253,7 @@ record check needs ``runs/signoff.csv`` to hold rows for ``lsu_850``, which a
 run with ``--record`` writes; neither full run was repeated in the session.
 
 A full run with ``--record`` (``signoff run signoff/lsu_850.toml -j 8
---record``, 43 minutes, commit f660ac9) then judged the same round with the
+--record``, 43 minutes, on commit 38bdc63) then judged the same round with the
 bench at the 850 MHz period. Every item that was not pending passed, and
 ``runs/signoff.csv`` holds its rows::
 
