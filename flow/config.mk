@@ -112,7 +112,7 @@ export GRT_CONGESTION_ITERATIONS ?= 30
 export GRT_REPAIR ?= 1
 
 # The finish fills the post-route stage's database. FINISH_INPUT =
-# 5_2_route finishes the detailed route as routed, without that repair.
+# 5_2_power_route finishes the routed database without that repair.
 export FINISH_INPUT ?= 5_3_post_route
 
 # post-route repair by Vt swap on sign-off's parasitics
@@ -132,3 +132,9 @@ export POST_ROUTE_SWAP_GAIN ?= 15
 # reach into the ring clock's delay chain, which sets the ring tree's
 # arrival against the core tree's in shift mode.
 export POST_ROUTE_CLOCK_LEVELS ?= 6
+# Port registers that arrive more than this many ps after the mean clock
+# arrival at SS, as the session's timer gives arrivals (with the late
+# derate: sign-off's figures are about 1.08 times smaller), get SLVT
+# clock cells above them. Sign-off's limit is 5% of the period (61.0 ps
+# at 820 MHz, 58.8 ps at 850 MHz).
+export POST_ROUTE_PORT_SKEW ?= 45

@@ -47,7 +47,7 @@ cts: place
 	$(FLOW_STAGE) $(FLOW_RESULTS)/4_cts.odb
 
 route: cts
-	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_power_route.odb
 
 post-route: route
 	$(FLOW_LATE_STAGE) $(FLOW_RESULTS)/5_3_post_route.odb
@@ -138,12 +138,22 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route.
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
 	LD_PRELOAD=libjemalloc.so.2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
+# Add the rail stacks that the grid generator dropped under the tag banks
+# (flow/power_patch.py), and route again the nets that they displaced.
+$(FLOW_RESULTS)/5_2_power_patch.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/power_patch.py
+	POWER_PATCH_INPUT=$< POWER_PATCH_OUTPUT=$@ POWER_PATCH_NETS=$(FLOW_RESULTS)/5_2_power_patch_nets.txt \
+	  openroad -python -exit -no_init $(FLOW_DIR)/power_patch.py > $(FLOW_LOGS)/5_2_power_patch.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/5_2_power_patch.log; rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/5_2_power_route.odb: $(FLOW_RESULTS)/5_2_power_patch.odb $(FLOW_DIR)/power_route.tcl
+	LD_PRELOAD=libjemalloc.so.2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_power_route.log $(FLOW_DIR)/power_route.tcl
+
 # Sign-off's parasitics of the routed database, one file a corner, for
 # the post-route repair. The run judges nothing else.
 POST_ROUTE_SIGNOFF := $(FLOW_WORK)/post_route_signoff
-$(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route.odb
+$(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_power_route.odb
 	cd $(FLOW_PROJECT) && signoff run signoff/lsu.toml --only parasitics --out $(POST_ROUTE_SIGNOFF) \
-	  -D stage=5_2_route -j $(FLOW_THREADS)
+	  -D stage=5_2_power_route -j $(FLOW_THREADS)
 	test -f $(POST_ROUTE_SIGNOFF)/parasitics/FF.spef
 
 # The clock gates' Liberty for the post-route sessions
@@ -163,7 +173,7 @@ POST_ROUTE_RUN = POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics POST_ROUTE
 POST_ROUTE_INPUTS = $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef $(POST_ROUTE_LIBERTY)/done \
 	$(FLOW_DIR)/post_route_common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-$(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/5_2_route.odb $(POST_ROUTE_INPUTS) $(FLOW_DIR)/post_route.tcl
+$(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/5_2_power_route.odb $(POST_ROUTE_INPUTS) $(FLOW_DIR)/post_route.tcl
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
 

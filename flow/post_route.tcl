@@ -10,6 +10,10 @@ set start [record_cells $block]
 # A wider cell or a new buffer would need the detailed router again, and
 # on a database read back from disk each of its passes works over the
 # whole die (runs/post_route.rst).
+repair_port_skew_by_swap $block {clk ring_clk scan_clk scan_enable scan_mode rst_n ring_rst_n} clk \
+  $::env(POST_ROUTE_PORT_SKEW) 6
+report_stage "after the port skew repair"
+
 repair_slew_by_swap $::env(POST_ROUTE_MAX_SLEW)
 report_stage "after the slew repair"
 

@@ -251,3 +251,143 @@ proc write_setup_critical {reserve file} {
   close $stream
   say "[dict size $critical] cells have less than $reserve ps of setup slack at SS"
 }
+
+# Registers on port paths, found by connectivity: forward from every
+# data input and back from every output through the logic, to the first
+# register. The ports in skip (clocks, scan controls held by case
+# analysis, raw resets) are left out.
+proc is_register {master} {
+  set name [$master getName]
+  expr {[string match *DFF* $name] || [string match SDF* $name] || [string match DLL* $name]}
+}
+
+proc port_registers {block skip} {
+  set registers [dict create]
+  foreach {direction from to} {INPUT isInputSignal isOutputSignal OUTPUT isOutputSignal isInputSignal} {
+    set seen [dict create]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getName] ni $skip && [$bterm getSigType] eq "SIGNAL" && [$bterm getIoType] eq $direction} {
+        lappend queue [$bterm getNet]
+      }
+    }
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+      foreach iterm [[lindex $queue $i] getITerms] {
+        if {![$iterm $from]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_register $master]} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach next [$inst getITerms] {
+          if {[$next $to] && [$next getNet] ne "NULL"} {
+            lappend queue [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# The late clock arrival at each register of clock clk, by database
+# name.
+proc register_arrivals {block clock} {
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]]} continue
+    set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/CLK"]
+    if {$pin eq ""} continue
+    if {$clock ni [lmap c [get_property $pin clocks] {get_name $c}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      dict set arrivals [$inst getName] $arrival
+    }
+  }
+  return $arrivals
+}
+
+# The clock cells above a register, from the register up to the clock
+# port: buffers, inverters and clock gates, by database name.
+proc clock_path_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    lappend cells $cell
+    set iterm "NULL"
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+  }
+  return $cells
+}
+
+# Sign-off holds the registers on port paths within 5% of the period of
+# the mean clock arrival (the limits, clocks). The tree stage delays the
+# clock of registers that miss setup, and the routed tree's long wires
+# can put a few of them further out. This brings each port register
+# that arrives more than target ps after the mean at SS earlier, by
+# swapping the clock cells above it to SLVT: only cells all of whose
+# registers arrive after the mean, so that no early register moves
+# further from it. The arrivals carry the constraints' late derate.
+proc repair_port_skew_by_swap {block skip clock target rounds} {
+  set ports [port_registers $block $skip]
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set arrivals [register_arrivals $block $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    # the earliest register below each clock cell
+    set earliest [dict create]
+    set late {}
+    dict for {name arrival} $arrivals {
+      set inst [$block findInst $name]
+      set cells [clock_path_cells $inst]
+      foreach cell $cells {
+        set cell_name [$cell getName]
+        if {![dict exists $earliest $cell_name] || [dict get $earliest $cell_name] > $arrival} {
+          dict set earliest $cell_name $arrival
+        }
+      }
+      if {[dict exists $ports $name] && $arrival - $mean > $target} {
+        lappend late [list $name $arrival $cells]
+      }
+    }
+    set worst [tcl::mathfunc::max {*}[lmap name [dict keys $ports] {
+      expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] - $mean : -1e9}
+    }]]
+    say [format "port skew round %d: mean %.1f ps over %d registers, %d port registers more than %.1f ps after it, the latest %+.1f ps" \
+      $round $mean [dict size $arrivals] [llength $late] $target $worst]
+    if {![llength $late] || $round > $rounds} break
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry name arrival cells
+      foreach cell $cells {
+        if {[dict get $earliest [$cell getName]] <= $mean} break
+        if {[flavour_of [[$cell getMaster] getName]] in {L R}} {
+          incr swapped [swap_flavour $cell SL]
+        }
+      }
+    }
+    say "port skew round $round: $swapped clock cells swapped to SLVT"
+    if {$swapped == 0} break
+  }
+  dict for {name inst} $ports {
+    if {[dict exists $arrivals $name] && [dict get $arrivals $name] - $mean > $target} {
+      say [format "port skew: %s still %+.1f ps after the mean" $name [expr {[dict get $arrivals $name] - $mean}]]
+    }
+  }
+}
