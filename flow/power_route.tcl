@@ -24,13 +24,26 @@ foreach net [$block getNets] {
 puts "power_route: [llength $nets] nets listed by the stacks' stage, $open signal nets without wires"
 
 # Give the nets without wires their guides, and route them. Read back
-# from disk, the detailed router keeps every other net's wires, but it
-# also takes up the clock nets whose non-default spacing it finds broken
-# (runs/rail_stacks.rst).
+# from disk, the detailed router keeps every other net's wires.
 pin_access
 if {[catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose} message]} {
   utl::error FLW 81 "global route failed: $message"
 }
+
+# Take the tree's non-default rules off its nets. Read back, the router
+# holds the routed clock wires to the rules' double spacing against the
+# rails and their neighbours and found 928 violations that the route
+# itself had not left, which it then could not clear (runs/rail_stacks.rst);
+# sign-off holds those nets to the LEF's spacing. The clock nets beside
+# the stacks are then routed again at the LEF's spacing.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "power_route: non-default rules taken off $ruled nets"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
