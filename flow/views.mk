@@ -90,7 +90,7 @@ $(VIEWS_OUTPUT)/lsu_func_%.sdc $(VIEWS_CHECK)/project_%.tsv $(VIEWS_CHECK)/clock
 # timing model, one corner a session
 $(VIEWS_OUTPUT)/lsu_%.lib $(VIEWS_CHECK)/flat_%.tsv $(VIEWS_CHECK)/nominal_%.tsv: \
 	$(VIEWS_OUTPUT)/lsu_func_%.sdc $(VIEWS_CHECK)/clocks_%.tsv \
-	$(VIEWS_SCRIPTS)/model.tcl $(VIEWS_SCRIPTS)/port_timing.tcl
+	$(VIEWS_SCRIPTS)/model.tcl $(VIEWS_SCRIPTS)/output_tables.tcl $(VIEWS_SCRIPTS)/port_timing.tcl
 	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/model_$*.log $(VIEWS_SCRIPTS)/model.tcl
 
 # read-back checks

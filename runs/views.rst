@@ -196,9 +196,7 @@ Each output has one clock-to-output arc, from its longest path, which serves
 both analyses. Its shortest clock-to-output therefore equals its longest,
 and reads up to 444 ps too long where an output has a short path as well
 (``l2_wb_data[24]`` at SS). The models cannot judge hold across the block's
-edge: take hold at a top from flat timing. The longest figures read 0.4 to
-7.1 ps long at SS, because 10 fF falls between the tables' load points of
-5.76 and 11.52 fF.
+edge: take hold at a top from flat timing.
 
 Input setup and hold are single numbers at a zero input slew, since the models
 are written without driving cells, and the clock-to-output tables follow the
@@ -215,7 +213,7 @@ Views of the sixth route
 ------------------------
 
 ``make views`` on the sixth route's final database (flow c2a9e7d, 820 MHz
-revision) ran for 22 minutes and stopped at the model check at SS::
+revision) first ran for 22 minutes and stopped at the model check at SS::
 
     check_netlist: PASS
     check_constraints: PASS at SS, constraints SS: 3896 port slacks compared, largest difference 0.0010 ps
@@ -224,9 +222,52 @@ revision) ran for 22 minutes and stopped at the model check at SS::
     check_model: dtlb_req0_valid longest 620.42 ps on the model, 596.81 ps flat
     check_model: FAIL at SS, 6 faults
 
-It had written the GDS, LEF, netlist, SPEF at SS, TT and FF, the
-standalone constraints at each corner and the Liberty model at SS. Six DTLB
-request outputs read 11.5 to 23.6 ps longer on the model than flat, beyond
-the check's 10 ps allowance for the model's load points. The cause was not
-analysed, and the TT and FF models, their checks and the 850 MHz revision's
-views were not built in the session.
+The flat figure was the wrong one. The model session timed the ports right
+after ``write_timing_model``, which leaves each output net's parasitics
+reduced without its load, so an output behind a long wire read its 10 fF
+load mostly unseen. Timed again with the parasitics read afresh,
+``dtlb_req0_valid`` reads 629.09 ps flat, and the model 620.42 ps. The same
+stale figure had made the third route's outputs read 0.4 to 7.1 ps long
+above; the load points were not the cause.
+
+The model itself reads short. ``write_timing_model`` times each output by
+its output buffer alone, looked up at the port's load plus a pin
+capacitance that holds the wire inside the block, and leaves out the wire's
+resistance. ``dtlb_req0_valid`` has one clock-to-output arc, from
+``g_load_pipe[0].u_load_pipe/dtlb_req_valid`` through an inverter to the
+output buffer ``output1402`` at (81.4, 173.9) um, which drives 2.58 kOhm
+and 7.10 fF of wire to the pin at (148.7, 190.0) um. With no load the model
+and flat timing agree at 594.82 ps; at 10 fF the model is 8.7 ps short, at
+20 fF 16.1 ps.
+
+The model session now writes the stock model to
+``check/stock_model_CORNER.lib`` and replaces each output's delay and
+transition tables with flat timing without derates, at external loads of 0,
+2.5, 5, 10, 20, 40 and 80 fF (``flow/views/output_tables.tcl``). OpenSTA
+looks a table up at the port's load plus the pin's capacitance, so each
+table is indexed at that capacitance plus the loads, and the constraints'
+10 fF falls on a table point. The input setup and hold arcs stay as
+``write_timing_model`` wrote them. The model check now allows 0.1 ps either
+way. For the outputs it therefore checks that the written tables read back
+as timed; the setup and hold figures remain an independent comparison.
+
+The second run (16.8 minutes, the three model sessions, the netlist check
+and the model checks again) passed every check at every corner:
+
++--------------------------------------+-----------------+-----------------+-----------------+
+| Model minus flat, ps                 | SS              | TT              | FF              |
++======================================+=================+=================+=================+
+| longest clock-to-output, stock       | -8.67 to -0.42  | -10.20 to -0.41 | -12.04 to -0.39 |
++--------------------------------------+-----------------+-----------------+-----------------+
+| longest clock-to-output, flat tables | 0.00 to +0.01   | 0.00 to +0.01   | 0.00 to +0.01   |
++--------------------------------------+-----------------+-----------------+-----------------+
+| setup and hold                       | within 0.01     | within 0.01     | within 0.01     |
++--------------------------------------+-----------------+-----------------+-----------------+
+
+Between the table points the model interpolates: it reads -0.2 to +0.4 ps
+from flat at 15 fF and -0.5 to +1.3 ps at 30 fF. The check refused the
+stock models with 746 faults at each corner, and an SS model whose
+``dtlb_req0_valid`` rise table was 0.5 ps long with one fault. Each model
+session took about 5 minutes, 1.5 of them for the tables. The shortest
+clock-to-output stays one arc with the longest (recorded only), and the
+check compares no transition. The 850 MHz revision's views were not built.

@@ -6,11 +6,12 @@ set views $::env(VIEWS_OUTPUT)
 set check $::env(VIEWS_CHECK)
 set failures {}
 
-# Allow for the model's rounding of each value. Its clock-to-output
-# tables read up to 7 ps long at the 10 fF load, which lies between their
-# load points of 5.76 and 11.52 fF, so allow 10 ps long there.
-set tolerance 1.0
-set longer 10.0
+# Allow 0.1 ps either way. The model's setup and hold come from the same
+# flat timing, and its clock-to-output tables are timed flat at the
+# constraints' 10 fF among their loads, so each figure differs only by its
+# rounding to 0.01 ps. The stock tables, which leave out the output wires,
+# read every output 0.4 to 8.7 ps short at SS.
+set tolerance 0.1
 
 # ports for the report, one or two on each interface
 set sample {
@@ -72,8 +73,7 @@ dict for {port fields} $nominal {
     if {![dict exists $worst $figure] || abs($difference) > abs([lindex [dict get $worst $figure] 1])} {
       dict set worst $figure [list $port $difference]
     }
-    if {($figure in {setup hold} && abs($difference) > $tolerance)
-        || ($figure eq "longest" && ($difference < -$tolerance || $difference > $longer))} {
+    if {$figure ne "shortest" && abs($difference) > $tolerance} {
       lappend failures "$port $figure [format %.2f $found] ps on the model, [format %.2f $expected] ps flat"
     }
     incr compared
