@@ -112,8 +112,12 @@ export GRT_CONGESTION_ITERATIONS ?= 30
 export GRT_REPAIR ?= 1
 
 # The finish fills the post-route stage's database. FINISH_INPUT =
-# 5_2_power_route finishes the routed database without that repair.
+# 5_2_route finishes the routed database without that repair.
 export FINISH_INPUT ?= 5_3_post_route
+
+# The post-route stage's input: the detailed route, or 5_2_power_route
+# for the route after the rail stacks under the tag banks.
+export POST_ROUTE_START ?= 5_2_route
 
 # post-route repair by Vt swap on sign-off's parasitics
 # (flow/post_route.tcl, flow/post_route_hold.tcl)

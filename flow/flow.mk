@@ -47,7 +47,7 @@ cts: place
 	$(FLOW_STAGE) $(FLOW_RESULTS)/4_cts.odb
 
 route: cts
-	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_power_route.odb
+	$(FLOW_STAGE) $(FLOW_RESULTS)/5_2_route.odb
 
 post-route: route
 	$(FLOW_LATE_STAGE) $(FLOW_RESULTS)/5_3_post_route.odb
@@ -140,6 +140,8 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/detail_ro
 
 # Add the rail stacks that the grid generator dropped under the tag banks
 # (flow/power_patch.py), and route again the nets that they displaced.
+# The route did not converge (runs/rail_stacks.rst), so the post-route
+# stage takes 5_2_route unless POST_ROUTE_START = 5_2_power_route.
 $(FLOW_RESULTS)/5_2_power_patch.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/power_patch.py
 	POWER_PATCH_INPUT=$< POWER_PATCH_OUTPUT=$@ POWER_PATCH_NETS=$(FLOW_RESULTS)/5_2_power_patch_nets.txt \
 	  openroad -python -exit -no_init $(FLOW_DIR)/power_patch.py > $(FLOW_LOGS)/5_2_power_patch.log 2>&1 \
@@ -151,9 +153,9 @@ $(FLOW_RESULTS)/5_2_power_route.odb: $(FLOW_RESULTS)/5_2_power_patch.odb $(FLOW_
 # Sign-off's parasitics of the routed database, one file a corner, for
 # the post-route repair. The run judges nothing else.
 POST_ROUTE_SIGNOFF := $(FLOW_WORK)/post_route_signoff
-$(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_power_route.odb
+$(POST_ROUTE_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/$(POST_ROUTE_START).odb
 	cd $(FLOW_PROJECT) && signoff run signoff/lsu.toml --only parasitics --out $(POST_ROUTE_SIGNOFF) \
-	  -D stage=5_2_power_route -j $(FLOW_THREADS)
+	  -D stage=$(POST_ROUTE_START) -j $(FLOW_THREADS)
 	test -f $(POST_ROUTE_SIGNOFF)/parasitics/FF.spef
 
 # The clock gates' Liberty for the post-route sessions
@@ -173,7 +175,7 @@ POST_ROUTE_RUN = POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics POST_ROUTE
 POST_ROUTE_INPUTS = $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef $(POST_ROUTE_LIBERTY)/done \
 	$(FLOW_DIR)/post_route_common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-$(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/5_2_power_route.odb $(POST_ROUTE_INPUTS) $(FLOW_DIR)/post_route.tcl
+$(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/$(POST_ROUTE_START).odb $(POST_ROUTE_INPUTS) $(FLOW_DIR)/post_route.tcl
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
 

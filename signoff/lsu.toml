@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 # The flow's post-route repair reads this stage's parasitics from a
-# run with stage = "5_2_power_route" (flow/flow.mk).
+# run with stage = "5_2_route" (flow/flow.mk, POST_ROUTE_START).
 [vars]
 stage = "6_final"
 
