@@ -118,3 +118,21 @@ A probe of the step on the sixth route's final database (threshold 48 ps)
 found 20 port registers over it, the latest at +74.8 ps. One round swapped
 22 clock cells (20 LVT and 2 RVT to SLVT), after which none was over; setup
 at SS went from +5.3 to +5.2 ps.
+
+The post-route stage with the step (flow 008ef94, threshold 45 ps) on the
+sixth route's ``5_2_route.odb``, with its parasitics from the sixth route's
+run (the same database), took 10 minutes for its eight sessions::
+
+    post_route: port skew round 1: mean 477.1 ps over 10819 registers, 74 port registers more than 45.0 ps after it, the latest +74.8 ps
+    post_route: port skew round 1: 45 clock cells swapped to SLVT
+    post_route: port skew round 2: mean 476.1 ps over 10819 registers, 6 port registers more than 45.0 ps after it, the latest +47.5 ps
+    post_route: port skew round 2: 0 clock cells swapped to SLVT
+
+The six left between 45 and 47.5 ps sit in entries 7 and 17, below clock
+cells that also clock registers before the mean, which the step leaves
+alone. The rest of the stage ran as on the sixth route: setup -54.5 ps to
++5.0 ps at SS with 37 slew drivers and 110 path cells to SLVT (the SS
+session swapped 192 cells in all, 83 LVT and 109 RVT), hold met at every
+corner in both modes, with four clock buffers above ``g_entry[14]`` at SS
+and the six of the ring clock's chain in shift mode at FF to SLVT, and 21
+data cells from LVT to RVT.

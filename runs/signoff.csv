@@ -9,8 +9,8 @@ lsu,exceptions,13
 lsu,hold_slack_ns,0.001978
 lsu,max_delays_ns,1.2195
 lsu,period_ns,1.2195
-lsu,power_mw,66.7172
-lsu,setup_slack_ns,0.005349
+lsu,power_mw,66.7231
+lsu,setup_slack_ns,0.005041
 lsu,synth_cells,74605
 lsu,timed_endpoints,48352
 lsu,wire_length_um,1.03498e+06
