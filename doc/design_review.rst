@@ -175,17 +175,18 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        820 MHz, and on the 850 MHz database
      - open: on the sixth route (c820d0f, ``runs/sixth_route.rst``)
        ``signoff`` ir gives VDD 3.54% with the workload at 820 MHz, over
-       the 3% limit, and VSS passes. The worst point is the rail under the
-       tag banks (y 139.05 um) whose stacks to the M5 straps the grid
-       generator removes along x 89 to 154 um (PDN-0195), so that rail is
-       fed only from its ends; the new tree puts more load queue clock
-       gates and buffers on it than the fifth route's, which passed at
-       2.91% (f0db21a, ``runs/fifth_route.rst``). The grid of the fourth
+       the 3% limit, and VSS passes; after the port skew step (008ef94,
+       ``runs/rail_stacks.rst``) 3.60%, and 3.73% at 850 MHz on its ECO
+       round. The worst point is the rail under the tag banks (y 139.05
+       um): the grid generator ends the core M5 straps there 5 nm short of
+       the M4-M5 cut's enclosure and drops the rail's stacks at seven
+       straps from x 89 to 154 um (PDN-0195), so that rail is fed only
+       from its ends, 65 um apart. With the seven stacks added on the
+       routed database the drop is 1.50% (``signoff`` ir), but the route of
+       the 33 nets beside them did not converge. The grid of the fourth
        route had already cut the bank drop from 8.10% on the first pass by
-       running the core M8 and M9 mesh across the banks. The fix is in the
-       power grid, before placement, and was not run. With the workload at
-       850 MHz on the ECO round's database the drop is 3.67% on VDD at the
-       same point (``runs/eco_rounds.rst``)
+       running the core M8 and M9 mesh across the banks. The fix left is in
+       the grid before placement, with a new route
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -276,7 +277,12 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        keeps whitespace and threshold-voltage headroom along the bank row.
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
-     - open: the fifth route (f0db21a) missed by 86.2 ps at 850 MHz at 617
+     - closed: after the port skew step (008ef94) the 820 MHz database
+       missed 850 MHz by 36.7 ps at 373 endpoints, and ECO round 1 met it
+       with 422 Vt swaps, 0.498% of the instances; ``signoff`` slack
+       passes on the 850 MHz configuration (setup +2.3 ps at SS, hold at
+       every corner in both modes, ``runs/eco_rounds.rst``). Earlier: the
+       fifth route (f0db21a) missed by 86.2 ps at 850 MHz at 617
        endpoints with 3,098 instances on their paths. ECO round 1 now
        swaps Vt flavours only, which needs no router: on the fifth route
        after its post-route repair it took 850 MHz setup at SS from -36.7

@@ -41,7 +41,8 @@ interface budgets, and tell the block owner if it exceeds a few tens of
 picoseconds.
 
 The insertion delays, from the clock pin to the mean of the port registers, are
-``signoff``'s on the sixth route's final database (``runs/sixth_route.rst``):
+``signoff``'s on the 820 MHz final database after the port skew step
+(``runs/rail_stacks.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -52,22 +53,21 @@ The insertion delays, from the clock pin to the mean of the port registers, are
      - TT
      - FF
    * - ``clk``, functional
-     - 442.3 ps
-     - 335.6 ps
-     - 275.7 ps
+     - 441.4 ps
+     - 335.1 ps
+     - 275.4 ps
    * - ``ring_clk``, functional
-     - 457.9 ps
-     - 343.0 ps
-     - 278.4 ps
+     - 448.7 ps
+     - 337.7 ps
+     - 276.0 ps
    * - ``scan_clk``, shift
-     - 478.6 ps
-     - 361.6 ps
-     - 295.5 ps
+     - 477.7 ps
+     - 361.0 ps
+     - 295.2 ps
 
-On that database five load queue registers arrive up to 70.5 ps after the mean
-of ``clk`` at SS, 9.5 ps beyond what the budgets assume, so the paths between
-them and their ports see that much more skew than budgeted (listed as open in
-the README). At TT and FF every port register is within 55.3 ps of the mean.
+On that database every port register of ``clk`` lies within 44.9 ps of the
+mean at SS, 40.3 ps at TT and 39.7 ps at FF, inside the 61.0 ps that the
+budgets assume (58.8 ps at 850 MHz).
 
 Resets
 ------

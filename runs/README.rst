@@ -104,14 +104,32 @@ one pass.
 | `eco_rounds`_ round 1  | ECO by Vt swap on   | +2.1     | 0         | +2.0   |          |     |           |
 | on the sixth route     | the sixth route     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `rail_stacks`_ first   | detailed route      |          |           |        |          | (4) |           |
+| route after the stacks | after the stacks,   |          |           |        |          |     |           |
+|                        | stopped             |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `rail_stacks`_ second  | detailed route      |          |           |        |          | (4) |           |
+| route, without the     | after the stacks,   |          |           |        |          |     |           |
+| non-default rules      | stopped             |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `rail_stacks`_ port    | GDS, ``signoff``    | +5.0     | 0         | met    | 0        | 0   | 12,081    |
+| skew step, sign-off    | with ``--record``   |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eco_rounds`_ round 1  | ECO by Vt swap      | +2.3     | 0         | +2.0   |          |     |           |
+| after the port skew    |                     |          |           |        |          |     |           |
+| step                   |                     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
-``signoff.csv`` holds the main figures of the full ``signoff`` run on the
-sixth route; ``signoff run signoff/lsu.toml --record`` wrote it, and its
-``record`` check compares later runs with it.
+``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
+for ``lsu``, the sixth route with the port skew step; for ``lsu_850``, its
+ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
+check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
 violations after one detailed-route pass. (2) Trial global route without
-the clock nets. (3) 26,087 violations after one detailed-route pass. The
+the clock nets. (3) 26,087 violations after one detailed-route pass. (4) 928 violations
+after two passes of the route that keeps the other nets' wires, most of
+them clock wires held to their non-default spacing. The
 ``timing_850`` and ``eco_rounds`` rows are at 850 MHz; the ECO round on the
 third route stopped before its detailed route. The ``post_route`` row
 gives the stage's own figures on sign-off's parasitics, with the nets that
@@ -150,3 +168,4 @@ own sessions on sign-off's parasitics.
 .. _fifth_route: fifth_route.rst
 .. _fourth_clock_tree: fourth_clock_tree.rst
 .. _sixth_route: sixth_route.rst
+.. _rail_stacks: rail_stacks.rst

@@ -263,3 +263,44 @@ bench at the 850 MHz period. Every item that was not pending passed, and
     OPEN  sdc          23 of 24 items passed, 2522 s
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF OPEN lsu_850 (not signed off): 26 passed; open: ir, clocks, sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+Round 1 on the database with the port skew step
+-----------------------------------------------
+
+The 820 MHz database now comes from the post-route stage with its port skew
+step (flow 008ef94, `rail_stacks <rail_stacks.rst>`_), which took 45 more
+clock cells to SLVT. ``make -f eco/eco.mk eco-round ECO_THREADS=4`` ran
+round 1 on it, with sign-off's parasitics of the recorded 820 MHz run, in 11
+minutes with its checks::
+
+    round_1: start, 373 setup and 0 hold endpoints fail
+    round_1: round 1: 402 endpoints under 2 ps, 215 cells swapped to SLVT
+    round_1: round 29: 1 endpoints under 2 ps, 1 cells swapped to SLVT
+    round_1: after setup repair, 0 setup and 0 hold endpoints fail
+    round_1: round 1 swapped 422 cells: 282 R to SL, 140 L to SL
+    eco_touch: PASS 422 of 84761 instances touched, 0.498%, the limit is 4%
+    check_vt_share: PASS SLVT share 0.736% of 84751 cells (624), 0.66% of 12081.4 um2 by area, the limit is 35%
+    eco-round-checks: PASS
+
+Setup at 850 MHz went from -36.7 ps (TNS -5,397.0 ps) to +2.3 ps at SS. The
+hold sessions at SS, TT and FF in both modes found nothing to repair (worst
++2.0 ps at FF).
+
+``make -f eco/eco.mk eco-gds`` streamed its GDS, and ``signoff run
+signoff/lsu_850.toml -j 6 --record`` (27 minutes, on commit fb194ac) judged
+it, with the 820 MHz run's rows in ``runs/signoff.csv`` beside its own::
+
+    PASS  frozen       11 of 11 items passed, 274 s
+    PASS  slack        36 of 36 items passed, 342 s
+    OPEN  ir           1 of 2 items passed, 1131 s
+            fail drop/VDD: 3.7323 % (at most 3), 26.1 mV at u_load_queue/g_entry[3].u_clock_gate/u_icg (113.967, 139.05)
+    PASS  clocks       13 of 13 items passed, 1337 s
+    OPEN  sdc          23 of 24 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1596 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=67.983 period_ns=1.1765 setup_slack_ns=0.002273 hold_slack_ns=0.001978 ... touched_pct=0.49793
+    SIGNOFF OPEN lsu_850 (not signed off): 27 passed; open: ir, sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+The port skew passes at 850 MHz as well, since the rounds keep the 820 MHz
+tree. The two open items stand in ``signoff/pending``: the drop at the rail
+under the tag banks, and the locked limits' setup uncertainty.

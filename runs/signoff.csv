@@ -24,9 +24,9 @@ lsu_850,exceptions,13
 lsu_850,hold_slack_ns,0.001978
 lsu_850,max_delays_ns,1.1765
 lsu_850,period_ns,1.1765
-lsu_850,power_mw,67.9766
-lsu_850,setup_slack_ns,0.002135
+lsu_850,power_mw,67.9827
+lsu_850,setup_slack_ns,0.002273
 lsu_850,synth_cells,74605
 lsu_850,timed_endpoints,48352
-lsu_850,touched_pct,0.494389
+lsu_850,touched_pct,0.497929
 lsu_850,wire_length_um,1.03498e+06
