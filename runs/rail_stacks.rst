@@ -99,6 +99,10 @@ still 3.54% on the database that follows. The fix that remains is in the
 grid itself, before placement: end the core straps under the tag banks past
 the cut's enclosure, so that the generator keeps those seven stacks, and
 route the block again. The probe above gives the drop to expect, 1.50%.
+``flow/power_patch.py`` run on the sixth route's ``2_3_pdn.odb`` added the
+same seven stacks with no net near them (``stacks added: 7; signal nets
+whose wires were taken off: 0``), so it can serve at the grid stage as it
+stands; that route was not run.
 
 Port skew
 ---------
