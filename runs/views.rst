@@ -271,3 +271,24 @@ stock models with 746 faults at each corner, and an SS model whose
 session took about 5 minutes, 1.5 of them for the tables. The shortest
 clock-to-output stays one arc with the longest (recorded only), and the
 check compares no transition. The 850 MHz revision's views were not built.
+
+Views of both revisions
+-----------------------
+
+``make views`` then built the views of the 820 MHz database after the port
+skew step (flow 008ef94, ``build/views/820``) and, with ``VIEWS_INPUT=build/eco/round_1
+VIEWS_SDC=constraints/lsu_func_850.sdc VIEWS_OUTPUT=build/views/850``, of its
+850 MHz ECO round, from empty folders, side by side at two threads each, in
+about 45 minutes. Every check passed at every corner in both::
+
+    check_netlist: PASS
+    check_constraints: PASS at SS, constraints SS: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at SS
+    check_constraints: PASS at TT, constraints TT: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at TT
+    check_constraints: PASS at FF, constraints FF: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at FF
+
+The models' setup, hold and longest clock-to-output figures lie within 0.01
+ps of the flat timing without derates at every corner of both revisions.
+The GDS is a copy and is not read back, and shift mode has no views.

@@ -84,7 +84,8 @@ flat level, so the sign-off's own timing is the flat timing.
 - The hand-off views of both revisions are built by `make views`
   (`runs/views.rst`). The model session now times each output flat for the
   Liberty model's clock-to-output tables, since the stock tables leave out
-  the output wires' resistance. VIEWS_STATUS
+  the output wires' resistance. Every read-back check passes at SS, TT and
+  FF for both revisions.
 
 Open:
 
