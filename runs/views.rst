@@ -279,7 +279,7 @@ Views of both revisions
 skew step (flow 008ef94, ``build/views/820``) and, with ``VIEWS_INPUT=build/eco/round_1
 VIEWS_SDC=constraints/lsu_func_850.sdc VIEWS_OUTPUT=build/views/850``, of its
 850 MHz ECO round, from empty folders, side by side at two threads each, in
-about 45 minutes. Every check passed at every corner in both::
+20 minutes. Every check passed at every corner in both::
 
     check_netlist: PASS
     check_constraints: PASS at SS, constraints SS: 3896 port slacks compared, largest difference 0.0010 ps
