@@ -115,8 +115,7 @@ export GRT_REPAIR ?= 1
 # 5_2_route finishes the routed database without that repair.
 export FINISH_INPUT ?= 5_3_post_route
 
-# The post-route stage's input: the detailed route, or 5_2_power_route
-# for the route after the rail stacks under the tag banks.
+# The post-route stage's input
 export POST_ROUTE_START ?= 5_2_route
 
 # post-route repair by Vt swap on sign-off's parasitics

@@ -11,8 +11,10 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/lsu/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/lsu/base
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/lsu/base
 
-# Eight threads, fixed, so that placement repeats from run to run.
+# Eight threads, fixed, so that placement repeats from run to run. The
+# detailed route, which runs alone, takes twelve, also fixed.
 FLOW_THREADS := 8
+FLOW_ROUTE_THREADS := 12
 
 # The platform sets its own DONT_USE_CELLS, so this list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -127,8 +129,20 @@ $(FLOW_REPORTS)/route_trial.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/route_t
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(SDC_FILE)
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_1_cts.log $(FLOW_DIR)/cts.tcl
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_DIR)/shift_hold.tcl $(SHIFT_SDC_FILE)
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_DIR)/shift_hold.tcl $(SHIFT_SDC_FILE)
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/4_2_shift_hold.log $(FLOW_DIR)/shift_hold.tcl
+
+# Add the rail stacks that the grid generator dropped under the tag banks
+# (flow/power_patch.py, runs/rail_stacks.rst). Here, before the global
+# route, no signal wire exists, so the stage must take none off.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_DIR)/power_patch.py
+	POWER_PATCH_INPUT=$< POWER_PATCH_OUTPUT=$@ POWER_PATCH_NETS=$(FLOW_REPORTS)/4_3_rail_stacks_nets.txt \
+	  openroad -python -exit -no_init $(FLOW_DIR)/power_patch.py > $(FLOW_LOGS)/4_3_rail_stacks.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/4_3_rail_stacks.log; rm -f $@; exit 1; }
+	@if [ -s $(FLOW_REPORTS)/4_3_rail_stacks_nets.txt ]; then \
+	  echo "the rail stacks took wires off signal nets before the route"; rm -f $@; exit 1; fi
+	@grep -q "^stacks added: [1-9]" $(FLOW_LOGS)/4_3_rail_stacks.log \
+	  || { echo "the rail stack stage added no stack"; rm -f $@; exit 1; }
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_1_grt.log $(FLOW_DIR)/global_route.tcl
@@ -136,19 +150,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route.
 # Run the router on jemalloc. With the C library's allocator its memory
 # passed 24 GB a fifth of the way through its first pass.
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
-	LD_PRELOAD=libjemalloc.so.2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
-
-# Add the rail stacks that the grid generator dropped under the tag banks
-# (flow/power_patch.py), and route again the nets that they displaced.
-# The route did not converge (runs/rail_stacks.rst), so the post-route
-# stage takes 5_2_route unless POST_ROUTE_START = 5_2_power_route.
-$(FLOW_RESULTS)/5_2_power_patch.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/power_patch.py
-	POWER_PATCH_INPUT=$< POWER_PATCH_OUTPUT=$@ POWER_PATCH_NETS=$(FLOW_RESULTS)/5_2_power_patch_nets.txt \
-	  openroad -python -exit -no_init $(FLOW_DIR)/power_patch.py > $(FLOW_LOGS)/5_2_power_patch.log 2>&1 \
-	  || { tail -5 $(FLOW_LOGS)/5_2_power_patch.log; rm -f $@; exit 1; }
-
-$(FLOW_RESULTS)/5_2_power_route.odb: $(FLOW_RESULTS)/5_2_power_patch.odb $(FLOW_DIR)/power_route.tcl
-	LD_PRELOAD=libjemalloc.so.2 $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_power_route.log $(FLOW_DIR)/power_route.tcl
+	LD_PRELOAD=libjemalloc.so.2 openroad -exit -no_init -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_LOGS)/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
 # Sign-off's parasitics of the routed database, one file a corner, for
 # the post-route repair. The run judges nothing else.

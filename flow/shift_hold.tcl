@@ -44,4 +44,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/4_2_shift_hold.odb
