@@ -22,14 +22,22 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants -j $(JOBS)
 
 # Build the GDS, run the project's own checks and their self-tests, then
-# the full sign-off. Every step runs, and the target fails at the end if
-# any of them failed.
+# the full sign-off of the 820 MHz database. The ECO round then takes that
+# database and the run's parasitics to 850 MHz, and the 850 MHz database
+# gets its own sign-off. Every step runs that can, and the target fails
+# at the end if any of them failed.
+CONFIG_850 := signoff/lsu_850.toml
 signoff: gds
 	failed=""; \
 	for target in own-checks own-checks-selftest scan-shift scan-shift-selftest; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	if $(MAKE) eco-round && $(MAKE) eco-gds; then \
+	  signoff run $(CONFIG_850) -j $(JOBS) || failed="$$failed signoff-850"; \
+	else \
+	  failed="$$failed eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi
 
 include flow/flow.mk

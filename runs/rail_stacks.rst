@@ -92,17 +92,18 @@ widths; that was not tested. It was
 stopped in pass 2, at 21:27, since the first run had shown that pass to
 stop on ``DRT-1231`` and nothing was left to change within the session.
 
-The stages stay in the flow as targets (``5_2_power_patch.odb``,
-``5_2_power_route.odb``) for ``POST_ROUTE_START = 5_2_power_route``; the
-post-route stage takes ``5_2_route`` again (008ef94). The drop is therefore
-still 3.54% on the database that follows. The fix that remains is in the
-grid itself, before placement: end the core straps under the tag banks past
-the cut's enclosure, so that the generator keeps those seven stacks, and
-route the block again. The probe above gives the drop to expect, 1.50%.
-``flow/power_patch.py`` run on the sixth route's ``2_3_pdn.odb`` added the
-same seven stacks with no net near them (``stacks added: 7; signal nets
-whose wires were taken off: 0``), so it can serve at the grid stage as it
-stands; that route was not run.
+The post-route stage took ``5_2_route`` again (008ef94), so the drop stayed
+at 3.54% on the database that followed. ``flow/power_patch.py`` run on the
+sixth route's ``2_3_pdn.odb`` added the same seven stacks with no net near
+them (``stacks added: 7; signal nets whose wires were taken off: 0``).
+
+Since c49f448 the patch is a flow stage of its own, ``4_cts.odb``, after
+the tree and the shift-mode hold repair and before the global route, where
+no signal net has a wire yet; the stage fails if it takes a wire off or
+adds no stack. The route-time stages (``5_2_power_patch.odb``,
+``5_2_power_route.odb``, ``flow/power_route.tcl``) left the flow with it.
+The seventh route (`seventh_route <seventh_route.rst>`_) is the first
+route on the patched grid.
 
 Port skew
 ---------
