@@ -66,6 +66,7 @@
       "+test=forwarding",
       "+test=store_load_race",
       "+test=miss_refill",
+      "+test=replacement",
       "+test=invalidation",
       "+test=bank_conflicts",
       "+test=faults",

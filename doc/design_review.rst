@@ -14,7 +14,7 @@ come from ``signoff`` and clock tree runs. A status of "passes" names the commit
 the finding passed.
 
 The testbench runs are ``test=workload``, ``test=forwarding``,
-``test=store_load_race``, ``test=miss_refill``, ``test=invalidation``,
+``test=store_load_race``, ``test=miss_refill``, ``test=replacement``, ``test=invalidation``,
 ``test=bank_conflicts``, ``test=faults``, ``test=flush``, ``test=ring``,
 ``test=resets`` and ``test=random``.
 

@@ -383,7 +383,9 @@ A claim sets its way to I. An MSHR holds its way from the claim until the end of
 protection (below), and a held way stays out of every victim choice. A claim takes
 the missing line's own way when the line is in the row, which is an upgrade from S
 and sends no eviction. Otherwise it takes the first invalid way that no MSHR holds,
-or else the next way of the set's round robin that no MSHR holds. A dirty victim is
+or else the next way of the set's round robin that no MSHR holds. Each set's round
+robin points at way 0 after the tag clear, and every claim in the set points it at
+the way after the one that the claim took. A dirty victim is
 read out completely before the request is sent, so no fill beat can overwrite it.
 The writeback buffer takes the victim's line address at the edge that ends the
 claim's row write, so from the first cycle in which the way reads I until the L2 has

@@ -1534,6 +1534,140 @@ module lsu_tb;
     l2.chase_on = 0;
   endtask
 
+  // replacement order
+
+  localparam int REPLACEMENT_PAGE = 128;
+  localparam int REPLACEMENT_LEADS = 3;
+  localparam int REPLACEMENT_ROUNDS = 5;
+  localparam int REPLACEMENT_LINES = 4 + REPLACEMENT_LEADS + REPLACEMENT_ROUNDS;
+
+  int replacement_way_line [128][4];
+  int replacement_pointer [128];
+  int replacement_next [128];
+  int replacement_first [4];
+
+  // Line k of a set lies on a page whose PPN[0] is the set's PA[12], at the set's PA[11:6].
+  function automatic logic [63:0] replacement_va(int set, int k);
+    logic [63:0] va;
+    logic [47:0] pa;
+    va = va_at(REPLACEMENT_PAGE + 2 * k, 64 * (set % 64) + 8 * (k % 8));
+    pa = translate(va);
+    if (pa[12] != 1'(set / 64))
+      va = va_at(REPLACEMENT_PAGE + 2 * k + 1, 64 * (set % 64) + 8 * (k % 8));
+    return va;
+  endfunction
+
+  function automatic bit replacement_held(int set, int k);
+    return l2.holds(line_of(replacement_va(set, k)));
+  endfunction
+
+  // Miss once in each chosen set, in an order that changes every round, and compare the line that left
+  // each set with the way that its round robin names. Each miss waits for the last one of its set to
+  // return, so no MSHR holds a way of the set when it claims.
+  task automatic replacement_round(string what, int round, bit chosen [128]);
+    int order [$];
+    int stride;
+    int evicted;
+
+    if (errors > 0)
+      return;
+    stride = 2 * ((round * 19) % 64) + 1;
+    for (int i = 0; i < 128; i++) begin
+      int set;
+      set = (i * stride + round * 45) % 128;
+      if (chosen[set])
+        order.push_back(set);
+    end
+    foreach (order[i])
+      void'(load(replacement_va(order[i], replacement_next[order[i]]), SIZE_8, i % 3 == 0, i % 2));
+    wait_quiet(what);
+    if (errors > 0)
+      return;
+
+    evicted = 0;
+    foreach (order[i]) begin
+      int set;
+      int fresh;
+      int victim;
+      int gone;
+      set = order[i];
+      fresh = replacement_next[set];
+      replacement_next[set]++;
+      if (!replacement_held(set, fresh))
+        fail($sformatf("%s: line %0d of set %0d is not in the cache after its miss", what, fresh, set));
+
+      // find the one way whose line left
+      victim = -1;
+      gone = 0;
+      for (int way = 0; way < 4; way++) begin
+        if (replacement_way_line[set][way] >= 0 && !replacement_held(set, replacement_way_line[set][way])) begin
+          victim = way;
+          gone++;
+        end
+      end
+      if (fresh < 4) begin
+        if (gone != 0)
+          fail($sformatf("%s: set %0d evicted a line while way %0d was free", what, set, fresh));
+        replacement_way_line[set][fresh] = fresh;
+        continue;
+      end
+      if (gone != 1) begin
+        fail($sformatf("%s: %0d lines left full set %0d for one miss", what, gone, set));
+        continue;
+      end
+      if (replacement_pointer[set] < 0)
+        replacement_first[victim]++;
+      else if (victim != replacement_pointer[set])
+        fail($sformatf("%s: set %0d evicted line %0d from way %0d, but its round robin names way %0d (line %0d)", what,
+                       set, replacement_way_line[set][victim], victim, replacement_pointer[set],
+                       replacement_way_line[set][replacement_pointer[set]]));
+      replacement_way_line[set][victim] = fresh;
+      replacement_pointer[set] = (victim + 1) % 4;
+      evicted++;
+    end
+    note($sformatf("%s: %0d misses, %0d evictions checked", what, order.size(), evicted));
+  endtask
+
+  // A full set evicts the next way of its round robin. Where the round robin starts after the tag clear
+  // is not fixed, so the first eviction of each set sets it and every later one is checked. The sets
+  // start evicting in three staggered rounds, so a set whose round robin also moves on other sets' row
+  // operations leaves its own rotation.
+  task automatic test_replacement();
+    bit chosen [128];
+
+    for (int page = 0; page < 2 * REPLACEMENT_LINES; page++)
+      map_page(VPN_BASE + 52'(REPLACEMENT_PAGE + page), default_ppn(VPN_BASE + 52'(REPLACEMENT_PAGE + page)));
+    for (int set = 0; set < 128; set++) begin
+      replacement_pointer[set] = -1;
+      replacement_next[set] = 0;
+      for (int way = 0; way < 4; way++)
+        replacement_way_line[set][way] = -1;
+      chosen[set] = 1;
+    end
+    foreach (replacement_first[way])
+      replacement_first[way] = 0;
+
+    note("replacement: fill the four ways of all 128 sets, which evicts nothing");
+    for (int k = 0; k < 4; k++)
+      replacement_round($sformatf("replacement fill %0d", k), k, chosen);
+
+    // stagger the sets by their first evictions
+    note("replacement: first evictions, staggered so that sets differ by up to three turns");
+    for (int lead = 0; lead < REPLACEMENT_LEADS; lead++) begin
+      for (int set = 0; set < 128; set++)
+        chosen[set] = set % 4 > lead;
+      replacement_round($sformatf("replacement lead %0d", lead), 4 + lead, chosen);
+    end
+
+    note("replacement: every set evicts in each round, in a new order of sets");
+    for (int set = 0; set < 128; set++)
+      chosen[set] = 1;
+    for (int round = 0; round < REPLACEMENT_ROUNDS; round++)
+      replacement_round($sformatf("replacement round %0d", round), 4 + REPLACEMENT_LEADS + round, chosen);
+    note($sformatf("replacement: the round robin of a set started at way 0 in %0d sets, 1 in %0d, 2 in %0d, 3 in %0d",
+                   replacement_first[0], replacement_first[1], replacement_first[2], replacement_first[3]));
+  endtask
+
   // invalidations and ordering clears
 
   task automatic test_invalidation();
@@ -2668,6 +2802,7 @@ module lsu_tb;
       "ring": test_ring();
       "resets": test_resets();
       "random": test_random();
+      "replacement": test_replacement();
       default: fail({"unknown test ", test_name});
     endcase
     if (errors == 0)
