@@ -141,10 +141,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - closed: no overflow at the tag banks in any global route, and the
-       fifth route's detailed route converged with no violation in seven
-       passes; ``signoff`` routing, drc and lvs pass on it (f0db21a,
-       ``runs/fifth_route.rst``)
+     - closed: no overflow at the tag banks in any global route. The
+       seventh route's detailed route converged with no violation in seven
+       passes, and ``signoff`` routing, drc and lvs pass on its final
+       database (c49f448, ``runs/seventh_route.rst``), as on the fifth
+       route (f0db21a, ``runs/fifth_route.rst``)
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -160,8 +161,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        tree, 17 in shift mode and 393 at global route, 6,805 in all. After
        the post-route repair by Vt swap, which slows cells on short paths
        rather than adding buffers, ``signoff`` finds hold met at every
-       corner in both modes on the sixth route, +2.0 ps at the worst
-       (c2a9e7d, ``runs/sixth_route.rst``)
+       corner in both modes on the seventh route, +0.9 ps at the worst, at
+       FF (c49f448, ``runs/seventh_route.rst``), and on its 850 MHz ECO
+       round (``runs/eco_rounds.rst``)
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -173,20 +175,17 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        falls below it.
      - ``signoff`` grid and ir on the first routed database with the workload at
        820 MHz, and on the 850 MHz database
-     - open: on the sixth route (c820d0f, ``runs/sixth_route.rst``)
-       ``signoff`` ir gives VDD 3.54% with the workload at 820 MHz, over
-       the 3% limit, and VSS passes; after the port skew step (008ef94,
-       ``runs/rail_stacks.rst``) 3.60%, and 3.73% at 850 MHz on its ECO
-       round. The worst point is the rail under the tag banks (y 139.05
-       um): the grid generator ends the core M5 straps there 5 nm short of
-       the M4-M5 cut's enclosure and drops the rail's stacks at seven
-       straps from x 89 to 154 um (PDN-0195), so that rail is fed only
-       from its ends, 65 um apart. With the seven stacks added on the
-       routed database the drop is 1.50% (``signoff`` ir), but the route of
-       the 33 nets beside them did not converge. The grid of the fourth
-       route had already cut the bank drop from 8.10% on the first pass by
-       running the core M8 and M9 mesh across the banks. The fix left is in
-       the grid before placement, with a new route
+     - closed at 820 MHz: on the seventh route (c49f448,
+       ``runs/seventh_route.rst``) ``signoff`` ir gives VDD 1.53% and VSS
+       1.55% with the workload at 820 MHz, and grid passes. On the sixth
+       route the drop was 3.54% on VDD (3.60% after the port skew step,
+       3.73% at 850 MHz): the grid generator ended the core M5 straps under
+       the tag banks 5 nm short of the M4-M5 cut's enclosure and dropped the
+       rail's stacks at seven straps from x 89 to 154 um (PDN-0195), so
+       the rail at y 139.05 um was fed only from its ends, 65 um apart.
+       The flow now adds the seven stacks before the global route
+       (``runs/rail_stacks.rst``). At 850 MHz the figure of the seventh
+       route's ECO round is in ``runs/eco_rounds.rst``
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -277,7 +276,13 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        keeps whitespace and threshold-voltage headroom along the bank row.
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
-     - closed: after the port skew step (008ef94) the 820 MHz database
+     - closed: on the seventh route (c49f448) the routed 820 MHz database
+       missed 850 MHz by 36.7 ps (TNS -5,219.7 ps) at 347 endpoints, and
+       ECO round 1 met it with 421 Vt swaps, 0.497% of the instances;
+       ``signoff`` slack passes on the 850 MHz configuration (setup +2.0
+       ps at SS, hold at every corner in both modes,
+       ``runs/eco_rounds.rst``). Earlier: after the port skew step
+       (008ef94) the 820 MHz database
        missed 850 MHz by 36.7 ps at 373 endpoints, and ECO round 1 met it
        with 422 Vt swaps, 0.498% of the instances; ``signoff`` slack
        passes on the 850 MHz configuration (setup +2.3 ps at SS, hold at
@@ -389,7 +394,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        shortened the tree from 548 to 446 ps at SS.
      - ``runs/clock_tree_hold_study.rst``, ``runs/third_clock_tree.rst``;
        ``signoff`` electrical on the routed database
-     - closed: on the sixth route (c820d0f, ``runs/sixth_route.rst``)
-       ``signoff`` electrical passes with no slew, capacitance or fanout
-       miss, and the clocks check's clock slew passes at 40.3 ps against
-       60 ps; the mux and its root buffer stay beside the ports
+     - closed: on the seventh route (c49f448, ``runs/seventh_route.rst``)
+       ``signoff`` finds no slew or capacitance miss on any clock pin, and
+       the clocks check's clock slew passes at 52.8 ps against 60 ps; the
+       mux and its root buffer stay beside the ports. The electrical
+       check's three slew misses on that database are on data nets, listed
+       in ``signoff/pending``. On the sixth route (c820d0f,
+       ``runs/sixth_route.rst``) electrical passed in full, with a clock
+       slew of 40.3 ps

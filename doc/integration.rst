@@ -41,8 +41,8 @@ interface budgets, and tell the block owner if it exceeds a few tens of
 picoseconds.
 
 The insertion delays, from the clock pin to the mean of the port registers, are
-``signoff``'s on the 820 MHz final database after the port skew step
-(``runs/rail_stacks.rst``):
+``signoff``'s on the 820 MHz final database of the seventh route
+(``runs/seventh_route.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +53,20 @@ The insertion delays, from the clock pin to the mean of the port registers, are
      - TT
      - FF
    * - ``clk``, functional
-     - 441.4 ps
-     - 335.1 ps
-     - 275.4 ps
+     - 441.9 ps
+     - 335.4 ps
+     - 275.6 ps
    * - ``ring_clk``, functional
-     - 448.7 ps
-     - 337.7 ps
-     - 276.0 ps
+     - 448.8 ps
+     - 337.8 ps
+     - 276.1 ps
    * - ``scan_clk``, shift
-     - 477.7 ps
-     - 361.0 ps
-     - 295.2 ps
+     - 478.3 ps
+     - 361.5 ps
+     - 295.5 ps
 
-On that database every port register of ``clk`` lies within 44.9 ps of the
-mean at SS, 40.3 ps at TT and 39.7 ps at FF, inside the 61.0 ps that the
+On that database every port register of ``clk`` lies within 47.3 ps of the
+mean at SS, 43.6 ps at TT and 45.7 ps at FF, inside the 61.0 ps that the
 budgets assume (58.8 ps at 850 MHz).
 
 Resets
@@ -172,7 +172,7 @@ Physical data
    * - routing
      - signals on M1 to M7. M8 and M9 carry only the power mesh
    * - outline (fixed)
-     - die 245.700 x 189.810 um, core 241.380 x 185.490 um
+     - die 245.538 x 190.080 um, core 241.218 x 185.760 um
    * - supply
      - VDD and VSS pins on the M9 straps, 2 um wide at 10 um pitch, VSS 5 um
        beside VDD. M8 straps of the same size cross the whole block, banks
@@ -183,7 +183,9 @@ Physical data
        each bump feeding the M9 straps under its pad at three points
    * - static IR drop
      - 3% of the supply from those feed points, with the specification's
-       macro power. The chip's bumps and grid above must keep their own drop
+       macro power. ``signoff`` finds 1.53% on VDD and 1.55% on VSS with the
+       workload at 820 MHz, and 1.59% and 1.61% at 850 MHz
+       (``runs/seventh_route.rst``, ``runs/eco_rounds.rst``). The chip's bumps and grid above must keep their own drop
        to the feed points within their share of the chip's budget, because
        the drops add.
 

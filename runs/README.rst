@@ -119,10 +119,15 @@ one pass.
 | after the port skew    |                     |          |           |        |          |     |           |
 | step                   |                     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `seventh_route`_       | GDS, ``signoff``    | +5.0     | 0         | +0.9   | 0        | 0   | 12,073    |
+| sign-off with record   | with ``--record``   |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eco_rounds`_ round 1  | ECO by Vt swap      | +2.0     | 0         | +0.6   |          |     |           |
+| on the seventh route   |                     |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
-for ``lsu``, the sixth route with the port skew step; for ``lsu_850``, its
-ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
+for ``lsu``, the seventh route; for ``lsu_850``, its ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
 check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -169,3 +174,4 @@ own sessions on sign-off's parasitics.
 .. _fourth_clock_tree: fourth_clock_tree.rst
 .. _sixth_route: sixth_route.rst
 .. _rail_stacks: rail_stacks.rst
+.. _seventh_route: seventh_route.rst

@@ -36,10 +36,19 @@ parasitics of the round's input, which a Vt swap leaves unchanged.
 | 1, trial   | first pass, 15fa1fa | global route | -412.1   | -39,901    | +10.0    |          | 4,368   | 4,368,  |
 |            |                     | (1)          |          |            | (1)      |          |         | 5.04%   |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
-
-| 1, Vt     | fifth route with    | routed, no   | +2.2     | 0          | +3.8     | -0.2     | 524     | 524,    |
+| 1, Vt      | fifth route with    | routed, no   | +2.2     | 0          | +3.8     | -0.2     | 524     | 524,    |
 | swap trial | post-route repair,  | router       |          |            |          | (2)      |         | 0.619%  |
 |            | a40b01c             |              |          |            |          |          |         |         |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | sixth route,        | routed, no   | +2.1     | 0          | met      | met      | 419     | 419,    |
+|            | c2a9e7d             | router       |          |            |          |          |         | 0.494%  |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | sixth route with    | routed, no   | +2.3     | 0          | +2.0     | met      | 422     | 422,    |
+|            | port skew step,     | router       |          |            |          |          |         | 0.498%  |
+|            | 008ef94             |              |          |            |          |          |         |         |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | seventh route,      | routed, no   | +2.0     | 0          | +0.9     | +0.6     | 421     | 421,    |
+|            | c49f448             | router       |          |            |          |          |         | 0.497%  |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
@@ -304,3 +313,52 @@ it, with the 820 MHz run's rows in ``runs/signoff.csv`` beside its own::
 The port skew passes at 850 MHz as well, since the rounds keep the 820 MHz
 tree. The two open items stand in ``signoff/pending``: the drop at the rail
 under the tag banks, and the locked limits' setup uncertainty.
+
+Round 1 on the seventh route
+----------------------------
+
+The seventh route (`seventh_route <seventh_route.rst>`_, flow c49f448) has
+the rail stacks under the tag banks, and its 820 MHz sign-off is open only
+on three slew misses. ``make -f eco/eco.mk eco-round ECO_THREADS=4`` ran
+round 1 on its final database, with sign-off's parasitics of its first 820
+MHz run (the same database), in 10 minutes with its checks::
+
+    round_1: start, 347 setup and 0 hold endpoints fail
+    round_1: round 1: 374 endpoints under 2 ps, 207 cells swapped to SLVT
+    round_1: round 29: 1 endpoints under 2 ps, 1 cells swapped to SLVT
+    round_1: after setup repair, 0 setup and 0 hold endpoints fail
+    round_1: round 1 swapped 421 cells: 132 L to SL, 289 R to SL
+    eco_touch: PASS 421 of 84685 instances touched, 0.497%, the limit is 4%
+    check_vt_share: PASS SLVT share 0.732% of 84675 cells (620), 0.65% of 12072.6 um2 by area, the limit is 35%
+    PASS  equiv        6 of 6 items passed, 32 s
+    eco-round-checks: PASS
+
+Timed at 850 MHz with its 3% uncertainty before the round, the 820 MHz
+database missed setup at SS by 36.7 ps (TNS -5,219.7 ps) on 347 endpoints
+(review R22). After the round setup was +2.0 ps. The hold sessions found
+nothing to repair; the worst hold was +0.6 ps at FF in shift mode and +0.9
+ps at FF in functional mode.
+
+``make -f eco/eco.mk eco-gds`` streamed its GDS. The first ``signoff run
+signoff/lsu_850.toml -j 6 --record`` was stopped after 16 minutes, since it
+had read ``signoff/pending`` before the slew rows were added and would have
+failed on them. The second (dcfc7e6, 26 minutes) renewed the ``lsu_850``
+rows of ``runs/signoff.csv``::
+
+    PASS  frozen       11 of 11 items passed, 242 s
+    OPEN  electrical   11 of 13 items passed, 265 s
+            fail slew/func/SS: 3 pins over; worst u_cache/u_data_ctrl/_08316_/B 0.3373 ns (at most 0.32), u_load_queue/place12895/A 0.3212 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 268 s
+    PASS  power        4 of 4 items passed, 607 s
+    PASS  ir           2 of 2 items passed, 1147 s
+    PASS  clocks       13 of 13 items passed, 1292 s
+    OPEN  sdc          23 of 24 items passed, 1294 s
+    PASS  drc          3 of 3 items passed, 1522 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=67.97 period_ns=1.1765 setup_slack_ns=0.002025 hold_slack_ns=0.000582 ... touched_pct=0.4972
+    SIGNOFF OPEN lsu_850 (not signed off): 27 passed; open: electrical, sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+With the workload at 850 MHz the drop is 1.59% on VDD and 1.61% on VSS
+(review R13), against 3.73% on VDD before the rail stacks. The open items
+are the frozen database's slew misses, which a Vt swap cannot clear since
+both drivers are SLVT already, and the locked limits' setup uncertainty.

@@ -64,17 +64,17 @@ every other net's wires.
 
 The first run (flow 0dc3077) did not converge. Its passes:
 
-+------+------------+--------------------------------------------+
-| Pass | Violations | Time                                       |
-+======+============+============================================+
-| 0    | 1,647      | 49 min                                     |
-+------+------------+--------------------------------------------+
-| 1    | 928        | about 60 min                               |
-+------+------------+--------------------------------------------+
-| 2    |            | stopped at 90% after 16 min with           |
-|      |            | ``DRT-1231`` (no access point for          |
-|      |            | ``u_store_pipe/st1_sq_index[4]$_DFF_P_/SI``)|
-+------+------------+--------------------------------------------+
++------+------------+----------------------------------------------+
+| Pass | Violations | Time                                         |
++======+============+==============================================+
+| 0    | 1,647      | 49 min                                       |
++------+------------+----------------------------------------------+
+| 1    | 928        | about 60 min                                 |
++------+------------+----------------------------------------------+
+| 2    |            | stopped at 90% after 16 min with             |
+|      |            | ``DRT-1231`` (no access point for            |
+|      |            | ``u_store_pipe/st1_sq_index[4]$_DFF_P_/SI``) |
++------+------------+----------------------------------------------+
 
 Of the 928 violations after pass 1, 887 involved clock nets: 693 M2
 spacing to a rail, 194 M2 spacing to a signal, the rest end-of-line and
