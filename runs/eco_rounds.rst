@@ -335,7 +335,13 @@ MHz run (the same database), in 10 minutes with its checks::
 
 Timed at 850 MHz with its 3% uncertainty before the round, the 820 MHz
 database missed setup at SS by 36.7 ps (TNS -5,219.7 ps) on 347 endpoints
-(review R22). After the round setup was +2.0 ps. The hold sessions found
+(review R22). ``make -f eco/eco.mk eco-timing ECO_THREADS=2``, with the
+parasitics of the recorded 820 MHz run, gave::
+
+    timing: lsu_func_850 slow setup WNS -36.7 ps TNS -5219.7 ps, 347 failing endpoints, 1870 instances on their paths
+    timing: lsu_func_850 slow hold WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
+
+ After the round setup was +2.0 ps. The hold sessions found
 nothing to repair; the worst hold was +0.6 ps at FF in shift mode and +0.9
 ps at FF in functional mode.
 

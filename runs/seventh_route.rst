@@ -173,7 +173,45 @@ The mutants check caught 29 of 30 mutants of the draw with the bench's new
 ``test=replacement`` run (dcfc7e6); the survivor changes no output (see
 the README).
 
+Timed on the global route's database (``5_1_grt.odb``, its own
+parasitics, SS libraries), the two nets were inside the limit, with their
+drivers still LVT: the OR3x1's load at 261.3 ps on 19.7 fF of wire, and the
+INVx2's far loads at 303.9 ps on 35.5 fF. The detailed route gave the first
+net 44% more wire (28.4 fF) and the second 12% more. At that stage 451 pins
+are over 250 ps.
+
+A probe ran the global route stage again on the same ``4_cts.odb`` with
+``repair_design -slew_margin 20`` in both of its net repairs (a local edit,
+four threads, 19 minutes). The first repair found 124 slew violations
+against 41 and put 208 buffers on 110 nets against 70 on 41; timing after
+the stage was -17.4 ps (TNS -23.9 ps) at SS and hold +9.8 ps at FF, the
+same as without the margin. Both nets were buffered (the OR3x1 now drives a
+BUFx6f 7 um away, and the INVx2's far loads sit behind a BUFx12), and pins
+over 250 ps by the stage's own estimate fell from 451 to 66. But one net
+in ``g_load_pipe[1]`` (driver ``_3162_``, ten loads from x 7 to 50 um)
+came out at 364.7 ps, over the limit already at this stage, where the run
+without the margin had it under 250 ps. The margin is therefore not yet a
+fix: the stage also needs a last slew check after its timing repairs, and
+the route after it was not run.
+
 Left open: the three slew misses. Each needs a stronger driver or a buffer
 on its net and the router for that net alone, on a database that the
 router can read back, or a slew margin in the repair at the global route
-and a new detailed route. Neither was run.
+(above) and a new detailed route.
+
+Release runs
+------------
+
+``signoff run CONFIG --release`` ran on both configurations after the
+record runs, each with its own ``--out`` (``-j 6``, 27 and 28 minutes side
+by side, started on dcfc7e6 with the pending rows of c1091ec in the
+working tree)::
+
+    SIGNOFF FAIL lsu (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lsu_850 (not signed off): 28 passed; failed: electrical, sdc; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the slew misses fail both,
+and the locked setup uncertainty fails the 850 MHz one. The record check
+passed in both (17 and 18 items), so each run repeated the recorded
+figures.
+

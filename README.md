@@ -106,9 +106,11 @@ Open:
 - The 850 MHz configuration's sdc item: the locked limits fix the setup
   uncertainty at 36.6 ps in every configuration against 35.3 ps at 850 MHz
   (`signoff/pending`).
-- Release 1.0 is not declared. `signoff run --release` was run on both
-  configurations (`runs/seventh_route.rst`); no `make signoff` has yet run
-  from a clean checkout, which the release's figures need.
+- Release 1.0 is not declared. `signoff run --release` ends `SIGNOFF
+  FAIL` on both configurations, on the slew misses and, at 850 MHz, the
+  sdc item, with 28 checks passing in each (`runs/seventh_route.rst`). No
+  `make signoff` has yet run from a clean checkout, which the release's
+  figures need.
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
 - The tree stage (`flow/cts.tcl`) measures clock arrivals with a helper
