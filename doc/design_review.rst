@@ -277,7 +277,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
      - closed: on the seventh route (c49f448) the routed 820 MHz database
-       missed 850 MHz by 36.7 ps (TNS -5,219.7 ps) at 347 endpoints, and
+       missed 850 MHz by 36.7 ps (TNS -5,219.7 ps) at 347 endpoints, with
+       1,870 instances on their paths (``make -f eco/eco.mk eco-timing``), and
        ECO round 1 met it with 421 Vt swaps, 0.497% of the instances;
        ``signoff`` slack passes on the 850 MHz configuration (setup +2.0
        ps at SS, hold at every corner in both modes,
