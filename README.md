@@ -87,8 +87,8 @@ is the flat timing.
   OPEN` with 27 checks passing, frozen, slack, ir, clocks, equiv and goals
   among them, and two open: the same slew misses and the sdc item below.
 - The hand-off views of both revisions are built by `make views`
-  (`runs/views.rst`), and every read-back check passes at SS, TT and FF
-  for both revisions.
+  (`runs/views.rst`). On the seventh route every read-back check passes at
+  SS, TT and FF for both revisions (views of fb884b4).
 - The mutants check catches 29 of the 30 mutants of its draw. The
   survivor holds event counter 0's clock gate open in cycles with no
   event; the counter then reloads its own value, so no port and no ring
