@@ -187,12 +187,13 @@ against 41 and put 208 buffers on 110 nets against 70 on 41; timing after
 the stage was -17.4 ps (TNS -23.9 ps) at SS and hold +9.8 ps at FF, the
 same as without the margin. Both nets were buffered (the OR3x1 now drives a
 BUFx6f 7 um away, and the INVx2's far loads sit behind a BUFx12), and pins
-over 250 ps by the stage's own estimate fell from 451 to 66. But one net
-in ``g_load_pipe[1]`` (driver ``_3162_``, ten loads from x 7 to 50 um)
-came out at 364.7 ps, over the limit already at this stage, where the run
-without the margin had it under 250 ps. The margin is therefore not yet a
-fix: the stage also needs a last slew check after its timing repairs, and
-the route after it was not run.
+over 250 ps by the stage's own estimate fell from 451 to 66. One net in
+``g_load_pipe[1]`` (driver ``_3162_``, ten loads from x 7 to 50 um) reads
+364.7 ps at the end of the stage in both runs, over the limit, while on the
+routed database of the seventh route it is not among sign-off's misses; the
+stage's estimate on that net is pessimistic, and the margin leaves it as it
+was. The route after the probe was not run, so whether the margin clears
+the misses on routed wires is not known.
 
 Left open: the three slew misses. Each needs a stronger driver or a buffer
 on its net and the router for that net alone, on a database that the
