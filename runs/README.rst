@@ -125,6 +125,12 @@ one pass.
 | `eco_rounds`_ round 1  | ECO by Vt swap      | +2.0     | 0         | +0.6   |          |     |           |
 | on the seventh route   |                     |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `seventh_route`_ slew  | global route with   | -17.4    | -23.9     | +9.8   | 0        |     |           |
+| margin probe           | a 20% slew margin   |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `seventh_route`_ ECO   | detailed route of   |          |           |        |          | (5) |           |
+| route probe            | six nets, stopped   |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the seventh route; for ``lsu_850``, its ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
@@ -134,7 +140,7 @@ Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
 violations after one detailed-route pass. (2) Trial global route without
 the clock nets. (3) 26,087 violations after one detailed-route pass. (4) 928 violations
 after two passes of the route that keeps the other nets' wires, most of
-them clock wires held to their non-default spacing. The
+them clock wires held to their non-default spacing. (5) 890 violations after two passes, 805 of them M2 spacing. The
 ``timing_850`` and ``eco_rounds`` rows are at 850 MHz; the ECO round on the
 third route stopped before its detailed route. The ``post_route`` row
 gives the stage's own figures on sign-off's parasitics, with the nets that

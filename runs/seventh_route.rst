@@ -195,6 +195,38 @@ stage's estimate on that net is pessimistic, and the margin leaves it as it
 was. The route after the probe was not run, so whether the margin clears
 the misses on routed wires is not known.
 
+A second probe tried the repair on the routed database itself
+(a script outside the flow, ``-threads 12``). It read
+``5_3_post_route.odb``, gave ``u_cache/u_data_ctrl/_08315_`` an
+OR3x2 and ``u_cache/u_miss_unit/_07169_`` an INVx3 (both SLVT), legalized
+(no other cell moved), took the wires off the six nets of the two cells,
+routed them globally (316 um) and ran the detailed router for at most
+three passes. After the first::
+
+    eco_route: 6 nets without wires: u_cache/u_data_ctrl/net13581 u_cache/u_data_ctrl/_02557_ u_cache/u_data_ctrl/_02561_ u_cache/u_data_ctrl/_02562_ u_cache/u_miss_unit/_00906_ {line_search_line\[25\]}
+    [INFO DRT-0199]   Number of violations = 919.
+    Viol/Layer          M1     M2     M3     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0      2      0      2
+    EOL                  0      0      0      2      0      0      0
+    Metal Spacing       84    805      1      0      0      0      0
+
+The first pass took about 27 minutes and found 919 violations over the
+whole die for six rerouted nets, nearly all M2 spacing, the same class as
+in the rail stack route (`rail_stacks <rail_stacks.rst>`_), whose report
+names clock nets against the rails (``clknet_0_...`` against ``VSS``).
+The detailed router therefore sees violations on a routed database read
+back from disk that it did not leave when it routed it, whichever nets are
+changed. The likeliest cause, not yet tested, is that the clock wires
+carry the tree's non-default rule in their own segments, so that taking
+the rule off the nets, as the second rail stack run did, changes nothing.
+
+Its second pass (18 minutes) left 890, with the same 805 M2 and 84 M1
+spacing violations, and the probe was stopped there::
+
+    [INFO DRT-0199]   Number of violations = 890.
+    Viol/Layer          M1     M2     M3
+    Metal Spacing       84    805      1
+
 Left open: the three slew misses. Each needs a stronger driver or a buffer
 on its net and the router for that net alone, on a database that the
 router can read back, or a slew margin in the repair at the global route

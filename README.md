@@ -99,10 +99,14 @@ Open:
 - Three input pins exceed the Liberty's 320 ps slew at SS on the seventh
   route, the worst 336.8 ps. Their drivers, an OR3x1 on 99 um of wire and
   an INVx2 on 133 um, are SLVT already, so only a stronger cell or a
-  buffer would clear them, and that needs the router on the routed
-  database, which did not converge when it was tried for the rail stacks
-  (`runs/rail_stacks.rst`). The sixth route, on the same placement, had
-  no such miss.
+  buffer would clear them, and that needs the router. On the routed
+  database read back, the router finds hundreds of M2 spacing violations
+  that it did not leave (919 after one pass for six rerouted nets), as it
+  did for the rail stacks, where its report named clock wires against the
+  rails. A slew margin in the
+  global route stage's repair buffers both nets, but that route was not
+  run (`runs/seventh_route.rst`). The sixth route, on the same placement,
+  had no such miss.
 - The 850 MHz configuration's sdc item: the locked limits fix the setup
   uncertainty at 36.6 ps in every configuration against 35.3 ps at 850 MHz
   (`signoff/pending`).
