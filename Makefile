@@ -25,16 +25,18 @@ mutants:
 # the full sign-off of the 820 MHz database. The ECO round then takes that
 # database and the run's parasitics to 850 MHz, and the 850 MHz database
 # gets its own sign-off. Every step runs that can, and the target fails
-# at the end if any of them failed.
+# at the end if any of them failed. SIGNOFF_FLAGS passes flags such as
+# --record to both sign-off runs.
 CONFIG_850 := signoff/lsu_850.toml
+SIGNOFF_FLAGS ?=
 signoff: gds
 	failed=""; \
 	for target in own-checks own-checks-selftest scan-shift scan-shift-selftest; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if $(MAKE) eco-round && $(MAKE) eco-gds; then \
-	  signoff run $(CONFIG_850) -j $(JOBS) || failed="$$failed signoff-850"; \
+	  signoff run $(CONFIG_850) -j $(JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-850"; \
 	else \
 	  failed="$$failed eco"; \
 	fi; \

@@ -110,6 +110,9 @@ export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4
 export GRT_ALLOW_CONGESTION ?= 0
 export GRT_CONGESTION_ITERATIONS ?= 30
 export GRT_REPAIR ?= 1
+# Slew margin of the global route's repair, in percent of the limit
+# (see flow/global_route.tcl).
+export GRT_SLEW_MARGIN ?= 20
 
 # The finish fills the post-route stage's database. FINISH_INPUT =
 # 5_2_route finishes the routed database without that repair.

@@ -72,10 +72,15 @@ proc legalize {} {
 # can be several times the placement estimate. The scan controls are
 # released while it runs, because repair_design leaves nets that case
 # analysis holds constant alone, and the clock mux selects are constant
-# in both modes.
+# in both modes. The slew target lies GRT_SLEW_MARGIN percent under the
+# Liberty's limit: the global route's estimate read two nets of the
+# seventh route below the limit that the extracted wires put up to 5%
+# over it at SS (336.8 ps against 320 ps), and after routing only the
+# post-route stage's Vt swaps remain, which can't mend a driver that is
+# SLVT already (runs/seventh_route.rst).
 proc repair_nets {} {
   unset_case_analysis [get_ports {scan_mode scan_enable}]
-  repair_design
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 }
 # GRT_REPAIR = 0 leaves out every repair at this stage, so that a first
