@@ -121,22 +121,41 @@ export ECO_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # setup at SS in the round's script, then hold at each corner in each
 # mode with the flow's post-route hold session, which slows short paths
 # by Vt swap. The clock gates' Liberty comes from the flow's script.
-ECO_HOLD_STEPS = fast:func fast:shift slow:func slow:shift typical:func typical:shift fast:func
+# The rounds keep the clock tree whole, as the 850 MHz configuration's
+# [frozen] table holds it, so the hold sessions' clock buffer step is off
+# (POST_ROUTE_CLOCK_LEVELS = 0): on the eighth route it swapped the core
+# tree's root and four buffers below it to SLVT, which broke the frozen
+# clock tree and cost the input paths 14 ps of setup at SS.
+# Each step's cells on paths with less than POST_ROUTE_SETUP_RESERVE of
+# setup slack at SS keep their flavour. The two late steps at FF then
+# mend what is still under ECO_LATE_HOLD_MARGIN with a reserve of only
+# ECO_LATE_RESERVE, on the few paths left: a probe on the eighth route's
+# database left one miss at FF in shift mode at -1.4 ps (sd_sq_index[2]
+# to u_store_queue/entry_data_valid[1]/D, every data cell held by the
+# 60 ps reserve), while with a reserve of 20 ps in every step the SS
+# session's report counted two endpoints failing setup.
+ECO_HOLD_STEPS = fast:func fast:shift slow:func slow:shift typical:func typical:shift fast:func fast:func:late fast:shift:late
+ECO_LATE_RESERVE ?= 20
+ECO_LATE_HOLD_MARGIN ?= 1
+export ECO_LATE_RESERVE
 ECO_LIBERTY = $(ECO_OUTPUT_DIR)/liberty
 ECO_SEQ_LIBS = $(sort $(foreach lib,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib))))
-ECO_RUN = POST_ROUTE_SPEF_DIR=$(ECO_SPEF_DIR) POST_ROUTE_LIBERTY_DIR=$(ECO_LIBERTY) \
-	POST_ROUTE_CRITICAL=$(ECO_OUTPUT_DIR)/setup_critical.txt \
-	POST_ROUTE_SLVT_LEF=$(ECO_SLVT_LEF) $(ECO_OPENROAD)
+ECO_ENV = POST_ROUTE_CLOCK_LEVELS=0 POST_ROUTE_SPEF_DIR=$(ECO_SPEF_DIR) POST_ROUTE_LIBERTY_DIR=$(ECO_LIBERTY) \
+	POST_ROUTE_SLVT_LEF=$(ECO_SLVT_LEF)
+ECO_RUN = $(ECO_ENV) POST_ROUTE_CRITICAL=$(ECO_OUTPUT_DIR)/setup_critical.txt $(ECO_OPENROAD)
 eco-round-run:
 	mkdir -p $(ECO_OUTPUT_DIR)
 	$(FLOW_DIR)/clock_gate_liberty.sh $(ECO_LIBERTY) $(ECO_SEQ_LIBS)
 	$(ECO_RUN) -log $(ECO_OUTPUT_DIR)/$(ECO_ROUND).log $(ECO_DIR)/$(ECO_ROUND).tcl
 	input=$(ECO_OUTPUT_DIR)/setup.odb; \
 	for step in $(ECO_HOLD_STEPS); do \
-	  corner=$${step%%:*}; mode=$${step##*:}; \
+	  corner=$${step%%:*}; rest=$${step#*:}; mode=$${rest%%:*}; late=$${rest#$$mode}; \
 	  sdc=$(ECO_PROJECT)/constraints/lsu_$${mode}_850.sdc; \
+	  critical=$(ECO_OUTPUT_DIR)/setup_critical.txt; margin=$(POST_ROUTE_HOLD_MARGIN); \
+	  if [ -n "$$late" ]; then critical=$(ECO_OUTPUT_DIR)/setup_critical_late.txt; margin=$(ECO_LATE_HOLD_MARGIN); fi; \
 	  POST_ROUTE_INPUT=$$input POST_ROUTE_OUTPUT=$(ECO_OUTPUT_DIR)/hold.odb POST_ROUTE_CORNER=$$corner POST_ROUTE_SDC=$$sdc \
-	    $(ECO_RUN) -log $(ECO_OUTPUT_DIR)/hold_$${corner}_$$mode.log $(FLOW_DIR)/post_route_hold.tcl || exit 1; \
+	  POST_ROUTE_CRITICAL=$$critical POST_ROUTE_HOLD_MARGIN=$$margin \
+	    $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_OUTPUT_DIR)/hold_$${corner}_$$mode$${late:+_late}.log $(FLOW_DIR)/post_route_hold.tcl || exit 1; \
 	  cp $(ECO_OUTPUT_DIR)/hold.odb $(ECO_OUTPUT_DIR)/hold_input.odb; input=$(ECO_OUTPUT_DIR)/hold_input.odb; \
 	done
 	$(ECO_OPENROAD) -log $(ECO_OUTPUT_DIR)/write_round.log $(ECO_DIR)/write_round.tcl

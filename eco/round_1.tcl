@@ -13,6 +13,7 @@ repair_setup_by_swap $::env(ECO_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 40
 report_stage "after setup repair"
 
 write_setup_critical $::env(POST_ROUTE_SETUP_RESERVE) $::env(POST_ROUTE_CRITICAL)
+write_setup_critical $::env(ECO_LATE_RESERVE) [file rootname $::env(POST_ROUTE_CRITICAL)]_late.txt
 count_swaps $block $start "round 1"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 write_db $::env(ECO_OUTPUT_DIR)/setup.odb
