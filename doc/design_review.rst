@@ -141,11 +141,12 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the free area beside it.
      - global route of the first floorplan (zero overflow at the tag banks, trial
        detailed route without pin-access errors), floorplan check script
-     - closed: no overflow at the tag banks in any global route. The
-       seventh route's detailed route converged with no violation in seven
-       passes, and ``signoff`` routing, drc and lvs pass on its final
-       database (c49f448, ``runs/seventh_route.rst``), as on the fifth
-       route (f0db21a, ``runs/fifth_route.rst``)
+     - closed: no overflow at the tag banks in any global route. On the
+       ninth route, ``make signoff`` from a clean checkout (89bfd56,
+       ``runs/ninth_route.rst``), the detailed route converged with no
+       violation in eight passes, and ``signoff`` routing, drc and lvs pass
+       on the final databases of both revisions, as on the seventh route
+       (c49f448, ``runs/seventh_route.rst``)
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -161,9 +162,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        tree, 17 in shift mode and 393 at global route, 6,805 in all. After
        the post-route repair by Vt swap, which slows cells on short paths
        rather than adding buffers, ``signoff`` finds hold met at every
-       corner in both modes on the seventh route, +0.9 ps at the worst, at
-       FF (c49f448, ``runs/seventh_route.rst``), and on its 850 MHz ECO
-       round (``runs/eco_rounds.rst``)
+       corner in both modes on the ninth route, +1.1 ps at the worst, at
+       FF, at 820 MHz and after the 850 MHz ECO round (89bfd56,
+       ``runs/ninth_route.rst``)
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -175,17 +176,20 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        falls below it.
      - ``signoff`` grid and ir on the first routed database with the workload at
        820 MHz, and on the 850 MHz database
-     - closed at 820 MHz: on the seventh route (c49f448,
-       ``runs/seventh_route.rst``) ``signoff`` ir gives VDD 1.53% and VSS
-       1.55% with the workload at 820 MHz, and grid passes. On the sixth
+     - closed: on the ninth route (89bfd56, ``runs/ninth_route.rst``)
+       ``signoff`` ir passes with 1.55% (10.9 mV) on the worse rail with
+       the workload at 820 MHz and 1.61% (11.2 mV) with the workload at
+       850 MHz on the ECO round's database, and grid passes. The seventh
+       route gave VDD 1.53% and VSS 1.55% at 820 MHz (c49f448,
+       ``runs/seventh_route.rst``). On the sixth
        route the drop was 3.54% on VDD (3.60% after the port skew step,
        3.73% at 850 MHz): the grid generator ended the core M5 straps under
        the tag banks 5 nm short of the M4-M5 cut's enclosure and dropped the
        rail's stacks at seven straps from x 89 to 154 um (PDN-0195), so
        the rail at y 139.05 um was fed only from its ends, 65 um apart.
        The flow now adds the seven stacks before the global route
-       (``runs/rail_stacks.rst``). At 850 MHz the figure of the seventh
-       route's ECO round is in ``runs/eco_rounds.rst``
+       (``runs/rail_stacks.rst``). The feed points are the 50 um bump map
+       stated in ``doc/integration.rst``
    * - R14
      - medium
      - The load queue was estimated at 8,500 cells and the design at 9,700 flops.
@@ -276,7 +280,15 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        keeps whitespace and threshold-voltage headroom along the bank row.
      - placed timing of the first floorplan at the slow corner, then the 850 MHz
        ECO rounds
-     - closed: on the seventh route (c49f448) the routed 820 MHz database
+     - closed: on the ninth route (89bfd56, ``runs/ninth_route.rst``)
+       the routed 820 MHz database missed 850 MHz by 36.4 ps at 388
+       endpoints, and ECO round 1 met it with 379 Vt swaps, 0.447% of the
+       instances; ``signoff`` on the 850 MHz configuration passes slack
+       (setup +2.0 ps at SS, hold +1.1 ps at FF in both modes) and frozen,
+       and stays open only on the pending setup uncertainty of the locked
+       limits. The eighth route's round on the same database failed frozen
+       and slack, since its hold sessions swapped the clock tree's root
+       (``runs/eighth_route.rst``). Earlier: on the seventh route (c49f448) the routed 820 MHz database
        missed 850 MHz by 36.7 ps (TNS -5,219.7 ps) at 347 endpoints, with
        1,870 instances on their paths (``make -f eco/eco.mk eco-timing``), and
        ECO round 1 met it with 421 Vt swaps, 0.497% of the instances;
@@ -395,11 +407,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        shortened the tree from 548 to 446 ps at SS.
      - ``runs/clock_tree_hold_study.rst``, ``runs/third_clock_tree.rst``;
        ``signoff`` electrical on the routed database
-     - closed: on the seventh route (c49f448, ``runs/seventh_route.rst``)
-       ``signoff`` finds no slew or capacitance miss on any clock pin, and
-       the clocks check's clock slew passes at 52.8 ps against 60 ps; the
-       mux and its root buffer stay beside the ports. The electrical
-       check's three slew misses on that database are on data nets, listed
-       in ``signoff/pending``. On the sixth route (c820d0f,
+     - closed: on the ninth route (89bfd56, ``runs/ninth_route.rst``)
+       ``signoff`` electrical passes in full on both revisions, and the
+       clocks check's clock slew passes at 49.4 ps against 60 ps; the mux
+       and its root buffer stay beside the ports. The seventh route
+       (c49f448) had three slew misses on data nets, which the global
+       route's slew margin cleared (``runs/eighth_route.rst``). On the sixth route (c820d0f,
        ``runs/sixth_route.rst``) electrical passed in full, with a clock
        slew of 40.3 ps

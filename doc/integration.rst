@@ -41,8 +41,9 @@ interface budgets, and tell the block owner if it exceeds a few tens of
 picoseconds.
 
 The insertion delays, from the clock pin to the mean of the port registers, are
-``signoff``'s on the 820 MHz final database of the seventh route
-(``runs/seventh_route.rst``):
+``signoff``'s on the 820 MHz final database of the ninth route
+(``runs/ninth_route.rst``, 89bfd56). The 850 MHz revision keeps the same
+clock trees, and ``signoff`` gives it the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -53,21 +54,30 @@ The insertion delays, from the clock pin to the mean of the port registers, are
      - TT
      - FF
    * - ``clk``, functional
-     - 441.9 ps
-     - 335.4 ps
-     - 275.6 ps
+     - 442.2 ps
+     - 335.8 ps
+     - 276.0 ps
    * - ``ring_clk``, functional
      - 448.8 ps
      - 337.8 ps
-     - 276.1 ps
+     - 276.2 ps
    * - ``scan_clk``, shift
-     - 478.3 ps
-     - 361.5 ps
-     - 295.5 ps
+     - 478.4 ps
+     - 361.7 ps
+     - 295.8 ps
 
-On that database every port register of ``clk`` lies within 47.3 ps of the
-mean at SS, 43.6 ps at TT and 45.7 ps at FF, inside the 61.0 ps that the
-budgets assume (58.8 ps at 850 MHz).
+On that database every port register of ``clk`` lies within 47.7 ps of the
+mean at SS, 44.8 ps at TT and 46.9 ps at FF, inside the 61.0 ps that the
+budgets assume (58.8 ps at 850 MHz); the TT and FF figures are the eighth
+route's, whose database the ninth route rebuilt unchanged
+(``runs/eighth_route.rst``).
+
+The block meets hold with little to spare: +1.1 ps at FF in both modes and
+both revisions. Any chip-level effect on the block's clock arrivals or on
+the input ports' minimum delays, such as a clock pin reached earlier than
+the mean insertion delay above assumes, comes out of that margin, so keep
+the chip's clock skew to the block's pins inside the port budgets' hold
+figures.
 
 Resets
 ------
@@ -183,9 +193,9 @@ Physical data
        each bump feeding the M9 straps under its pad at three points
    * - static IR drop
      - 3% of the supply from those feed points, with the specification's
-       macro power. ``signoff`` finds 1.53% on VDD and 1.55% on VSS with the
-       workload at 820 MHz, and 1.59% and 1.61% at 850 MHz
-       (``runs/seventh_route.rst``, ``runs/eco_rounds.rst``). The chip's bumps and grid above must keep their own drop
+       macro power. ``signoff`` finds 1.55% (10.9 mV) on the worse rail with
+       the workload at 820 MHz, and 1.61% (11.2 mV) at 850 MHz
+       (``runs/ninth_route.rst``). The chip's bumps and grid above must keep their own drop
        to the feed points within their share of the chip's budget, because
        the drops add.
 

@@ -131,9 +131,21 @@ one pass.
 | `seventh_route`_ ECO   | detailed route of   |          |           |        |          | (5) |           |
 | route probe            | six nets, stopped   |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eighth_route`_        | GDS, ``signoff``    | +5.1     | 0         | +1.1   | 0        | 0   | 12,094    |
+| clean checkout         | with ``--record``   |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eighth_route`_ ECO    | ``signoff`` at      | -13.9    |           | -7.1   |          |     |           |
+| round 1, failed        | 850 MHz, FAIL       |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `ninth_route`_ clean   | GDS, ``signoff``    | +5.1     | 0         | +1.1   | 0        | 0   | 12,094    |
+| checkout, 820 MHz      | PASS, ``--record``  |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `ninth_route`_ ECO     | ``signoff`` at      | +2.0     | 0         | +1.1   |          |     | 12,094    |
+| round 1, 850 MHz       | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
-for ``lsu``, the seventh route; for ``lsu_850``, its ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
+for ``lsu``, the ninth route; for ``lsu_850``, its ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
 check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -150,7 +162,9 @@ route's hold figure is the shift mode's at FF; functional hold passes. The
 Vt swap rows give hold as ``signoff`` or the round's own sessions find it
 at the worst corner and mode (the sixth route's first sign-off: shift mode
 at SS). The ECO rows on the Vt swap are at 850 MHz, timed by the round's
-own sessions on sign-off's parasitics.
+own sessions on sign-off's parasitics, except the eighth and ninth
+routes' ECO rows, which are ``signoff``'s (the eighth's hold figure is
+shift mode at SS).
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -181,3 +195,5 @@ own sessions on sign-off's parasitics.
 .. _sixth_route: sixth_route.rst
 .. _rail_stacks: rail_stacks.rst
 .. _seventh_route: seventh_route.rst
+.. _eighth_route: eighth_route.rst
+.. _ninth_route: ninth_route.rst

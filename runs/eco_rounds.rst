@@ -16,8 +16,12 @@ and the round needs neither legalization nor the router. It times one corner
 and one mode a session, as sign-off does: ``eco/round_1.tcl`` swaps the cells
 on each path that misses setup at 850 MHz at SS to SLVT, slowest first, and
 the flow's post-route hold session (``flow/post_route_hold.tcl``) then slows
-the cells on short paths at FF, in functional mode, in shift mode and in
-functional mode again. ``eco/write_round.tcl`` checks the SLVT share and
+the cells on short paths by one flavour at FF, SS and TT in both modes and
+at FF in functional mode again, leaving alone the cells on paths with less
+than 60 ps of setup slack at SS. Two late steps at FF, functional then
+shift, slow what is still under 1 ps of hold with a reserve of only 20 ps.
+The hold sessions' clock buffer step is off in a round, since the clock
+tree is frozen (`eighth_route <eighth_route.rst>`_). ``eco/write_round.tcl`` checks the SLVT share and
 writes the database, DEF and netlist. The round then counts what it touched
 with ``scripts/eco_touch.tcl`` (against its input and against the frozen
 database, where the 4% limit applies), checks the SLVT share, and proves its
@@ -50,12 +54,22 @@ parasitics of the round's input, which a Vt swap leaves unchanged.
 | 1          | seventh route,      | routed, no   | +2.0     | 0          | +0.9     | +0.6     | 421     | 421,    |
 |            | c49f448             | router       |          |            |          |          |         | 0.497%  |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1, failed  | eighth route,       | routed, no   | -13.9    |            |          | -7.06    | 385     | 385,    |
+|            | 0a66bcb             | router (3)   |          |            |          | (SS)     |         | 0.454%  |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | ninth route,        | routed, no   | +2.0     | 0          | +1.1     | +1.1     | 379     | 379,    |
+|            | 89bfd56             | router (3)   |          |            |          |          |         | 0.447%  |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
 session with both corners loaded, in which the nets that the round changed are
 estimated from placement. (2) The round's own shift session, which reads
 sign-off's parasitics as sign-off does. Shift-mode hold of a round needs sign-off's
-extraction of its routed layout and was not measured.
+extraction of its routed layout and was not measured. (3) ``signoff`` on
+the 850 MHz configuration; hold is the worst corner's, at FF unless
+marked. The eighth route's round failed frozen and slack; its record and
+the fix are in `eighth_route <eighth_route.rst>`_, the ninth route's run
+in `ninth_route <ninth_route.rst>`_.
 
 Round 1 on the first-pass database
 ----------------------------------
@@ -368,3 +382,29 @@ With the workload at 850 MHz the drop is 1.59% on VDD and 1.61% on VSS
 (review R13), against 3.73% on VDD before the rail stacks. The open items
 are the frozen database's slew misses, which a Vt swap cannot clear since
 both drivers are SLVT already, and the locked limits' setup uncertainty.
+
+Round 1 on the eighth and ninth routes
+--------------------------------------
+
+On the eighth route (0a66bcb) the round met setup by its own timing
+(+2.0 ps, 385 swaps), but its hold sessions' clock buffer step swapped the
+core tree's root ``clkbuf_0_core_clk_regs``, four buffers below it and
+``max_length15695`` to SLVT. ``signoff`` on the 850 MHz configuration then
+failed frozen (``clock_tree``: 6 changes) and slack (setup -13.9 ps at SS
+on 17 input paths, hold -7.06 ps in shift mode at SS on
+``u_event_counters/snapshot_ack`` to ``u_ring_node/u_ack_sync/stage1_reg``).
+With that step off, a probe left one hold miss at FF in shift mode,
+-1.4 ps, whose cells the 60 ps setup reserve held; a probe with a 20 ps
+reserve in every step mended it, but its SS session counted two endpoints
+failing setup.
+
+The round as it stands (89bfd56) keeps the clock tree whole and adds two
+late steps at FF with a 20 ps reserve and a 1 ps margin. On the ninth
+route it swapped 376 cells for setup (115 LVT and 261 RVT to SLVT, 21
+steps), 3 LVT to RVT at FF in shift mode, and in the late shift step 1
+SLVT to LVT, which mended the -1.4 ps miss. The touch count gives 379 of
+84,824 instances (0.447%), the SLVT share is 0.644% (546 cells), the
+equivalence check passes, and ``signoff`` on the 850 MHz configuration
+passes every item but the pending sdc item: setup +2.0 ps at SS, hold
++1.1 ps at FF in both modes, frozen 11 of 11, static drop 1.61% with the
+workload at 850 MHz (review R13).

@@ -8,117 +8,104 @@ It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag b
 and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
 after a timing ECO.
 
-![Final layout of the seventh route](runs/seventh_route_final.png)
+![Final layout of the ninth route](runs/ninth_route_final.png)
 
-The picture is the final 820 MHz database of the seventh route, from the
-runs in `runs/seventh_route.rst` (RTL of c8e5dd5, flow of c49f448; cells
-coloured by unit, SRAMs in dark red). Its detailed route converged with no
-violation.
-The specification is in `doc/` (start at `doc/index.rst`), the run records
-in `runs/`.
+The picture is the final 820 MHz database of the ninth route
+(`runs/ninth_route.rst`): RTL of c8e5dd5, flow and ECO of 89bfd56; cells
+coloured by unit, SRAMs in dark red. Its detailed route converged with no
+violation. The specification is in `doc/` (start at `doc/index.rst`), the
+run records in `runs/`.
 
 ## Targets and results
 
-The RTL is frozen at c8e5dd5. Rows name the flow commit that their figure
-comes from. Rows that name `signoff` come from the full sign-off runs with
-`--record` on the seventh route's final database (flow c49f448, run on
-dcfc7e6) and on its 850 MHz ECO round; the others come from the flow's own
-reports.
+The RTL is frozen at c8e5dd5. Rows that name `signoff` come from one
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 89bfd56 with
+an empty `build/` (the ninth route, `runs/ninth_route.rst`): the 820 MHz
+database and its sign-off, then ECO round 1 and the 850 MHz sign-off. The
+other rows come from the flow's own reports and name their run and commit.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, placed | within 5% of 1.2195 ns (WNS no worse than -61 ps) | WNS -30.7 ps, TNS -31.4 ps, ideal clocks (b0de0eb) | `runs/fourth_route.rst` |
-| Core clock at global route | within 5% of 1.2195 ns before detailed routing | WNS -17.4 ps, TNS -23.5 ps (c49f448) | `runs/seventh_route.rst` |
-| Core clock at sign-off, routed | 820 MHz (1.2195 ns) | met: `signoff` setup +5.0 ps at SS after the post-route repair by Vt swap (c49f448); -63.5 ps before it, by the stage's own timing on sign-off's parasitics | `runs/seventh_route.rst` |
-| Core clock after ECO | 850 MHz (1.1765 ns) | met: `signoff` setup +2.0 ps at SS on the 850 MHz configuration after round 1, from -36.7 ps on 347 endpoints; 421 Vt swaps, 0.497% of the instances touched (c49f448) | `runs/eco_rounds.rst` |
-| Detailed-route violations | none | 0 after seven passes in 1 h 28 min; `signoff` routing, drc and lvs pass (c49f448) | `runs/seventh_route.rst` |
-| Hold at SS, TT and FF | no violation | met in both modes at every corner, +0.9 ps at the worst at 820 MHz and +0.6 ps at 850 MHz (`signoff` slack, c49f448) | `runs/seventh_route.rst`, `runs/eco_rounds.rst` |
-| Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | `runs/fourth_clock_tree.rst` |
-| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS and 53.7 ps at FF at the tree; `signoff` clock skew 70.2 ps routed (c49f448) | `runs/fourth_clock_tree.rst`, `runs/seventh_route.rst` |
-| Port register skew | within 5% of the period (61.0 ps) of the mean at each corner | met: 47.3 ps at SS, 43.6 ps at TT, 45.7 ps at FF (`signoff` clocks, c49f448); within 58.8 ps at 850 MHz | `runs/seventh_route.rst` |
-| Clock slew | at most 60 ps at TT | 52.8 ps (c49f448) | `runs/seventh_route.rst` |
-| Data slew | at most the Liberty's 320 ps at every corner | not met: three pins at SS, the worst 336.8 ps at 820 MHz and 337.3 ps at 850 MHz (`signoff` electrical, c49f448); met at TT and FF | `runs/seventh_route.rst` |
-| Loads per cycle, conflict-free stream | at least 1.99 | 2.000 | bench `test=workload` |
-| Load-to-use on a hit or forward | at most 6 cycles | 6 | bench `test=workload` |
-| SLVT share of cells | at most 35% | 0.235% (199 of 84,675 cells) at 820 MHz; 0.732% (620) after the 850 MHz ECO round (c49f448) | `runs/seventh_route.rst`, `runs/eco_rounds.rst` |
-| Starting utilization | 56% | 55.98% (check_floorplan; same floorplan since the fifth placement) | `runs/fifth_placement.rst` |
-| Outline | 1.3 : 1, die area at most 46,680 um2 | die 245.538 x 190.080 um (46,672 um2), core 241.218 x 185.760 um, 1.299 (`signoff` figures and check_floorplan, c49f448) | `runs/signoff.csv` |
-| Overflow at global route | none | none on any layer after repair (c49f448) | `runs/seventh_route.rst` |
-| Static IR drop per rail | at most 3% | met: VDD 1.53% and VSS 1.55% at 820 MHz, VDD 1.59% and VSS 1.61% at 850 MHz (`signoff` ir, c49f448) | `runs/seventh_route.rst`, `runs/eco_rounds.rst` |
-| Power on the workload at TT | | 66.71 mW at 820 MHz, 67.97 mW at 850 MHz (`signoff` power, c49f448) | `runs/seventh_route.rst`, `runs/eco_rounds.rst` |
-| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells with buffers at `SQ_DEPTH` 12 (c8e5dd5) | `runs/sixth_placement.rst` |
+| Target | Specification | 820 MHz revision (89bfd56) | 850 MHz revision (89bfd56) | Run |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +5.1 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -36.4 ps on 388 endpoints before the round | `runs/ninth_route.rst` |
+| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -30.7 ps placed (b0de0eb, `runs/fourth_route.rst`); -17.4 ps, TNS -23.9 ps at global route | | `runs/ninth_route.rst` |
+| Hold at SS, TT and FF, both modes | no violation | met, +1.1 ps at the worst (FF) | met, +1.1 ps at the worst (FF) | `runs/ninth_route.rst` |
+| ECO share | at most 4% of instances | | 379 of 84,824, 0.447% (Vt swaps only; own count) | `runs/ninth_route.rst` |
+| Detailed-route violations | none | 0 after eight passes in 1 h 17 min; `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/ninth_route.rst` |
+| Overflow at global route | none | none on any layer | | `runs/ninth_route.rst` |
+| Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | | `runs/fourth_clock_tree.rst` |
+| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a); `signoff` clock skew 71.9 ps routed | unchanged (clock tree frozen) | `runs/fourth_clock_tree.rst`, `runs/ninth_route.rst` |
+| Port register skew | within 5% of the period of the mean at each corner | 47.7 ps (`signoff` clocks, limit 61.0 ps) | 47.7 ps (limit 58.8 ps) | `runs/ninth_route.rst` |
+| Clock slew | at most 60 ps at TT | 49.4 ps | 49.4 ps | `runs/ninth_route.rst` |
+| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 299.8 ps at SS on the same database, `runs/eighth_route.rst`) | met (`signoff` electrical) | `runs/ninth_route.rst` |
+| Static IR drop per rail | at most 3% | 1.55% (10.9 mV), workload at 820 MHz | 1.61% (11.2 mV), workload at 850 MHz | `runs/ninth_route.rst` |
+| Power on the workload at TT | | 66.72 mW | 67.98 mW | `runs/ninth_route.rst` |
+| SLVT share of cells | at most 35% | 0.202% (171 of 84,814) | 0.644% (546 of 84,814) | `runs/ninth_route.rst` |
+| Loads per cycle, conflict-free stream | at least 1.99 | 2.000 (`signoff` bench) | 2.000 | bench `test=workload` |
+| Load-to-use on a hit or forward | at most 6 cycles | 6 (`signoff` bench) | 6 | bench `test=workload` |
+| Starting utilization | 56% | 55.98% (own floorplan check) | | `runs/ninth_route.rst` |
+| Outline | 1.3 : 1, die area at most 46,680 um2 | 46,671.9 um2, core aspect 1.299 (`signoff` figures, own floorplan check) | unchanged | `runs/signoff.csv` |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells after synthesis at `SQ_DEPTH` 12; 84,814 routed with tree, hold and repair buffers | 84,814 | `runs/sixth_placement.rst`, `runs/ninth_route.rst` |
 
 Figures on paths through the SRAMs rest on their typical-only views and are
 estimates.
 
 ## Status
 
-Nothing is signed off. The 820 MHz database ends `SIGNOFF OPEN` with 27
-checks passing and one open, three slew misses at SS, which are listed in
-`signoff/pending`. It is the seventh route (`runs/seventh_route.rst`):
-c8e5dd5 through the placement of the fifth route and the clock tree stage,
-the rail stacks under the tag banks added before the global route, a
-detailed route that converged with no violation, then the post-route repair
-by Vt swap with its port skew step, to the GDS and a full `signoff` run
-with `--record`. The design is one flat level, so the sign-off's own timing
-is the flat timing.
+**The 820 MHz revision is signed off**: `signoff run signoff/lsu.toml`
+ends `SIGNOFF PASS lsu: 28 passed` on the ninth route, from `make signoff`
+on a clean checkout of 89bfd56, with the locked limits compared. The own
+checks (floorplan, utilization, outline, pins, macros, SLVT share, signal
+layers, scan chains), their self-tests, the scan shift simulation through
+all 16 chains and the four-state check pass on the same database.
 
-- RTL freeze is declared at c8e5dd5, with the outline above (also in
-  `doc/specification.rst`, Floorplan). Later RTL changes name their reason in
-  the commit.
-- The grid generator drops the stacks between the core M5 straps and the
-  M2 rail under the tag banks. The flow adds them in a stage of its own
-  before the global route (`runs/rail_stacks.rst`), which took the static
-  drop on VDD from 3.60% to 1.53%.
-- The post-route repair changes cells by Vt flavour only, which keeps every
-  routed wire valid, so it needs no router (`runs/post_route.rst`). Each of
-  its sessions times one corner and one mode the way sign-off does. Its
-  first step swaps to SLVT the clock cells above port registers that arrive
-  late.
-- On the 820 MHz database `signoff` passes slack (setup and hold at every
-  corner in both modes), clocks, routing, drc, lvs, equiv, rtl, power, ir,
-  size, placement, structure, grid, design, crossings, bench, coverage,
-  gatesim, mutants, corners, parasitics, macros, sdc, constrained,
-  exceptions, goals and lock. The own checks pass on it, the scan shift
-  simulation shifts all 16 chains, and the four-state check passes.
-- The 850 MHz ECO round swaps Vt flavours only (`runs/eco_rounds.rst`): 421
-  swaps, 0.497% of the instances, and its touch, SLVT share and
-  equivalence checks pass. Its `signoff` run with `--record` ends `SIGNOFF
-  OPEN` with 27 checks passing, frozen, slack, ir, clocks, equiv and goals
-  among them, and two open: the same slew misses and the sdc item below.
-- The hand-off views of both revisions are built by `make views`
-  (`runs/views.rst`). On the seventh route every read-back check passes at
-  SS, TT and FF for both revisions (views of fb884b4).
+The 850 MHz revision ends `SIGNOFF OPEN lsu_850: 28 passed; open: sdc`:
+every check passes (setup, hold, frozen, ir, clocks, equiv and goals among
+them) but one item that `signoff/pending` lists. The locked limits hold
+the core clock's setup uncertainty at 36.6 ps, 3% of the 820 MHz period,
+in every configuration, while the specification (Targets) sets 3% of the
+period, 35.3 ps at 850 MHz, which `constraints/lsu_func_850.sdc` keeps.
+The limit misstates the specification for this configuration, so the item
+stays pending rather than the constraint being changed to pass it.
+
+- RTL freeze is declared at c8e5dd5. The design is one flat level, so the
+  sign-off's own timing is the flat timing.
+- The 820 MHz database comes from the flow as committed: timing-driven
+  placement, the clock trees with scan reorder and hold repair, the rail
+  stacks under the tag banks (`runs/rail_stacks.rst`), a global route with
+  a 20% slew margin in its repair (`runs/eighth_route.rst`), a detailed
+  route run to convergence, then the post-route repair by Vt swap on
+  sign-off's parasitics (`runs/post_route.rst`).
+- The 850 MHz revision is ECO round 1 on it (`runs/eco_rounds.rst`): Vt
+  swaps only, so every cell and wire stays in place, and the clock tree is
+  kept whole. Its first run on this database (the eighth route) failed
+  frozen and slack, since the hold sessions had swapped the core tree's
+  root to SLVT; the ninth route is the run after the fix.
 - The mutants check catches 29 of the 30 mutants of its draw. The
   survivor holds event counter 0's clock gate open in cycles with no
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
+Release 1.0 is not declared. On the same build, after `make signoff`,
+`signoff run signoff/lsu.toml --release` ends `SIGNOFF PASS lsu: 29
+passed` (the record compared), and `signoff run signoff/lsu_850.toml
+--release` ends `SIGNOFF FAIL lsu_850: 29 passed; failed: sdc`, since the
+release bars fail the open item. The figures above come from a clean
+checkout of 89bfd56; the commit that declares the release needs its own
+`make signoff` on a clean checkout. `make views` built and read back the
+820 MHz revision's views, every check passing at SS, TT and FF; the
+850 MHz revision's views were not built on this database
+(`runs/ninth_route.rst`).
+
 Open:
 
-- Three input pins exceed the Liberty's 320 ps slew at SS on the seventh
-  route, the worst 336.8 ps. Their drivers, an OR3x1 on 99 um of wire and
-  an INVx2 on 133 um, are SLVT already, so only a stronger cell or a
-  buffer would clear them, and that needs the router. On the routed
-  database read back, the router finds hundreds of M2 spacing violations
-  that it did not leave (919 after one pass for six rerouted nets), as it
-  did for the rail stacks, where its report named clock wires against the
-  rails. A slew margin in the
-  global route stage's repair buffers both nets, but that route was not
-  run (`runs/seventh_route.rst`). The sixth route, on the same placement,
-  had no such miss.
-- The 850 MHz configuration's sdc item: the locked limits fix the setup
-  uncertainty at 36.6 ps in every configuration against 35.3 ps at 850 MHz
-  (`signoff/pending`).
-- Release 1.0 is not declared. `signoff run --release` ends `SIGNOFF
-  FAIL` on both configurations, on the slew misses and, at 850 MHz, the
-  sdc item, with 28 checks passing in each (`runs/seventh_route.rst`). No
-  `make signoff` has yet run from a clean checkout, which the release's
-  figures need.
+- The 850 MHz sdc item above (`signoff/pending`).
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
 - The tree stage (`flow/cts.tcl`) measures clock arrivals with a helper
   taken from the sign-off tool's own scripts.
+- The hold margin is thin in both revisions (+1.1 ps at FF). A chip-level
+  effect on the block's clock or port timing comes out of that margin
+  (`doc/integration.rst`).
 
 ## Tools
 
