@@ -85,16 +85,22 @@ stays pending rather than the constraint being changed to pass it.
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
-Release 1.0 is not declared. On the same build, after `make signoff`,
-`signoff run signoff/lsu.toml --release` ends `SIGNOFF PASS lsu: 29
-passed` (the record compared), and `signoff run signoff/lsu_850.toml
---release` ends `SIGNOFF FAIL lsu_850: 29 passed; failed: sdc`, since the
-release bars fail the open item. The figures above come from a clean
-checkout of 89bfd56; the commit that declares the release needs its own
-`make signoff` on a clean checkout. `make views` built and read back the
-820 MHz revision's views, every check passing at SS, TT and FF; the
-850 MHz revision's views were not built on this database
-(`runs/ninth_route.rst`).
+**Release 1.0** is declared at the commit whose README first says so
+(this one). The RTL (c8e5dd5), the flow, the ECO round, the constraints
+and the sign-off configurations are those of 89bfd56, so the figures
+above are the ninth route's; the release's own `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of the release commit runs
+after it lands, and its record follows in `runs/` (the tenth route). The
+820 MHz revision is signed off. The 850 MHz revision is not signed off:
+it stays OPEN on the sdc item above, so its `--release` run fails.
+
+On the ninth route's build, after `make signoff`, `signoff run
+signoff/lsu.toml --release` ends `SIGNOFF PASS lsu: 29 passed` (the
+record compared), and `signoff run signoff/lsu_850.toml --release` ends
+`SIGNOFF FAIL lsu_850: 29 passed; failed: sdc`, since the release bars
+fail the open item. `make views` built and read back the 820 MHz
+revision's views, every check passing at SS, TT and FF; the 850 MHz
+revision's views were not built on that database (`runs/ninth_route.rst`).
 
 Open:
 
