@@ -382,7 +382,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        result) and a change to the message model. The specification states
        that atomics are not atomic between cores until then.
      - none: a single-LSU bench can't show it, and the ports do not exist
-     - open
+     - open at release 1.0, not fixed: the fix needs new ports and the RTL is
+       frozen at c8e5dd5. The specification (Memory model) and the
+       integration notes (What the block does not do) state the limit
    * - R29
      - medium
      - The load queue kept ``head_second_slot`` as a register that always

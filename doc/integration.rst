@@ -224,7 +224,9 @@ timing without its 5% OCV, so they read setup and hold up to about 50 ps
 optimistic at SS. Each output carries one clock-to-output arc, from its longest
 path, so the models cannot judge hold at the block's edge. Take hold across the
 boundary from flat timing. ``runs/views.rst`` compares the models with flat
-timing.
+timing. ``make views VIEWS_INPUT=build/eco/round_1
+VIEWS_SDC=constraints/lsu_func_850.sdc VIEWS_OUTPUT=build/views/850`` writes
+the same set for the 850 MHz database.
 
 The 850 MHz database
 --------------------
@@ -239,3 +241,26 @@ database. Each ECO round may resize, swap the threshold voltage of, buffer or mo
 cells, touching at most 4% of the instances in all, and each round is proved
 equivalent to the frozen netlist. The two databases therefore have the same LEF,
 and differ only in their timing abstracts, netlists and parasitics.
+
+What the block does not do
+--------------------------
+
+* Atomic operations between cores (review finding R28, open). The ports have
+  no load that holds its line against invalidation until its store drains,
+  and no reservation result for a store-conditional. A read-modify-write
+  that the core builds from a load and a store after waiting for
+  ``rob_sq_empty`` is atomic against this core's own accesses only: another
+  core can take the line between the load's return and the store's drain,
+  and one update is lost. Do not build locks or shared counters on it until
+  the ports exist (specification, Memory model).
+* Uncached or device accesses. Every access is to cacheable memory and goes
+  through the data cache; there is no path that bypasses it.
+* Accesses that cross a 16-byte granule. They fault as misaligned, and the
+  core must split them.
+* A reset of the LSU alone. ``rst_n`` must reset the L2, the scheduler and
+  the reorder buffer in the same cycle (Resets, above).
+* Hold at the block's edge from the timing models. Each output carries one
+  clock-to-output arc, from its longest path, so hold across the boundary
+  must come from flat timing (Timing models and estimates, above).
+* Slow and fast SRAM timing. The macros have typical-only views, so paths
+  through them are estimates at SS and FF.
