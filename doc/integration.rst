@@ -216,7 +216,8 @@ LS3 to LS5 stage timing, the hold repair at the macro inputs, the macro power an
 the IR drop. Treat the timing abstract of paths that start or end at a macro the
 same way.
 
-``make views`` writes the hand-off views to ``build/views/820``: ``lsu.gds``,
+``make views`` writes the hand-off views of each revision, to ``build/views/820``
+and ``build/views/850`` (``make views-820`` and ``make views-850`` build one): ``lsu.gds``,
 ``lsu.lef``, ``lsu.v``, and for each of SS, TT and FF a timing model
 ``lsu_<corner>.lib``, parasitics ``lsu_<corner>.spef`` and standalone functional
 constraints ``lsu_func_<corner>.sdc``. The timing models hold the block's nominal

@@ -7,20 +7,33 @@ VIEWS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VIEWS_PROJECT := $(abspath $(VIEWS_DIR)/..)
 
 # A revision's final database, its functional constraints and the folder
-# for its views. The 850 MHz revision gives its own three.
+# for its views: the 820 MHz revision's, then the 850 MHz revision's from
+# the last ECO round.
 VIEWS_INPUT ?= $(VIEWS_PROJECT)/build/flow/results/asap7/lsu/base
 VIEWS_SDC ?= $(VIEWS_PROJECT)/constraints/lsu_func.sdc
 VIEWS_OUTPUT ?= $(VIEWS_PROJECT)/build/views/820
+VIEWS_850_INPUT ?= $(VIEWS_PROJECT)/build/eco/round_1
+VIEWS_850_SDC ?= $(VIEWS_PROJECT)/constraints/lsu_func_850.sdc
+VIEWS_850_OUTPUT ?= $(VIEWS_PROJECT)/build/views/850
 
 # Load every Vt at each corner, since an ECO may swap cells to SLVT.
-VIEWS_STAGE = $(MAKE) --no-print-directory -f $(VIEWS_DIR)/views.mk VIEWS_PLATFORM_SHELL=1 \
-	ASAP7_USE_VT='LVT RVT SLVT' VIEWS_INPUT=$(abspath $(VIEWS_INPUT)) \
-	VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_OUTPUT=$(abspath $(VIEWS_OUTPUT))
+# Arguments: database folder, constraints, output folder.
+views_stage = $(MAKE) --no-print-directory -f $(VIEWS_DIR)/views.mk VIEWS_PLATFORM_SHELL=1 \
+	ASAP7_USE_VT='LVT RVT SLVT' VIEWS_INPUT=$(abspath $(1)) \
+	VIEWS_SDC=$(abspath $(2)) VIEWS_OUTPUT=$(abspath $(3)) views-check
 
-.PHONY: views
+.PHONY: views views-820 views-850
 
+# both revisions, one after the other
 views:
-	$(VIEWS_STAGE) views-check
+	$(MAKE) --no-print-directory -f $(VIEWS_DIR)/views.mk views-820
+	$(MAKE) --no-print-directory -f $(VIEWS_DIR)/views.mk views-850
+
+views-820:
+	$(call views_stage,$(VIEWS_INPUT),$(VIEWS_SDC),$(VIEWS_OUTPUT))
+
+views-850:
+	$(call views_stage,$(VIEWS_850_INPUT),$(VIEWS_850_SDC),$(VIEWS_850_OUTPUT))
 
 # Leave the including Makefile's default target alone.
 .DEFAULT_GOAL := $(VIEWS_SAVED_GOAL)

@@ -12,10 +12,13 @@ estimate.
 Running it
 ----------
 
-Run ``make views`` once ``make gds`` has built the database. It reads
-``build/flow/results/asap7/lsu/base`` and writes ``build/views/820``. For the
-850 MHz revision, give the folder of its ``6_final.odb`` (with its ``.v`` and
-``.gds``), its functional constraints and a folder of its own::
+Run ``make views`` once ``make signoff`` has built both databases. It
+builds the 820 MHz revision's views from ``build/flow/results/asap7/lsu/base``
+into ``build/views/820``, then the 850 MHz revision's from the ECO round's
+``build/eco/round_1`` with ``constraints/lsu_func_850.sdc`` into
+``build/views/850``; ``make views-820`` and ``make views-850`` build one.
+Until 6baf6f7 the target built one revision, and the 850 MHz revision was
+given by hand::
 
     make views VIEWS_INPUT=FOLDER VIEWS_SDC=constraints/lsu_func_850.sdc VIEWS_OUTPUT=build/views/850
 

@@ -130,7 +130,7 @@ package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 | `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
 | `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder, balancing and hold repair in both modes, global route with repair and detailed routing, repair by Vt swap on sign-off's extracted parasitics (port skew, slew and setup at SS, hold at every corner in both modes), fill and the final database (of the post-route stage's database, or of the detailed route with `FINISH_INPUT=5_2_route`), and the GDS |
 | `make clock-skew` | the core clock's arrivals at every register on the tree database |
-| `make views` | the hand-off views of the final database (GDS, LEF, Liberty, netlist, SPEF and SDC at SS, TT and FF) with their read-back checks |
+| `make views` | the hand-off views of both revisions' final databases (GDS, LEF, Liberty, netlist, SPEF and SDC at SS, TT and FF) with their read-back checks, in `build/views/820` and `build/views/850`; `make views-820` and `make views-850` build one |
 | `make -f eco/eco.mk eco-round` | an 850 MHz ECO round by Vt swap on the final database, with its touch count, SLVT share and equivalence checks |
 | `make signoff` | everything to the GDS, then the own checks (utilization, outline, pins, macros, SLVT share, signal layers, scan chains), the scan shift simulation, their self-tests and the full sign-off at 820 MHz; then the ECO round, its GDS and the full sign-off at 850 MHz |
 | `make route-trial` | a trial global route with the usage of the watched regions |
