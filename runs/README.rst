@@ -143,9 +143,16 @@ one pass.
 | `ninth_route`_ ECO     | ``signoff`` at      | +2.0     | 0         | +1.1   |          |     | 12,094    |
 | round 1, 850 MHz       | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `tenth_route`_ release | GDS, ``signoff``    | +5.1     | 0         | +1.1   | 0        | 0   | 12,094    |
+| 1.0, 820 MHz           | PASS, ``--record``  |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `tenth_route`_ ECO     | ``signoff`` at      | +2.0     | 0         | +1.1   |          |     | 12,094    |
+| round 1, 850 MHz       | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
-for ``lsu``, the ninth route; for ``lsu_850``, its ECO round. ``signoff run CONFIG --record`` wrote them, and the ``record``
+for ``lsu``, the ninth route; for ``lsu_850``, its ECO round. The tenth
+route (release 1.0) wrote them again unchanged. ``signoff run CONFIG --record`` wrote them, and the ``record``
 check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -197,3 +204,4 @@ shift mode at SS).
 .. _seventh_route: seventh_route.rst
 .. _eighth_route: eighth_route.rst
 .. _ninth_route: ninth_route.rst
+.. _tenth_route: tenth_route.rst

@@ -60,6 +60,9 @@ parasitics of the round's input, which a Vt swap leaves unchanged.
 | 1          | ninth route,        | routed, no   | +2.0     | 0          | +1.1     | +1.1     | 379     | 379,    |
 |            | 89bfd56             | router (3)   |          |            |          |          |         | 0.447%  |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | tenth route,        | routed, no   | +2.0     | 0          | +1.1     | +1.1     | 379     | 379,    |
+|            | 3074634 (release)   | router (3)   |          |            |          |          |         | 0.447%  |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
 session with both corners loaded, in which the nets that the round changed are
@@ -69,7 +72,8 @@ extraction of its routed layout and was not measured. (3) ``signoff`` on
 the 850 MHz configuration; hold is the worst corner's, at FF unless
 marked. The eighth route's round failed frozen and slack; its record and
 the fix are in `eighth_route <eighth_route.rst>`_, the ninth route's run
-in `ninth_route <ninth_route.rst>`_.
+in `ninth_route <ninth_route.rst>`_, and the release's rebuild, which
+repeated it, in `tenth_route <tenth_route.rst>`_.
 
 Round 1 on the first-pass database
 ----------------------------------
@@ -355,7 +359,7 @@ parasitics of the recorded 820 MHz run, gave::
     timing: lsu_func_850 slow setup WNS -36.7 ps TNS -5219.7 ps, 347 failing endpoints, 1870 instances on their paths
     timing: lsu_func_850 slow hold WNS 0.0 ps TNS 0.0 ps, 0 failing endpoints, 0 instances on their paths
 
- After the round setup was +2.0 ps. The hold sessions found
+After the round setup was +2.0 ps. The hold sessions found
 nothing to repair; the worst hold was +0.6 ps at FF in shift mode and +0.9
 ps at FF in functional mode.
 

@@ -1,5 +1,5 @@
 Eighth route: a clean checkout to sign-off, with a slew margin at the global route
-=================================================================================
+==================================================================================
 
 The eighth route is the first run of ``make signoff`` on a clean checkout:
 flow 0a66bcb, cloned into a folder of its own with an empty ``build/``, and

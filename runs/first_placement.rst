@@ -31,21 +31,21 @@ Placed timing
 
 The critical paths after legalization and ``repair_timing`` (13 minutes):
 
-+------------------------------------------------------+-----------+
-| Path                                                 | Slack ps  |
-+======================================================+===========+
-| ``rob_lq_alloc[1]`` to ``rob_lq_ready`` (load queue) | -156.9    |
-+------------------------------------------------------+-----------+
-| miss unit ``op_line_q`` to ``ls5_tag`` (load pipe 1) | -96.9     |
-+------------------------------------------------------+-----------+
-| load pipe ``ls5_offset`` to ``rob_violation_lq_index``| -86.7    |
-+------------------------------------------------------+-----------+
-| load queue entry ``state`` registers                 | -72.6     |
-+------------------------------------------------------+-----------+
-| data bank 0 address                                  | -62.1     |
-+------------------------------------------------------+-----------+
-| ``l2_wb_data`` outputs                               | -60.5     |
-+------------------------------------------------------+-----------+
++--------------------------------------------------------+-----------+
+| Path                                                   | Slack ps  |
++========================================================+===========+
+| ``rob_lq_alloc[1]`` to ``rob_lq_ready`` (load queue)   | -156.9    |
++--------------------------------------------------------+-----------+
+| miss unit ``op_line_q`` to ``ls5_tag`` (load pipe 1)   | -96.9     |
++--------------------------------------------------------+-----------+
+| load pipe ``ls5_offset`` to ``rob_violation_lq_index`` | -86.7     |
++--------------------------------------------------------+-----------+
+| load queue entry ``state`` registers                   | -72.6     |
++--------------------------------------------------------+-----------+
+| data bank 0 address                                    | -62.1     |
++--------------------------------------------------------+-----------+
+| ``l2_wb_data`` outputs                                 | -60.5     |
++--------------------------------------------------------+-----------+
 
 +----------------------------------+-----------+-------------+-----------+
 | Point                            | WNS ps    | TNS ps      | Failing   |

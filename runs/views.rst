@@ -325,3 +325,30 @@ corner in both::
     check_model: PASS at FF
 
 The GDS is a copy and is not read back, and shift mode has no views.
+
+Views of release 1.0
+--------------------
+
+On the tenth route (`tenth_route <tenth_route.rst>`_, a clean checkout of
+3074634), ``make views`` built the 820 MHz set in 26 minutes, beside the
+sign-off run, and ``make views VIEWS_INPUT=build/eco/round_1
+VIEWS_SDC=constraints/lsu_func_850.sdc VIEWS_OUTPUT=build/views/850`` the
+850 MHz set in 21 minutes. Every check passed at every corner in both. The
+850 MHz set::
+
+    check_netlist: PASS
+    check_constraints: PASS at SS, constraints SS: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at SS
+    check_constraints: PASS at TT, constraints TT: 3896 port slacks compared, largest difference 0.0001 ps
+    check_model: PASS at TT
+    check_constraints: PASS at FF, constraints FF: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at FF
+
+The 820 MHz set gave the same lines, with 0.0002 ps at TT. Of the model's
+3,886 figures on 1,949 ports at each corner, setup, hold and the longest
+clock-to-output lie within 0.01 ps of the flat timing without derates in
+both revisions. The shortest clock-to-output differs by up to 362.3 ps at
+SS (``l2_wb_data[99]``), since each output carries one arc, from its
+longest path; hold across the boundary comes from flat timing
+(integration notes, Timing models and estimates). The views are built, not
+committed.

@@ -8,10 +8,12 @@ It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag b
 and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
 after a timing ECO.
 
-![Final layout of the ninth route](runs/ninth_route_final.png)
+![Final layout of release 1.0](runs/ninth_route_final.png)
 
-The picture is the final 820 MHz database of the ninth route
-(`runs/ninth_route.rst`): RTL of c8e5dd5, flow and ECO of 89bfd56; cells
+The picture is the final 820 MHz database of release 1.0, drawn on the
+ninth route (`runs/ninth_route.rst`) and byte for byte the same on the
+tenth route (`runs/tenth_route.rst`), the release's own rebuild: RTL of
+c8e5dd5, flow and ECO of 89bfd56, unchanged at 3074634; cells
 coloured by unit, SRAMs in dark red. Its detailed route converged with no
 violation. The specification is in `doc/` (start at `doc/index.rst`), the
 run records in `runs/`.
@@ -19,32 +21,34 @@ run records in `runs/`.
 ## Targets and results
 
 The RTL is frozen at c8e5dd5. Rows that name `signoff` come from one
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 89bfd56 with
-an empty `build/` (the ninth route, `runs/ninth_route.rst`): the 820 MHz
-database and its sign-off, then ECO round 1 and the 850 MHz sign-off. The
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 3074634, the
+release 1.0 commit, with an empty `build/` (the tenth route,
+`runs/tenth_route.rst`): the 820 MHz database and its sign-off, then ECO
+round 1 and the 850 MHz sign-off. Every figure repeats the ninth route's
+(89bfd56, `runs/ninth_route.rst`), whose flow the release keeps. The
 other rows come from the flow's own reports and name their run and commit.
 
-| Target | Specification | 820 MHz revision (89bfd56) | 850 MHz revision (89bfd56) | Run |
+| Target | Specification | 820 MHz revision (3074634) | 850 MHz revision (3074634) | Run |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +5.1 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -36.4 ps on 388 endpoints before the round | `runs/ninth_route.rst` |
-| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -30.7 ps placed (b0de0eb, `runs/fourth_route.rst`); -17.4 ps, TNS -23.9 ps at global route | | `runs/ninth_route.rst` |
-| Hold at SS, TT and FF, both modes | no violation | met, +1.1 ps at the worst (FF) | met, +1.1 ps at the worst (FF) | `runs/ninth_route.rst` |
-| ECO share | at most 4% of instances | | 379 of 84,824, 0.447% (Vt swaps only; own count) | `runs/ninth_route.rst` |
-| Detailed-route violations | none | 0 after eight passes in 1 h 17 min; `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/ninth_route.rst` |
-| Overflow at global route | none | none on any layer | | `runs/ninth_route.rst` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +5.1 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -36.4 ps on 388 endpoints before the round | `runs/tenth_route.rst` |
+| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -30.7 ps placed (b0de0eb, `runs/fourth_route.rst`); -17.4 ps, TNS -23.9 ps at global route | | `runs/tenth_route.rst` |
+| Hold at SS, TT and FF, both modes | no violation | met, +1.1 ps at the worst (FF) | met, +1.1 ps at the worst (FF) | `runs/tenth_route.rst` |
+| ECO share | at most 4% of instances | | 379 of 84,824, 0.447% (Vt swaps only; own count) | `runs/tenth_route.rst` |
+| Detailed-route violations | none | 0 after eight passes (1 h 39 min); `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/tenth_route.rst` |
+| Overflow at global route | none | none on any layer | | `runs/tenth_route.rst` |
 | Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | | `runs/fourth_clock_tree.rst` |
-| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a); `signoff` clock skew 71.9 ps routed | unchanged (clock tree frozen) | `runs/fourth_clock_tree.rst`, `runs/ninth_route.rst` |
-| Port register skew | within 5% of the period of the mean at each corner | 47.7 ps (`signoff` clocks, limit 61.0 ps) | 47.7 ps (limit 58.8 ps) | `runs/ninth_route.rst` |
-| Clock slew | at most 60 ps at TT | 49.4 ps | 49.4 ps | `runs/ninth_route.rst` |
-| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 299.8 ps at SS on the same database, `runs/eighth_route.rst`) | met (`signoff` electrical) | `runs/ninth_route.rst` |
-| Static IR drop per rail | at most 3% | 1.55% (10.9 mV), workload at 820 MHz | 1.61% (11.2 mV), workload at 850 MHz | `runs/ninth_route.rst` |
-| Power on the workload at TT | | 66.72 mW | 67.98 mW | `runs/ninth_route.rst` |
-| SLVT share of cells | at most 35% | 0.202% (171 of 84,814) | 0.644% (546 of 84,814) | `runs/ninth_route.rst` |
+| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a); `signoff` clock skew 71.9 ps routed | unchanged (clock tree frozen) | `runs/fourth_clock_tree.rst`, `runs/tenth_route.rst` |
+| Port register skew | within 5% of the period of the mean at each corner | 47.7 ps (`signoff` clocks, limit 61.0 ps) | 47.7 ps (limit 58.8 ps) | `runs/tenth_route.rst` |
+| Clock slew | at most 60 ps at TT | 49.4 ps | 49.4 ps | `runs/tenth_route.rst` |
+| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 299.8 ps at SS on the same database, `runs/eighth_route.rst`) | met (`signoff` electrical) | `runs/tenth_route.rst` |
+| Static IR drop per rail | at most 3% | 1.55% (10.9 mV), workload at 820 MHz | 1.61% (11.2 mV), workload at 850 MHz | `runs/tenth_route.rst` |
+| Power on the workload at TT | | 66.72 mW | 67.98 mW | `runs/tenth_route.rst` |
+| SLVT share of cells | at most 35% | 0.202% (171 of 84,814) | 0.644% (546 of 84,814) | `runs/tenth_route.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 (`signoff` bench) | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 (`signoff` bench) | 6 | bench `test=workload` |
-| Starting utilization | 56% | 55.98% (own floorplan check) | | `runs/ninth_route.rst` |
+| Starting utilization | 56% | 55.98% (own floorplan check) | | `runs/tenth_route.rst` |
 | Outline | 1.3 : 1, die area at most 46,680 um2 | 46,671.9 um2, core aspect 1.299 (`signoff` figures, own floorplan check) | unchanged | `runs/signoff.csv` |
-| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells after synthesis at `SQ_DEPTH` 12; 84,814 routed with tree, hold and repair buffers | 84,814 | `runs/sixth_placement.rst`, `runs/ninth_route.rst` |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells after synthesis at `SQ_DEPTH` 12; 84,814 routed with tree, hold and repair buffers | 84,814 | `runs/sixth_placement.rst`, `runs/tenth_route.rst` |
 
 Figures on paths through the SRAMs rest on their typical-only views and are
 estimates.
@@ -52,8 +56,9 @@ estimates.
 ## Status
 
 **The 820 MHz revision is signed off**: `signoff run signoff/lsu.toml`
-ends `SIGNOFF PASS lsu: 28 passed` on the ninth route, from `make signoff`
-on a clean checkout of 89bfd56, with the locked limits compared. The own
+ends `SIGNOFF PASS lsu: 28 passed` on the tenth route, from `make signoff`
+on a clean checkout of 3074634 (release 1.0), with the locked limits
+compared. The own
 checks (floorplan, utilization, outline, pins, macros, SLVT share, signal
 layers, scan chains), their self-tests, the scan shift simulation through
 all 16 chains and the four-state check pass on the same database.
@@ -85,22 +90,24 @@ stays pending rather than the constraint being changed to pass it.
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
-**Release 1.0** is declared at the commit whose README first says so
-(this one). The RTL (c8e5dd5), the flow, the ECO round, the constraints
-and the sign-off configurations are those of 89bfd56, so the figures
-above are the ninth route's; the release's own `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of the release commit runs
-after it lands, and its record follows in `runs/` (the tenth route). The
-820 MHz revision is signed off. The 850 MHz revision is not signed off:
-it stays OPEN on the sdc item above, so its `--release` run fails.
+**Release 1.0** is 3074634, the commit whose README first declared it.
+Its RTL (c8e5dd5), flow, ECO round, constraints and sign-off
+configurations are those of 89bfd56; the commits after it add only the
+release's run record, documents and the `make views` target for both
+revisions. The figures above come from its own `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout (the tenth route,
+`runs/tenth_route.rst`), which repeated the ninth route's figures and left
+`runs/signoff.csv` unchanged. The 820 MHz revision is signed off. The
+850 MHz revision is not signed off: it stays OPEN on the sdc item above.
 
-On the ninth route's build, after `make signoff`, `signoff run
+On the tenth route's build, each after its configuration's sign-off run, `signoff run
 signoff/lsu.toml --release` ends `SIGNOFF PASS lsu: 29 passed` (the
 record compared), and `signoff run signoff/lsu_850.toml --release` ends
 `SIGNOFF FAIL lsu_850: 29 passed; failed: sdc`, since the release bars
-fail the open item. `make views` built and read back the 820 MHz
-revision's views, every check passing at SS, TT and FF; the 850 MHz
-revision's views were not built on that database (`runs/ninth_route.rst`).
+fail the open item; every other item passes. `make views` built and read
+back both revisions' views, every check passing at SS, TT and FF
+(`runs/tenth_route.rst`, `runs/views.rst`), and the four-state check
+passes.
 
 Open:
 
