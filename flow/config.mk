@@ -130,7 +130,14 @@ export POST_ROUTE_SETUP_MARGIN ?= 5
 # Cells with less setup slack than this at SS keep their flavour when a
 # hold session slows the cells on a short path.
 export POST_ROUTE_SETUP_RESERVE ?= 60
-export POST_ROUTE_HOLD_MARGIN ?= 5
+# Hold margin of the post-route sessions. Chip-level timing can read hold
+# inside a block several picoseconds worse than the block alone, since
+# the clock port sees another slew and load there, so the block keeps
+# 8 ps at each corner where a swap can give it.
+export POST_ROUTE_HOLD_MARGIN ?= 8
+# Registers that launch a path still under the margin go one flavour
+# slower (flow/post_route_hold.tcl).
+export POST_ROUTE_SLOW_REGISTERS ?= 1
 # A swap from LVT to SLVT gains about this share of a cell's delay at SS.
 export POST_ROUTE_SWAP_GAIN ?= 15
 # Clock buffers above a register that still misses hold with its data

@@ -236,11 +236,20 @@ proc repair_setup_by_swap {margin gain rounds} {
   }
 }
 
-# List the cells whose output has less setup slack than the reserve at
-# SS. The hold sessions leave them at their flavour.
+# List the cells whose output, or a register's data pin, has less setup
+# slack than the reserve at SS. The hold sessions leave them at their
+# flavour.
 proc write_setup_critical {reserve file} {
   set critical [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $reserve} {
+      dict set critical [db_name [$pin instance]] 1
+    }
+  }
+
+  # add registers that setup needs at their data pins
+  foreach pin [all_registers -edge_triggered -data_pins] {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $reserve} {
       dict set critical [db_name [$pin instance]] 1

@@ -65,6 +65,60 @@ set margin $::env(POST_ROUTE_HOLD_MARGIN)
 slow_data_cells $margin $critical
 report_stage "after hold repair"
 
+# Name the register that launches a path, or nothing for a port or a
+# macro.
+proc launch_register {pins} {
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
+      return ""
+    }
+    set inst [$pin instance]
+    if {[is_sequential $inst]} {
+      set name [db_name $inst]
+      if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Slow the register that launches each path still under the margin by
+# one flavour, unless setup needs it at its data pin or its output. Most
+# such paths are a scan hop or a register feeding the next stage with no
+# logic between, where no data cell is left to slow, and a register's
+# clock-to-output is slower by about 6 ps at FF in RVT than in LVT.
+proc slow_launch_registers {margin critical} {
+  set block [ord::get_db_block]
+  set slower {SL L L R}
+  for {set round 1} {$round <= 2} {incr round} {
+    set paths [failing_paths min $margin]
+    if {![llength $paths]} break
+    set plan [dict create]
+    foreach path $paths {
+      set name [launch_register [lindex $path 1]]
+      if {$name ne "" && ![dict exists $critical $name]} {
+        dict set plan $name 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $plan] {
+      set inst [$block findInst $name]
+      set flavour [flavour_of [[$inst getMaster] getName]]
+      if {[dict exists $slower $flavour] && [swap_flavour $inst [dict get $slower $flavour]]} {
+        incr swapped
+      }
+    }
+    say "register round $round: [llength $paths] endpoints under $margin ps, $swapped launching registers slowed by one flavour"
+    if {$swapped == 0} break
+  }
+}
+if {$::env(POST_ROUTE_SLOW_REGISTERS)} {
+  slow_launch_registers $margin $critical
+  report_stage "after slowing the launching registers"
+}
+
 # Name the buffers that drive a register's clock pin, up to levels
 # buffers up its tree.
 proc clock_buffers {inst levels} {
