@@ -164,7 +164,10 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        rather than adding buffers, ``signoff`` finds hold met at every
        corner in both modes on the ninth route, +1.1 ps at the worst, at
        FF, at 820 MHz and after the 850 MHz ECO round (89bfd56,
-       ``runs/ninth_route.rst``)
+       ``runs/ninth_route.rst``). Since effa508 the post-route hold
+       sessions also slow the register that launches a short path, which
+       raised the worst hold at FF to +5.0 ps at 820 MHz and +4.6 ps at
+       850 MHz (``runs/eleventh_route.rst``)
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about

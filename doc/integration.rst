@@ -77,7 +77,9 @@ both revisions. Any chip-level effect on the block's clock arrivals or on
 the input ports' minimum delays, such as a clock pin reached earlier than
 the mean insertion delay above assumes, comes out of that margin, so keep
 the chip's clock skew to the block's pins inside the port budgets' hold
-figures.
+figures. The flow after release 1.0 keeps more hold: +5.0 ps at FF at
+820 MHz and +4.6 ps at 850 MHz on the eleventh route
+(``runs/eleventh_route.rst``), whose databases have no views yet.
 
 Resets
 ------

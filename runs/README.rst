@@ -149,6 +149,12 @@ one pass.
 | `tenth_route`_ ECO     | ``signoff`` at      | +2.0     | 0         | +1.1   |          |     | 12,094    |
 | round 1, 850 MHz       | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eleventh_route`_ hold | GDS, ``signoff``    | +5.1     | 0         | +5.0   | 0        | 0   | 12,094    |
+| margin, 820 MHz (6)    | PASS                |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `eleventh_route`_ ECO  | ``signoff`` at      | +2.0     | 0         | +4.6   |          |     | 12,094    |
+| round 1, 850 MHz (6)   | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the ninth route; for ``lsu_850``, its ECO round. The tenth
@@ -171,7 +177,9 @@ at the worst corner and mode (the sixth route's first sign-off: shift mode
 at SS). The ECO rows on the Vt swap are at 850 MHz, timed by the round's
 own sessions on sign-off's parasitics, except the eighth and ninth
 routes' ECO rows, which are ``signoff``'s (the eighth's hold figure is
-shift mode at SS).
+shift mode at SS). (6) The post-route stage and everything after it, run
+on the tenth route's routed database with effa508's hold sessions, hold
+at FF in shift mode; the figures are ``signoff``'s, not recorded.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -205,3 +213,4 @@ shift mode at SS).
 .. _eighth_route: eighth_route.rst
 .. _ninth_route: ninth_route.rst
 .. _tenth_route: tenth_route.rst
+.. _eleventh_route: eleventh_route.rst

@@ -63,6 +63,9 @@ parasitics of the round's input, which a Vt swap leaves unchanged.
 | 1          | tenth route,        | routed, no   | +2.0     | 0          | +1.1     | +1.1     | 379     | 379,    |
 |            | 3074634 (release)   | router (3)   |          |            |          |          |         | 0.447%  |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | eleventh route,     | routed, no   | +2.0     | 0          | +5.9     | +4.6     | 376     | 376,    |
+|            | effa508             | router (3)   |          |            |          |          |         | 0.443%  |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
 session with both corners loaded, in which the nets that the round changed are

@@ -213,3 +213,11 @@ same database (flow 250c504) it swapped ``clkbuf_2_2__f_ring_clock`` and
 endpoint under 0 ps, and the functional session after it found none either.
 A probe with all five ring-tree buffers at SLVT left functional hold at
 +3.8 ps, unchanged.
+
+Since effa508 the hold sessions keep 8 ps rather than 5 ps, and slow the
+register that launches a path still under the margin by one flavour when
+setup leaves it room. Registers with less than 60 ps of setup slack at a
+data pin join the list that the hold sessions leave alone. On the tenth
+route's routed database this took hold at FF from +1.1 to +5.0 ps with
+112 registers moved from LVT to RVT (`eleventh_route
+<eleventh_route.rst>`_).

@@ -116,9 +116,14 @@ Open:
   It needs new ports. See `doc/design_review.rst` for the others.
 - The tree stage (`flow/cts.tcl`) measures clock arrivals with a helper
   taken from the sign-off tool's own scripts.
-- The hold margin is thin in both revisions (+1.1 ps at FF). A chip-level
-  effect on the block's clock or port timing comes out of that margin
-  (`doc/integration.rst`).
+- The hold margin of release 1.0 is thin in both revisions (+1.1 ps at
+  FF). A chip-level effect on the block's clock or port timing comes out of
+  that margin (`doc/integration.rst`). Since effa508 the post-route hold
+  sessions keep more: run from the tenth route's routed database, they give
+  +5.0 ps at FF at 820 MHz and +4.6 ps at 850 MHz, with setup, the ECO
+  share and every other `signoff` item as before (`runs/eleventh_route.rst`).
+  That change has no release and no views yet, since it has not been built
+  from a clean checkout through both sign-off runs.
 
 ## Tools
 
