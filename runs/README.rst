@@ -157,8 +157,10 @@ one pass.
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
-for ``lsu``, the ninth route; for ``lsu_850``, its ECO round. The tenth
-route (release 1.0) wrote them again unchanged. ``signoff run CONFIG --record`` wrote them, and the ``record``
+for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
+ninth route wrote them, the tenth route (release 1.0) wrote them again
+unchanged, and the eleventh route's clean checkout of effa508 renewed the
+hold slack, power and ECO share. ``signoff run CONFIG --record`` wrote them, and the ``record``
 check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -178,8 +180,9 @@ at SS). The ECO rows on the Vt swap are at 850 MHz, timed by the round's
 own sessions on sign-off's parasitics, except the eighth and ninth
 routes' ECO rows, which are ``signoff``'s (the eighth's hold figure is
 shift mode at SS). (6) The post-route stage and everything after it, run
-on the tenth route's routed database with effa508's hold sessions, hold
-at FF in shift mode; the figures are ``signoff``'s, not recorded.
+on the tenth route's routed database with effa508's hold sessions, then
+repeated by ``make signoff`` on a clean checkout of effa508; hold at FF
+in shift mode, from ``signoff``.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -101,9 +101,11 @@ Sign-off at 820 MHz
 +-----------------------------------+---------------------+---------------------+
 
 The own checks, their self-tests and the scan shift simulation through all
-16 chains pass on the final database. Cell area, wire length and the
-layout are those of the tenth route, since a Vt swap keeps every shape
-outside the implant layers.
+16 chains pass on the final database. Cell area and wire length are
+those of the tenth route, since a Vt swap keeps every shape outside the
+implant layers, and the layout picture of the final database
+(``scripts/layout_picture.py`` at 600 pixels) is byte for byte
+``ninth_route_final.png``.
 
 ECO round 1 and sign-off at 850 MHz
 -----------------------------------
@@ -138,17 +140,41 @@ another at +5.9 ps. A probe session with sign-off's parasitics of the
 820 MHz run read +5.6 ps on that path. The difference lies in how the
 round's session times the port budgets and was not followed further.
 
+Clean checkout
+--------------
+
+A clean checkout of effa508, with an empty ``build/`` and the locked
+limits beside it, ran ``make signoff SIGNOFF_FLAGS=--record`` from 22:07.
+Its detailed router was killed by the kernel for memory at 90% of its
+first pass, with the sign-off of the run above beside it on 48 GB
+(router at 24 GB)::
+
+    Completing 90% with 15309 violations.
+    Killed
+    make[1]: *** [.../flow/flow.mk:153: .../5_2_route.odb] Error 137
+
+The same command, started again in that checkout at 23:54, went on from
+the global route's database and ran alone. The detailed route took
+1 h 48 min at twelve threads (peak 31.1 GB) and ended with 0 violations,
+1,032,625 um of wire and 1,056,133 vias, as on the tenth route. Every
+post-route session printed the lines of the run above, and the sign-off
+repeated its figures::
+
+    figures: ... power_mw=66.717 period_ns=1.2195 setup_slack_ns=0.00509 hold_slack_ns=0.004964 ...
+    SIGNOFF PASS lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    eco_touch: PASS 376 of 84824 instances touched, 0.443%, the limit is 4%
+    check_vt_share: PASS SLVT share 0.637% of 84814 cells (540), 0.56% of 12093.6 um2 by area, the limit is 35%
+    figures: ... power_mw=67.974 period_ns=1.1765 setup_slack_ns=0.002 hold_slack_ns=0.00457 ... touched_pct=0.443323
+    SIGNOFF OPEN lsu_850 (not signed off): 28 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff`` ended at 03:05 with the 850 MHz run open on the pending
+setup uncertainty only.
+``--record`` wrote ``runs/signoff.csv`` with the new hold slack and
+power of both configurations.
+
 What was not run
 ----------------
 
 Neither revision's views were built from these databases, and no
 ``--release`` run was made on them. Release 1.0 (3074634) stays the
-release, with its views. A clean checkout of effa508 was started with
-``make signoff SIGNOFF_FLAGS=--record`` beside this run's sign-off, and
-its detailed router was killed by the kernel for memory at 90% of its
-first pass (router at 24 GB with this run's ``signoff`` beside it, on
-48 GB)::
-
-    Completing 90% with 15309 violations.
-    Killed
-    make[1]: *** [.../flow/flow.mk:153: .../5_2_route.odb] Error 137
+release, with its views.

@@ -6,10 +6,10 @@ lsu,core_area_um2,44808.7
 lsu,die_area_um2,46671.9
 lsu,excepted_endpoints,119
 lsu,exceptions,13
-lsu,hold_slack_ns,0.001059
+lsu,hold_slack_ns,0.004964
 lsu,max_delays_ns,1.2195
 lsu,period_ns,1.2195
-lsu,power_mw,66.7189
+lsu,power_mw,66.7173
 lsu,setup_slack_ns,0.00509
 lsu,synth_cells,74605
 lsu,timed_endpoints,48352
@@ -21,12 +21,12 @@ lsu_850,core_area_um2,44808.7
 lsu_850,die_area_um2,46671.9
 lsu_850,excepted_endpoints,119
 lsu_850,exceptions,13
-lsu_850,hold_slack_ns,0.001059
+lsu_850,hold_slack_ns,0.00457
 lsu_850,max_delays_ns,1.1765
 lsu_850,period_ns,1.1765
-lsu_850,power_mw,67.9757
+lsu_850,power_mw,67.974
 lsu_850,setup_slack_ns,0.002
 lsu_850,synth_cells,74605
 lsu_850,timed_endpoints,48352
-lsu_850,touched_pct,0.44686
+lsu_850,touched_pct,0.443323
 lsu_850,wire_length_um,1.03263e+06

@@ -97,7 +97,8 @@ release's run record, documents and the `make views` target for both
 revisions. The figures above come from its own `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout (the tenth route,
 `runs/tenth_route.rst`), which repeated the ninth route's figures and left
-`runs/signoff.csv` unchanged. The 820 MHz revision is signed off. The
+`runs/signoff.csv` unchanged. The eleventh route has since renewed its
+hold slack, power and ECO share for effa508. The 820 MHz revision is signed off. The
 850 MHz revision is not signed off: it stays OPEN on the sdc item above.
 
 On the tenth route's build, each after its configuration's sign-off run, `signoff run
@@ -122,8 +123,8 @@ Open:
   sessions keep more: run from the tenth route's routed database, they give
   +5.0 ps at FF at 820 MHz and +4.6 ps at 850 MHz, with setup, the ECO
   share and every other `signoff` item as before (`runs/eleventh_route.rst`).
-  That change has no release and no views yet, since it has not been built
-  from a clean checkout through both sign-off runs.
+  `make signoff` on a clean checkout of effa508 repeats those figures. The
+  change has no release and no views yet.
 
 ## Tools
 
