@@ -90,6 +90,14 @@ stays pending rather than the constraint being changed to pass it.
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
+**Release 1.1** is the commit whose README first declares it. Its RTL
+(c8e5dd5), flow, ECO round, constraints and sign-off configurations are
+those of effa508, whose post-route hold sessions keep 8 ps at every corner
+(`runs/eleventh_route.rst`); release 1.0's flow differs from it only
+there. Its figures are to come from its own `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of it, the twelfth route; until
+that run is recorded here, the table above gives release 1.0's.
+
 **Release 1.0** is 3074634, the commit whose README first declared it.
 Its RTL (c8e5dd5), flow, ECO round, constraints and sign-off
 configurations are those of 89bfd56; the commits after it add only the
