@@ -146,7 +146,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        ``runs/ninth_route.rst``), the detailed route converged with no
        violation in eight passes, and ``signoff`` routing, drc and lvs pass
        on the final databases of both revisions, as on the seventh route
-       (c49f448, ``runs/seventh_route.rst``)
+       (c49f448, ``runs/seventh_route.rst``) and on the twelfth route (release 1.1, b0492b8, ``runs/twelfth_route.rst``),
+       which repeated that route with 0 violations
    * - R12
      - medium
      - Hold repair at 1,448 macro inputs (50 ps hold, typical-only views) and on
@@ -167,7 +168,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        ``runs/ninth_route.rst``). Since effa508 the post-route hold
        sessions also slow the register that launches a short path, which
        raised the worst hold at FF to +5.0 ps at 820 MHz and +4.6 ps at
-       850 MHz (``runs/eleventh_route.rst``)
+       850 MHz (``runs/eleventh_route.rst``), with no buffer added; the twelfth route (release 1.1, b0492b8, ``runs/twelfth_route.rst``)
+       gives the same figures from a clean checkout
    * - R13
      - medium
      - A 3 mW data bank fed through one sparse M5 strap and via stack loses about
@@ -184,7 +186,8 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        the workload at 820 MHz and 1.61% (11.2 mV) with the workload at
        850 MHz on the ECO round's database, and grid passes. The seventh
        route gave VDD 1.53% and VSS 1.55% at 820 MHz (c49f448,
-       ``runs/seventh_route.rst``). On the sixth
+       ``runs/seventh_route.rst``), and the twelfth route (release 1.1, b0492b8, ``runs/twelfth_route.rst``) gives
+       1.55% and 1.61% again. On the sixth
        route the drop was 3.54% on VDD (3.60% after the port skew step,
        3.73% at 850 MHz): the grid generator ended the core M5 straps under
        the tag banks 5 nm short of the M4-M5 cut's enclosure and dropped the
@@ -291,7 +294,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        and stays open only on the pending setup uncertainty of the locked
        limits. The eighth route's round on the same database failed frozen
        and slack, since its hold sessions swapped the clock tree's root
-       (``runs/eighth_route.rst``). Earlier: on the seventh route (c49f448) the routed 820 MHz database
+       (``runs/eighth_route.rst``). On the twelfth route (release 1.1, b0492b8, ``runs/twelfth_route.rst``)
+       the round met 850 MHz with 376 swaps, 0.443% of the instances, and
+       ``signoff`` slack passes with setup +2.0 ps at SS and hold +4.6 ps
+       at FF in shift mode, the same outcome otherwise.
+       Earlier: on the seventh route (c49f448) the routed 820 MHz database
        missed 850 MHz by 36.7 ps (TNS -5,219.7 ps) at 347 endpoints, with
        1,870 instances on their paths (``make -f eco/eco.mk eco-timing``), and
        ECO round 1 met it with 421 Vt swaps, 0.497% of the instances;
@@ -385,7 +392,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        result) and a change to the message model. The specification states
        that atomics are not atomic between cores until then.
      - none: a single-LSU bench can't show it, and the ports do not exist
-     - open at release 1.0, not fixed: the fix needs new ports and the RTL is
+     - open at release 1.1, as at release 1.0, not fixed: the fix needs new ports and the RTL is
        frozen at c8e5dd5. The specification (Memory model) and the
        integration notes (What the block does not do) state the limit
    * - R29
@@ -419,4 +426,5 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        (c49f448) had three slew misses on data nets, which the global
        route's slew margin cleared (``runs/eighth_route.rst``). On the sixth route (c820d0f,
        ``runs/sixth_route.rst``) electrical passed in full, with a clock
-       slew of 40.3 ps
+       slew of 40.3 ps. The twelfth route (release 1.1, b0492b8, ``runs/twelfth_route.rst``) repeats
+       the electrical and clock slew figures

@@ -41,9 +41,12 @@ interface budgets, and tell the block owner if it exceeds a few tens of
 picoseconds.
 
 The insertion delays, from the clock pin to the mean of the port registers, are
-``signoff``'s on the 820 MHz final database of the ninth route
-(``runs/ninth_route.rst``, 89bfd56). The 850 MHz revision keeps the same
-clock trees, and ``signoff`` gives it the same figures:
+``signoff``'s on the 820 MHz final database of release 1.1, the twelfth
+route (``runs/twelfth_route.rst``, b0492b8). The 850 MHz revision keeps the
+same clock trees. Release 1.0 (``runs/tenth_route.rst``) gave the same
+figures to 0.1 ps but for ``ring_clk``, which arrived at 448.8, 337.8 and 276.2 ps
+there, since a hold repair of that release had swapped six of its tree
+buffers to SLVT:
 
 .. list-table::
    :header-rows: 1
@@ -58,28 +61,27 @@ clock trees, and ``signoff`` gives it the same figures:
      - 335.8 ps
      - 276.0 ps
    * - ``ring_clk``, functional
-     - 448.8 ps
-     - 337.8 ps
-     - 276.2 ps
+     - 462.0 ps
+     - 345.4 ps
+     - 279.8 ps
    * - ``scan_clk``, shift
-     - 478.4 ps
-     - 361.7 ps
+     - 478.5 ps
+     - 361.8 ps
      - 295.8 ps
 
 On that database every port register of ``clk`` lies within 47.7 ps of the
-mean at SS, 44.8 ps at TT and 46.9 ps at FF, inside the 61.0 ps that the
-budgets assume (58.8 ps at 850 MHz); the TT and FF figures are the eighth
-route's, whose database the ninth route rebuilt unchanged
-(``runs/eighth_route.rst``).
+mean at SS, 44.8 ps at TT and 46.9 ps at FF (``signoff`` clocks), inside
+the 61.0 ps that the budgets assume (58.8 ps at 850 MHz); the 49 port
+registers of ``ring_clk`` lie within 0.9 ps of theirs.
 
-The block meets hold with little to spare: +1.1 ps at FF in both modes and
-both revisions. Any chip-level effect on the block's clock arrivals or on
-the input ports' minimum delays, such as a clock pin reached earlier than
-the mean insertion delay above assumes, comes out of that margin, so keep
-the chip's clock skew to the block's pins inside the port budgets' hold
-figures. The flow after release 1.0 keeps more hold: +5.0 ps at FF at
-820 MHz and +4.6 ps at 850 MHz on the eleventh route
-(``runs/eleventh_route.rst``), whose databases have no views yet.
+Release 1.1 meets hold at FF by +5.9 ps in functional mode and +5.0 ps
+in shift mode at 820 MHz, and by +5.9 and +4.6 ps at 850 MHz
+(``runs/twelfth_route.rst``); release 1.0 met it by +1.1 ps. Any
+chip-level effect on the block's clock arrivals or on the input ports'
+minimum delays, such as a clock pin reached earlier than the mean
+insertion delay above assumes, comes out of that margin, so keep the
+chip's clock skew to the block's pins inside the port budgets' hold
+figures.
 
 Resets
 ------
@@ -197,7 +199,7 @@ Physical data
      - 3% of the supply from those feed points, with the specification's
        macro power. ``signoff`` finds 1.55% (10.9 mV) on the worse rail with
        the workload at 820 MHz, and 1.61% (11.2 mV) at 850 MHz
-       (``runs/ninth_route.rst``). The chip's bumps and grid above must keep their own drop
+       (``runs/twelfth_route.rst``, as on ``runs/ninth_route.rst``). The chip's bumps and grid above must keep their own drop
        to the feed points within their share of the chip's budget, because
        the drops add.
 

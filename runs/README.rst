@@ -155,12 +155,19 @@ one pass.
 | `eleventh_route`_ ECO  | ``signoff`` at      | +2.0     | 0         | +4.6   |          |     | 12,094    |
 | round 1, 850 MHz (6)   | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `twelfth_route`_       | GDS, ``signoff``    | +5.1     | 0         | +5.0   | 0        | 0   | 12,094    |
+| release 1.1, 820 MHz   | PASS                |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `twelfth_route`_ ECO   | ``signoff`` at      | +2.0     | 0         | +4.6   |          |     | 12,094    |
+| round 1, 850 MHz       | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
 ninth route wrote them, the tenth route (release 1.0) wrote them again
-unchanged, and the eleventh route's clean checkout of effa508 renewed the
-hold slack, power and ECO share. ``signoff run CONFIG --record`` wrote them, and the ``record``
+unchanged, the eleventh route's clean checkout of effa508 renewed the
+hold slack, power and ECO share, and the twelfth route (release 1.1) wrote
+them again unchanged. ``signoff run CONFIG --record`` wrote them, and the ``record``
 check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -182,7 +189,8 @@ routes' ECO rows, which are ``signoff``'s (the eighth's hold figure is
 shift mode at SS). (6) The post-route stage and everything after it, run
 on the tenth route's routed database with effa508's hold sessions, then
 repeated by ``make signoff`` on a clean checkout of effa508; hold at FF
-in shift mode, from ``signoff``.
+in shift mode, from ``signoff``. The twelfth route is ``make signoff`` on a clean
+checkout of b0492b8, release 1.1, which repeats (6); hold as in (6).
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -217,3 +225,4 @@ in shift mode, from ``signoff``.
 .. _ninth_route: ninth_route.rst
 .. _tenth_route: tenth_route.rst
 .. _eleventh_route: eleventh_route.rst
+.. _twelfth_route: twelfth_route.rst

@@ -66,6 +66,10 @@ parasitics of the round's input, which a Vt swap leaves unchanged.
 | 1          | eleventh route,     | routed, no   | +2.0     | 0          | +5.9     | +4.6     | 376     | 376,    |
 |            | effa508             | router (3)   |          |            |          |          |         | 0.443%  |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | twelfth route,      | routed, no   | +2.0     | 0          | +5.9     | +4.6     | 376     | 376,    |
+|            | b0492b8 (release    | router (3)   |          |            |          |          |         | 0.443%  |
+|            | 1.1)                |              |          |            |          |          |         |         |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
 session with both corners loaded, in which the nets that the round changed are
@@ -76,7 +80,10 @@ the 850 MHz configuration; hold is the worst corner's, at FF unless
 marked. The eighth route's round failed frozen and slack; its record and
 the fix are in `eighth_route <eighth_route.rst>`_, the ninth route's run
 in `ninth_route <ninth_route.rst>`_, and the release's rebuild, which
-repeated it, in `tenth_route <tenth_route.rst>`_.
+repeated it, in `tenth_route <tenth_route.rst>`_. The eleventh route's
+round ran with effa508's hold sessions (`eleventh_route
+<eleventh_route.rst>`_), and release 1.1's rebuild repeated it in
+`twelfth_route <twelfth_route.rst>`_.
 
 Round 1 on the first-pass database
 ----------------------------------

@@ -352,3 +352,28 @@ SS (``l2_wb_data[99]``), since each output carries one arc, from its
 longest path; hold across the boundary comes from flat timing
 (integration notes, Timing models and estimates). The views are built, not
 committed.
+
+Views of release 1.1
+--------------------
+
+On the twelfth route (`twelfth_route <twelfth_route.rst>`_, a clean
+checkout of b0492b8), ``make views-820`` built the 820 MHz set in 28
+minutes, beside the sign-off run, and ``make views-850`` the 850 MHz set in
+36 minutes, beside the 850 MHz sign-off and the release runs. Every check
+passed at every corner in both::
+
+    check_netlist: 2003 pin shapes in the abstract, 2003 in the database
+    check_netlist: PASS
+    check_constraints: PASS at SS, constraints SS: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at SS
+    check_constraints: PASS at TT, constraints TT: 3896 port slacks compared, largest difference 0.0010 ps
+    check_model: PASS at TT
+    check_constraints: PASS at FF, constraints FF: 3896 port slacks compared, largest difference 0.0005 ps
+    check_model: PASS at FF
+
+Of the model's 3,886 figures on 1,949 ports at each corner, setup, hold
+and the longest clock-to-output lie within 0.01 ps of the flat timing
+without derates in both revisions, and the shortest clock-to-output
+differs by up to 362.3 ps at SS (``l2_wb_data[99]``), 262.6 ps at TT and
+217.8 ps at FF (``l2_wb_data[123]``), as on release 1.0. The views are
+built, not committed.

@@ -8,47 +8,48 @@ It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag b
 and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
 after a timing ECO.
 
-![Final layout of release 1.0](runs/ninth_route_final.png)
+![Final layout of release 1.1](runs/ninth_route_final.png)
 
-The picture is the final 820 MHz database of release 1.0, drawn on the
-ninth route (`runs/ninth_route.rst`) and byte for byte the same on the
-tenth route (`runs/tenth_route.rst`), the release's own rebuild: RTL of
-c8e5dd5, flow and ECO of 89bfd56, unchanged at 3074634; cells
-coloured by unit, SRAMs in dark red. Its detailed route converged with no
+The picture is the final 820 MHz database of release 1.1, drawn on the
+twelfth route (`runs/twelfth_route.rst`), the release's own rebuild (RTL of
+c8e5dd5, flow and ECO of effa508, unchanged at b0492b8), and byte for
+byte the picture of the ninth route (`runs/ninth_route.rst`) that the
+file keeps; cells coloured by unit, SRAMs in dark red. Its detailed route converged with no
 violation. The specification is in `doc/` (start at `doc/index.rst`), the
 run records in `runs/`.
 
 ## Targets and results
 
 The RTL is frozen at c8e5dd5. Rows that name `signoff` come from one
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 3074634, the
-release 1.0 commit, with an empty `build/` (the tenth route,
-`runs/tenth_route.rst`): the 820 MHz database and its sign-off, then ECO
-round 1 and the 850 MHz sign-off. Every figure repeats the ninth route's
-(89bfd56, `runs/ninth_route.rst`), whose flow the release keeps. The
-other rows come from the flow's own reports and name their run and commit.
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b0492b8, the
+release 1.1 commit, with an empty `build/` (the twelfth route,
+`runs/twelfth_route.rst`): the 820 MHz database and its sign-off, then ECO
+round 1 and the 850 MHz sign-off. Every figure repeats the clean checkout
+of effa508 on the eleventh route (`runs/eleventh_route.rst`), whose flow
+the release keeps. The other rows come from the flow's own reports and
+name their run and commit.
 
-| Target | Specification | 820 MHz revision (3074634) | 850 MHz revision (3074634) | Run |
+| Target | Specification | 820 MHz revision (b0492b8) | 850 MHz revision (b0492b8) | Run |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +5.1 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -36.4 ps on 388 endpoints before the round | `runs/tenth_route.rst` |
-| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -30.7 ps placed (b0de0eb, `runs/fourth_route.rst`); -17.4 ps, TNS -23.9 ps at global route | | `runs/tenth_route.rst` |
-| Hold at SS, TT and FF, both modes | no violation | met, +1.1 ps at the worst (FF) | met, +1.1 ps at the worst (FF) | `runs/tenth_route.rst` |
-| ECO share | at most 4% of instances | | 379 of 84,824, 0.447% (Vt swaps only; own count) | `runs/tenth_route.rst` |
-| Detailed-route violations | none | 0 after eight passes (1 h 39 min); `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/tenth_route.rst` |
-| Overflow at global route | none | none on any layer | | `runs/tenth_route.rst` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +5.1 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -36.4 ps on 388 endpoints before the round | `runs/twelfth_route.rst` |
+| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -30.7 ps placed (b0de0eb, `runs/fourth_route.rst`); -17.4 ps, TNS -23.9 ps at global route | | `runs/twelfth_route.rst` |
+| Hold at SS, TT and FF, both modes | no violation | met, +5.0 ps at the worst (FF, shift mode; +5.9 ps functional) | met, +4.6 ps at the worst (FF, shift mode; +5.9 ps functional) | `runs/twelfth_route.rst` |
+| ECO share | at most 4% of instances | | 376 of 84,824, 0.443% (Vt swaps only; own count) | `runs/twelfth_route.rst` |
+| Detailed-route violations | none | 0 after eight passes (2 h 05 min); `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/twelfth_route.rst` |
+| Overflow at global route | none | none on any layer | | `runs/twelfth_route.rst` |
 | Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | | `runs/fourth_clock_tree.rst` |
-| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a); `signoff` clock skew 71.9 ps routed | unchanged (clock tree frozen) | `runs/fourth_clock_tree.rst`, `runs/tenth_route.rst` |
-| Port register skew | within 5% of the period of the mean at each corner | 47.7 ps (`signoff` clocks, limit 61.0 ps) | 47.7 ps (limit 58.8 ps) | `runs/tenth_route.rst` |
-| Clock slew | at most 60 ps at TT | 49.4 ps | 49.4 ps | `runs/tenth_route.rst` |
-| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 299.8 ps at SS on the same database, `runs/eighth_route.rst`) | met (`signoff` electrical) | `runs/tenth_route.rst` |
-| Static IR drop per rail | at most 3% | 1.55% (10.9 mV), workload at 820 MHz | 1.61% (11.2 mV), workload at 850 MHz | `runs/tenth_route.rst` |
-| Power on the workload at TT | | 66.72 mW | 67.98 mW | `runs/tenth_route.rst` |
-| SLVT share of cells | at most 35% | 0.202% (171 of 84,814) | 0.644% (546 of 84,814) | `runs/tenth_route.rst` |
+| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a); `signoff` clock skew 71.9 ps routed | unchanged (clock tree frozen) | `runs/fourth_clock_tree.rst`, `runs/twelfth_route.rst` |
+| Port register skew | within 5% of the period of the mean at each corner | 47.7 ps (`signoff` clocks, limit 61.0 ps) | 47.7 ps (limit 58.8 ps) | `runs/twelfth_route.rst` |
+| Clock slew | at most 60 ps at TT | 49.4 ps | 49.4 ps | `runs/twelfth_route.rst` |
+| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 299.8 ps at SS) | met (`signoff` electrical) | `runs/twelfth_route.rst` |
+| Static IR drop per rail | at most 3% | 1.55% (10.9 mV), workload at 820 MHz | 1.61% (11.2 mV), workload at 850 MHz | `runs/twelfth_route.rst` |
+| Power on the workload at TT | | 66.72 mW | 67.97 mW | `runs/twelfth_route.rst` |
+| SLVT share of cells | at most 35% | 0.195% (165 of 84,814) | 0.637% (540 of 84,814) | `runs/twelfth_route.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 (`signoff` bench) | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 (`signoff` bench) | 6 | bench `test=workload` |
-| Starting utilization | 56% | 55.98% (own floorplan check) | | `runs/tenth_route.rst` |
+| Starting utilization | 56% | 55.98% (own floorplan check) | | `runs/twelfth_route.rst` |
 | Outline | 1.3 : 1, die area at most 46,680 um2 | 46,671.9 um2, core aspect 1.299 (`signoff` figures, own floorplan check) | unchanged | `runs/signoff.csv` |
-| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells after synthesis at `SQ_DEPTH` 12; 84,814 routed with tree, hold and repair buffers | 84,814 | `runs/sixth_placement.rst`, `runs/tenth_route.rst` |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells after synthesis at `SQ_DEPTH` 12; 84,814 routed with tree, hold and repair buffers | 84,814 | `runs/sixth_placement.rst`, `runs/twelfth_route.rst` |
 
 Figures on paths through the SRAMs rest on their typical-only views and are
 estimates.
@@ -56,8 +57,8 @@ estimates.
 ## Status
 
 **The 820 MHz revision is signed off**: `signoff run signoff/lsu.toml`
-ends `SIGNOFF PASS lsu: 28 passed` on the tenth route, from `make signoff`
-on a clean checkout of 3074634 (release 1.0), with the locked limits
+ends `SIGNOFF PASS lsu: 28 passed` on the twelfth route, from `make signoff`
+on a clean checkout of b0492b8 (release 1.1), with the locked limits
 compared. The own
 checks (floorplan, utilization, outline, pins, macros, SLVT share, signal
 layers, scan chains), their self-tests, the scan shift simulation through
@@ -90,33 +91,31 @@ stays pending rather than the constraint being changed to pass it.
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
-**Release 1.1** is the commit whose README first declares it. Its RTL
-(c8e5dd5), flow, ECO round, constraints and sign-off configurations are
-those of effa508, whose post-route hold sessions keep 8 ps at every corner
-(`runs/eleventh_route.rst`); release 1.0's flow differs from it only
-there. Its figures are to come from its own `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of it, the twelfth route; until
-that run is recorded here, the table above gives release 1.0's.
-
-**Release 1.0** is 3074634, the commit whose README first declared it.
+**Release 1.1** is b0492b8, the commit whose README first declared it.
 Its RTL (c8e5dd5), flow, ECO round, constraints and sign-off
-configurations are those of 89bfd56; the commits after it add only the
-release's run record, documents and the `make views` target for both
-revisions. The figures above come from its own `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout (the tenth route,
-`runs/tenth_route.rst`), which repeated the ninth route's figures and left
-`runs/signoff.csv` unchanged. The eleventh route has since renewed its
-hold slack, power and ECO share for effa508. The 820 MHz revision is signed off. The
-850 MHz revision is not signed off: it stays OPEN on the sdc item above.
+configurations are those of effa508, whose post-route hold sessions keep
+8 ps at every corner and slow the register that launches a path still
+under it (`runs/eleventh_route.rst`); the commits after it add only the
+release's run record and documents. The figures above come from its own
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout (the twelfth
+route, `runs/twelfth_route.rst`), which repeated the eleventh route's clean
+checkout of effa508 and left `runs/signoff.csv` unchanged. The 820 MHz
+revision is signed off. The 850 MHz revision is not signed off: it stays
+OPEN on the sdc item above.
 
-On the tenth route's build, each after its configuration's sign-off run, `signoff run
-signoff/lsu.toml --release` ends `SIGNOFF PASS lsu: 29 passed` (the
-record compared), and `signoff run signoff/lsu_850.toml --release` ends
-`SIGNOFF FAIL lsu_850: 29 passed; failed: sdc`, since the release bars
-fail the open item; every other item passes. `make views` built and read
-back both revisions' views, every check passing at SS, TT and FF
-(`runs/tenth_route.rst`, `runs/views.rst`), and the four-state check
-passes.
+On the twelfth route's build, `signoff run signoff/lsu.toml --release`
+ends `SIGNOFF PASS lsu: 29 passed` (the record compared), and `signoff
+run signoff/lsu_850.toml --release` ends `SIGNOFF FAIL lsu_850: 29 passed;
+failed: sdc`, since the release bars fail the open item; every other item
+passes. `make views` built and read back both revisions' views, every
+check passing at SS, TT and FF (`runs/twelfth_route.rst`,
+`runs/views.rst`), and the four-state check passes.
+
+**Release 1.0** is 3074634, whose flow differs only in the hold sessions
+(5 ps of margin, no register slowed). Its figures come from the tenth
+route (`runs/tenth_route.rst`): the same setup slack, ECO round of 379
+swaps (0.447%) and sign-off outcomes, but hold at FF of +1.1 ps in both
+revisions. Its views and release runs are recorded there.
 
 Open:
 
@@ -125,14 +124,9 @@ Open:
   It needs new ports. See `doc/design_review.rst` for the others.
 - The tree stage (`flow/cts.tcl`) measures clock arrivals with a helper
   taken from the sign-off tool's own scripts.
-- The hold margin of release 1.0 is thin in both revisions (+1.1 ps at
-  FF). A chip-level effect on the block's clock or port timing comes out of
-  that margin (`doc/integration.rst`). Since effa508 the post-route hold
-  sessions keep more: run from the tenth route's routed database, they give
-  +5.0 ps at FF at 820 MHz and +4.6 ps at 850 MHz, with setup, the ECO
-  share and every other `signoff` item as before (`runs/eleventh_route.rst`).
-  `make signoff` on a clean checkout of effa508 repeats those figures. The
-  change has no release and no views yet.
+- Hold at FF is +5.0 ps at 820 MHz and +4.6 ps at 850 MHz, both on port
+  paths in shift mode. A chip-level effect on the block's clock or port
+  timing comes out of that margin (`doc/integration.rst`).
 
 ## Tools
 
