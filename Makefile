@@ -21,9 +21,10 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants -j $(JOBS)
 
-# Build the GDS, run the project's own checks and their self-tests, then
-# the full sign-off of the 820 MHz database. The ECO round then takes that
-# database and the run's parasitics to 850 MHz, and the 850 MHz database
+# Build the GDS, run the project's own checks and their self-tests and
+# the four-state check, then the full sign-off of the 820 MHz database.
+# The ECO round then takes that database and the run's parasitics to
+# 850 MHz, and the 850 MHz database
 # gets its own sign-off. Every step runs that can, and the target fails
 # at the end if any of them failed. SIGNOFF_FLAGS passes flags such as
 # --record to both sign-off runs.
@@ -31,7 +32,7 @@ CONFIG_850 := signoff/lsu_850.toml
 SIGNOFF_FLAGS ?=
 signoff: gds
 	failed=""; \
-	for target in own-checks own-checks-selftest scan-shift scan-shift-selftest; do \
+	for target in own-checks own-checks-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \

@@ -123,7 +123,6 @@ module lsu_miss_unit
   logic [MSHRS-1:0]             mshr_protect;
   logic [MSHRS-1:0][4:0]        protect_count;
   logic [MSHRS-1:0]             protect_end;
-  logic [MSHRS-1:0]             inv_protected;
   logic [MSHRS-1:0]             allocate;
   logic [MSHRS-1:0][LINE_W-1:0] allocate_line;
   logic [MSHRS-1:0]             claim_ready;
@@ -155,7 +154,11 @@ module lsu_miss_unit
   logic              pick_install;
   logic              pick_inv;
   logic              pick_claim;
+  logic              other_pending;
+  logic              eviction_sending;
+  logic              op_withdraw;
   logic [1:0]        claim_mshr;
+  logic [1:0]        claim_last;
   logic              claim_result;
   logic              inv_result;
   logic              inv_hit;
@@ -214,9 +217,16 @@ module lsu_miss_unit
   // invalidation queue
   logic [1:0][LINE_W-1:0] inv_line;
   logic [1:0]             inv_downgrade;
-  logic                   inv_head;
-  logic                   inv_tail;
-  logic [1:0]             inv_count;
+  logic [1:0]             inv_valid;
+  logic                   inv_older;
+  logic [1:0][3:0]        inv_age;
+  logic [1:0]             inv_held;
+  logic [1:0]             inv_protected;
+  logic [1:0]             inv_ready;
+  logic [1:0]             inv_urgent;
+  logic                   inv_arrive_entry;
+  logic                   inv_pick_entry;
+  logic                   inv_last;
   logic                   inv_credit_q;
 
   // find free MSHRs and line matches
@@ -405,7 +415,6 @@ module lsu_miss_unit
     for (int m = 0; m < MSHRS; m++) begin
       protect_end[m] = mshr_protect[m]
         && (mshr_drain[m] ? reserved_drain_hit[m] : reserved_load_hit[m] || reserved_drain_hit[m] || protect_count[m] == 5'd31);
-      inv_protected[m] = (mshr_done[m] || mshr_protect[m]) && mshr_line[m] == inv_line[inv_head];
     end
   end
 
@@ -418,30 +427,56 @@ module lsu_miss_unit
     end
   end
 
-  // pick the next row operation: install, invalidation, then claim
-  // Claims and invalidations start only with an empty writeback buffer, since either may need it.
-  // Invalidations go ahead of claims, because a stream of misses would otherwise hold an invalidation
-  // past its 64-cycle credit bound. An invalidation of a protected line waits, and claims pass it.
+  // pick the next row operation
+  // A ready invalidation goes first, but after one invalidation a waiting install or claim takes the
+  // next turn, so that misses progress while the L2 keeps both invalidations outstanding. An urgent
+  // invalidation, one that has waited for a protected line or for 12 cycles, starts no turn for
+  // others and withdraws an install or claim that the tag bank has not yet granted. The sequencer is
+  // then free when the protection ends, which keeps every credit within 64 cycles of its transfer.
+  // take claims in turn from the MSHR after the last one claimed
+  // A fixed order would let a stream of misses in the low MSHRs hold a claim back indefinitely.
   always_comb begin
-    claim_mshr = 2'd0;
-    for (int m = MSHRS - 1; m >= 0; m--) begin
-      if (claim_ready[m]) begin
-        claim_mshr = 2'(m);
+    claim_mshr = claim_last;
+    for (int k = MSHRS; k >= 1; k--) begin
+      if (claim_ready[claim_last + 2'(k)]) begin
+        claim_mshr = claim_last + 2'(k);
       end
     end
   end
 
-  assign pick_install = op_step == OP_IDLE && install_count != 3'd0;
-  assign pick_inv = op_step == OP_IDLE && install_count == 3'd0 && inv_count != 2'd0 && wb_step == WB_EMPTY
-    && !(|inv_protected);
-  assign pick_claim = op_step == OP_IDLE && install_count == 3'd0 && !pick_inv && |claim_ready && wb_step == WB_EMPTY;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_last <= 2'(MSHRS - 1);
+    end else if (claim_finish) begin
+      claim_last <= op_mshr_q;
+    end
+  end
+
+  assign other_pending = install_count != 3'd0 || (|claim_ready && wb_step == WB_EMPTY);
+  assign eviction_sending = (wb_step == WB_FILLING || wb_step == WB_SENDING) && !wb_kind[1];
+  assign pick_inv = op_step == OP_IDLE && |inv_ready && !eviction_sending
+    && (!inv_last || !other_pending || |inv_urgent);
+  assign pick_install = op_step == OP_IDLE && !pick_inv && install_count != 3'd0 && !(|inv_urgent);
+  assign pick_claim = op_step == OP_IDLE && !pick_inv && install_count == 3'd0 && |claim_ready
+    && wb_step == WB_EMPTY && !(|inv_urgent);
+  assign op_withdraw = op_step == OP_REQUEST && op_kind_q[1] && !op_grant && |inv_urgent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_last <= 1'b0;
+    end else if (pick_inv) begin
+      inv_last <= 1'b1;
+    end else if (pick_install || pick_claim) begin
+      inv_last <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pick_install) begin
       op_kind_q <= KIND_INSTALL;
       op_mshr_q <= install_queue[install_head];
     end else if (pick_inv) begin
-      op_kind_q <= inv_downgrade[inv_head] ? INV_DOWNGRADE : INV_INVALIDATE;
+      op_kind_q <= inv_downgrade[inv_pick_entry] ? INV_DOWNGRADE : INV_INVALIDATE;
     end else if (pick_claim) begin
       op_kind_q <= KIND_CLAIM;
       op_mshr_q <= claim_mshr;
@@ -457,7 +492,7 @@ module lsu_miss_unit
 
   always_ff @(posedge op_line_clk) begin
     if (pick_inv) begin
-      op_line_q <= inv_line[inv_head];
+      op_line_q <= inv_line[inv_pick_entry];
     end else if (pick_install) begin
       op_line_q <= mshr_line[install_queue[install_head]];
     end else begin
@@ -465,7 +500,10 @@ module lsu_miss_unit
     end
   end
 
-  assign op_valid = op_step == OP_REQUEST;
+  // hold an invalidation's row read until the writeback buffer is empty
+  // An invalidation can be taken while the buffer still sends an acknowledgement or waits for the
+  // credits of an eviction, and its own acknowledgement follows.
+  assign op_valid = op_step == OP_REQUEST && (op_kind_q[1] || wb_step == WB_EMPTY);
   assign op_kind = op_kind_q;
   assign op_set = op_line_q[6:0];
   assign op_tag = op_line_q[LINE_W-1:7];
@@ -501,6 +539,8 @@ module lsu_miss_unit
         OP_REQUEST: begin
           if (op_grant) begin
             op_step <= OP_WAIT;
+          end else if (op_withdraw) begin
+            op_step <= OP_IDLE;
           end
         end
         OP_WAIT: begin
@@ -558,6 +598,7 @@ module lsu_miss_unit
   end
 
   // queue finished fills for their installs
+  // An install leaves the queue when it finishes, because a withdrawn one is picked again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       install_head <= 2'd0;
@@ -567,10 +608,10 @@ module lsu_miss_unit
       if (fill_valid_q && fill_last_q) begin
         install_tail <= install_tail + 2'd1;
       end
-      if (pick_install) begin
+      if (install_finish) begin
         install_head <= install_head + 2'd1;
       end
-      install_count <= install_count + 3'(fill_valid_q && fill_last_q) - 3'(pick_install);
+      install_count <= install_count + 3'(fill_valid_q && fill_last_q) - 3'(install_finish);
     end
   end
 
@@ -751,22 +792,62 @@ module lsu_miss_unit
     end
   end
 
+  // find the invalidations that wait for a protected line
+  // The two entries are taken in arrival order, except that one whose line is protected lets the other
+  // pass. Two invalidations of one line are always both protected or both not.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      inv_protected[e] = 1'b0;
+      for (int m = 0; m < MSHRS; m++) begin
+        if ((mshr_done[m] || mshr_protect[m]) && mshr_line[m] == inv_line[e]) begin
+          inv_protected[e] = 1'b1;
+        end
+      end
+      inv_ready[e] = inv_valid[e] && !inv_protected[e];
+      inv_urgent[e] = inv_valid[e] && (inv_protected[e] || inv_held[e] || inv_age[e] == 4'd11);
+    end
+  end
+
+  assign inv_pick_entry = inv_ready[inv_older] ? inv_older : !inv_older;
+
   // queue invalidations and return each credit when the invalidation is taken
+  // The L2 sends only with a credit, so entry 1 is free whenever entry 0 holds an invalidation.
+  assign inv_arrive_entry = inv_valid[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inv_head <= 1'b0;
-      inv_tail <= 1'b0;
-      inv_count <= 2'd0;
+      inv_valid <= 2'b00;
+      inv_older <= 1'b0;
       inv_credit_q <= 1'b0;
     end else begin
+      for (int e = 0; e < 2; e++) begin
+        inv_valid[e] <= (inv_valid[e] && !(pick_inv && inv_pick_entry == 1'(e)))
+          || (l2_inv_valid && inv_arrive_entry == 1'(e));
+      end
       if (l2_inv_valid) begin
-        inv_tail <= !inv_tail;
+        inv_older <= inv_valid[!inv_arrive_entry] && !(pick_inv && inv_pick_entry != inv_arrive_entry)
+          ? !inv_arrive_entry : inv_arrive_entry;
+      end else if (pick_inv) begin
+        inv_older <= !inv_pick_entry;
       end
-      if (pick_inv) begin
-        inv_head <= !inv_head;
-      end
-      inv_count <= inv_count + 2'(l2_inv_valid) - 2'(pick_inv);
       inv_credit_q <= pick_inv;
+    end
+  end
+
+  // count each entry's wait
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (l2_inv_valid && inv_arrive_entry == 1'(e)) begin
+        inv_age[e] <= 4'd0;
+        inv_held[e] <= 1'b0;
+      end else if (inv_valid[e]) begin
+        if (inv_age[e] != 4'd11) begin
+          inv_age[e] <= inv_age[e] + 4'd1;
+        end
+        if (inv_protected[e]) begin
+          inv_held[e] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -777,7 +858,7 @@ module lsu_miss_unit
 
     lsu_clock_gate u_gate (
       .clk        (clk),
-      .enable     (l2_inv_valid && inv_tail == 1'(e)),
+      .enable     (l2_inv_valid && inv_arrive_entry == 1'(e)),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
