@@ -34,6 +34,12 @@ export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2.16
 
+# The outline and pins of the signed-off database (release 1.1) stay for
+# later netlists: the core in um, and the pin table (make pin-table).
+export CORE_WIDTH = 241.218
+export CORE_HEIGHT = 185.760
+export PIN_TABLE = $(PROJECT_DIR)/flow/pins.tsv
+
 # macro placement
 export DATA_BANK_MASTER = fakeram_256x128
 export TAG_BANK_MASTER = fakeram7_64x256

@@ -57,6 +57,14 @@ set height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}
 set width [expr {round($core_area / $height / $site_width) * $site_width}]
 puts [format "floorplan: core %.3f x %.3f um, %.0f um2, aspect %.3f, about %.0f taps and end caps" $width $height [expr {$width * $height}] [expr {$width / $height}] [expr {$end_caps + $taps}]]
 
+# Keep the core of the signed-off database when it is given, so that a
+# later netlist leaves the outline, macros, grid and pins where they were.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+  puts [format "floorplan: core kept at %.3f x %.3f um, %.0f um2, %.2f%% utilization" $width $height [expr {$width * $height}] [expr {100.0 * $core_area * $utilization / ($width * $height)}]]
+}
+
 # Leave a margin outside the core for the pins and the edge rails' vias.
 set margin $::env(CORE_MARGIN)
 initialize_floorplan \

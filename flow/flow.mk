@@ -30,7 +30,7 @@ FLOW_STAGE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_PLATFORM_S
 # load that flavour too.
 FLOW_LATE_STAGE = $(FLOW_STAGE) ASAP7_USE_VT='LVT RVT SLVT'
 
-.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route post-route final gds clock-skew
+.PHONY: synth floorplan place flow-ci route-trial check-floorplan check-floorplan-selftest cts route post-route final gds clock-skew pin-table
 
 synth:
 	$(FLOW_ORFS) synth
@@ -77,6 +77,15 @@ check-floorplan-selftest: floorplan
 	$(FLOW_STAGE) $(FLOW_RESULTS)/3_2_place_gp.odb
 	$(FLOW_STAGE) check-floorplan-selftest-run
 
+# Write the outline and pin table of a floorplan database, by default the
+# build's, for the pin placement to replay. PINS_SOURCE_NAME names it in
+# the table's header.
+PINS_SOURCE_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
+PINS_SOURCE_NAME ?= 2_floorplan.odb
+pin-table:
+	PINS_SOURCE_DB=$(abspath $(PINS_SOURCE_DB)) PINS_SOURCE_NAME='$(PINS_SOURCE_NAME)' \
+	  PINS_TABLE=$(FLOW_DIR)/pins.tsv openroad -exit -no_init $(FLOW_DIR)/write_pins.tcl
+
 # Clock arrivals at the registers of the tree database, or of SKEW_DB.
 clock-skew:
 	$(FLOW_STAGE) clock-skew-run
@@ -108,7 +117,7 @@ $(FLOW_RESULTS)/2_3_pdn.odb: $(FLOW_RESULTS)/2_2_macros.odb $(FLOW_DIR)/pdn.tcl
 $(FLOW_RESULTS)/2_4_tapcell.odb: $(FLOW_RESULTS)/2_3_pdn.odb $(FLOW_DIR)/tapcell.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_4_tapcell.log $(FLOW_DIR)/tapcell.tcl
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_tapcell.odb $(FLOW_DIR)/pin_place.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_tapcell.odb $(FLOW_DIR)/pin_place.tcl $(PIN_TABLE)
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/2_5_pins.log $(FLOW_DIR)/pin_place.tcl
 
 $(FLOW_RESULTS)/3_1_scan.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan_replace.tcl
