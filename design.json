@@ -68,10 +68,10 @@
       "+test=miss_refill",
       "+test=replacement",
       "+test=invalidation",
+      "+test=invalidation_bound,invalidation_storm",
       "+test=bank_conflicts",
       "+test=faults",
-      "+test=flush",
-      "+test=ring",
+      "+test=flush,ring",
       "+test=resets",
       "+test=random +seed=1"
     ]

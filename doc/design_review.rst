@@ -15,6 +15,7 @@ the finding passed.
 
 The testbench runs are ``test=workload``, ``test=forwarding``,
 ``test=store_load_race``, ``test=miss_refill``, ``test=replacement``, ``test=invalidation``,
+``test=invalidation_bound``, ``test=invalidation_storm``,
 ``test=bank_conflicts``, ``test=faults``, ``test=flush``, ``test=ring``,
 ``test=resets`` and ``test=random``.
 
@@ -101,8 +102,13 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        drain that has waited 16 cycles go ahead of loads. The interface bounds
        the drain and the invalidation credit to 64 cycles.
      - ``test=bank_conflicts`` (``rob_sq_empty`` must rise and the invalidation
-       credit return within 64 cycles)
-     - passes at 90be9d5
+       credit return within 64 cycles); ``test=invalidation_bound`` (two
+       invalidations right behind fills whose loads do not come back, while
+       claims and installs of other misses, a drain and a tracked load share
+       one tag bank, every credit within 64 cycles of its transfer); ``test=invalidation_storm``
+       (both invalidation credits in use and every fill invalidated, every miss
+       completes)
+     - passes at PENDING
    * - R8
      - high
      - A store misses in the DTLB. With no wait state and only a physical page

@@ -260,7 +260,7 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - core clock, 1.2195 ns (1.1764 ns in the ECO database)
+     - core clock, 1.2195 ns (1.1765 ns in the ECO database)
    * - ``ring_clk``
      - in
      - 1
@@ -573,7 +573,8 @@ tail. Never remove a retired store. Retire counts in the flush cycle are applied
 From the cycle after the flush, no output names a removed entry. In the flush
 cycle itself the result and violation ports may still name a removed entry, and
 you ignore those. Issue and store data transfers for removed entries in the flush
-cycle are dropped.
+cycle are dropped. In the cycle after a flush, ``rob_sq_ready`` and
+``rob_sq_empty`` still count the removed store entries.
 
 ``rob_violation_`` names a returned load that may have read a stale value. You
 flush from that load (or an older one) before you retire it, and issue it again.
@@ -914,7 +915,7 @@ which the bypass network captures the result.
        address unit: ``stres_valid``
      - *t* + 5
    * - store issued in cycle *t*: ``dtlb_req2_valid``
-     - *t* + 2
+     - *t* + 2 (free for a store that faulted in the address unit)
    * - DTLB lookup in cycle *u*: its answer
      - *u* + 1
    * - store address whose broadcast flags a returned load: ``rob_violation_valid``
@@ -1020,6 +1021,9 @@ Where requests meet
    * - any, when the load's translation faults
      - returns fault 6 without forwarded data
 
+A load that forwards needs no cache hit, and returns at *t* + 6 also when its
+line is absent.
+
 .. list-table:: L2 races
    :header-rows: 1
    :widths: 36 64
@@ -1027,16 +1031,18 @@ Where requests meet
    * - Case
      - Outcome
    * - an invalidation of a line in the cache
-     - applied after any drain that holds the row. Loads to the line that have
-       not returned replay. Returned loads to the line that are not retired are
-       flagged, including loads that forwarded from a store, and the report comes
-       no later than the first beat of the acknowledgement. The acknowledgement
+     - applied after any drain that holds the row. For an invalidate (kind 0),
+       loads to the line that have not returned replay, and returned loads to the
+       line that are not retired are flagged, including loads that forwarded from
+       a store. The report comes no later than the first beat of the
+       acknowledgement. A downgrade (kind 1) flags no load. The acknowledgement
        carries the drained bytes when the line was in M.
    * - an invalidation of a line with a miss outstanding that the L2 has not yet
        taken
      - acknowledged at once with kind 3, because the line is absent (a line in S
-       is released when its upgrade request is allocated). The later fill
-       installs the state it grants.
+       is released when its upgrade request is allocated). It flags no load.
+       Returned loads of a line in S are flagged, as by a victim claim, when its
+       upgrade request releases it. The later fill installs the state it grants.
    * - an invalidation of a line whose request the L2 has taken
      - cannot occur. The L2 holds it back until the credit of the fill's last
        beat, which comes after the install, and it then applies to the installed

@@ -372,12 +372,18 @@ the cycle after its line read, so the data is out before the way changes. A load
 whose LS4 compare falls in a row write cycle of its row gets ``ls4_retry`` and never
 reports a miss from the old row.
 
-The miss unit issues one row operation at a time, an install first, then an
-invalidation, then a claim. An invalidation that waits for a protected line (below)
-lets claims pass. The LSU rules of the protocol models place claims ahead of
-invalidations. The RTL reverses the two, because a stream of misses would otherwise
-hold an invalidation past the 64 cycles that `Interface <interface.html>`__ allows
-for its credit.
+The miss unit issues one row operation at a time. A ready invalidation goes first,
+then an install, then a claim, except that after an invalidation a waiting install
+or claim takes the next turn, so misses progress while the L2 keeps both
+invalidations outstanding. The two queued invalidations are taken in arrival
+order, but one that waits for a protected line (below) lets the other pass. An
+invalidation is urgent once it has waited for a protected line or for 12 cycles.
+While one is urgent, no install or claim starts, and one that the tag bank has not
+yet granted is withdrawn and picked again later. The sequencer is therefore free
+when the protection ends, and the credit comes within the 64 cycles that
+`Interface <interface.html>`__ allows. Claims are taken in turn, starting from
+the MSHR after the last one claimed. The LSU rules of the protocol models take
+claims ahead of invalidations and invalidations in arrival order.
 
 A claim sets its way to I. An MSHR holds its way from the claim until the end of its
 protection (below), and a held way stays out of every victim choice. A claim takes
@@ -474,11 +480,13 @@ outstanding miss.
 
 The writeback buffer holds one message, eviction or acknowledgement, and sends its
 beats in order. It is released only after its last beat has been sent and the
-``l2_wb`` credit counter is back at 8, so the L2 has applied the message. Claims and
-invalidations start only with the buffer empty. Messages therefore leave one at a
-time in the order in which they were created, and an invalidation is taken from
-``l2_inv``, with its credit returned, only when no message has beats left to send. A
-request for a line in the writeback buffer waits until the buffer is released.
+``l2_wb`` credit counter is back at 8, so the L2 has applied the message. Claims
+start only with the buffer empty, and an invalidation reads its row only with the
+buffer empty. Messages therefore leave one at a time in the order in which they
+were created. An invalidation is taken from ``l2_inv``, with its credit returned,
+only when no eviction has beats left to send, and it may be taken while an
+acknowledgement is still being sent. A request for a line in the writeback buffer
+waits until the buffer is released.
 
 Fill credits are returned in beat order, each once its beat has been captured, except
 the credit of a fill's last beat, which waits for the install's row write.

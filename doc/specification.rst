@@ -7,7 +7,7 @@ store data beat from the scheduler, translates their addresses through the core'
 DTLB, and returns up to two load results to the bypass network. It holds a 32 KB,
 4-way, write-back data cache that is kept coherent with the core's private,
 inclusive L2. It is built flat as one level, ``lsu``, in ASAP7. The first stepping
-runs at 820 MHz (1.2195 ns) and the ECO database at 850 MHz (1.1764 ns), both at
+runs at 820 MHz (1.2195 ns) and the ECO database at 850 MHz (1.1765 ns), both at
 the slow corner (0.63 V, 100 C).
 
 Every load and store first passes an address unit, which adds base and offset and
@@ -57,7 +57,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 1.2195 ns (ECO database 1.1764 ns)
+     - 1.2195 ns (ECO database 1.1765 ns)
      - everything but the ring node
    * - ``ring_clk``
      - 10 ns, asynchronous
@@ -378,10 +378,11 @@ recomputes the outline, which is then fixed at RTL freeze. Swapping the flops fo
 scan flops (0.36 um2 instead of 0.29) adds about 800 um2, and hold buffers add 300
 to 700 um2, so the routed utilization ends near 59 to 60%.
 
-The RTL is frozen at commit c8e5dd5, with the outline that the 56% starting
-utilization of the synthesized cells and the macros gave.
+The RTL is frozen at commit c8e5dd5. The outline below is the one that the 56%
+starting utilization of the synthesized cells and the macros gave for the signed-off
+database, and the flow keeps it, with that database's pins, for later netlists.
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline
    :header-rows: 1
    :widths: 40 30 30
 
@@ -389,11 +390,11 @@ utilization of the synthesized cells and the macros gave.
      - Width x height (um)
      - Area (um2)
    * - die
-     - 245.700 x 189.810
-     - 46,636
+     - 245.538 x 190.080
+     - 46,671.9
    * - core
-     - 241.380 x 185.490
-     - 44,774
+     - 241.218 x 185.760
+     - 44,808.7
 
 After the freeze, every RTL change names its reason in its commit: a report, a
 review finding or a failing test.

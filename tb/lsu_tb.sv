@@ -168,6 +168,8 @@ module lsu_tb;
   longint first_error;
   real    period_ns;
   string  test_name;
+  string  test_names[$];
+  longint test_start;
   int     seed;
   bit     counters_exact;
   longint expected_blocked;
@@ -363,8 +365,8 @@ module lsu_tb;
       fail("no retirement for 4000 cycles");
       core.last_retire = cycle;
     end
-    if (cycle > CYCLE_LIMIT)
-      fail("watchdog: the run exceeded its cycle limit");
+    if (cycle - test_start > CYCLE_LIMIT)
+      fail("watchdog: the test exceeded its cycle limit");
     if (errors > 0 && first_error == 0)
       first_error = cycle;
     if (errors >= 5 || (errors > 0 && cycle > first_error + 40))
@@ -1762,6 +1764,269 @@ module lsu_tb;
     end
   endtask
 
+  // invalidation credits and miss progress under invalidations
+
+  // Loads and stores to the pool as fast as the queues take them. A wrong-path load is flushed after
+  // its miss has an MSHR, so the line comes in with no load coming back to it.
+  task automatic missing_traffic(logic [63:0] pool[$], int count, int wrong_path_percent, int store_percent);
+    for (int i = 0; i < count; i++) begin
+      int choice;
+      choice = int'($urandom() % 100);
+      if (choice < wrong_path_percent) begin
+        int index;
+        index = random_access(pool, 0, cycle);
+        core.program_ops[index].wrong_path = 1;
+        core.program_ops[index].flush_delay = 12 + int'($urandom() % 6);
+      end else
+        void'(random_access(pool, choice < wrong_path_percent + store_percent, cycle));
+      if (i % 64 == 63)
+        step(16);
+    end
+  endtask
+
+  // Another core writes granule 3 of a pool line in 2% of the cycles until the program has retired.
+  task automatic other_core_writes(logic [63:0] pool[$], string what, int report_every);
+    longint next_report;
+    next_report = cycle + longint'(report_every);
+    while (!core.finished() && errors == 0) begin
+      step();
+      if ($urandom() % 100 < 2)
+        l2.external_store(translate(pool[$urandom() % pool.size()]) + 48'd48, 8, random_data());
+      if (cycle >= next_report) begin
+        note($sformatf("%s: %0d loads and %0d stores retired, %0d invalidations measured, worst credit %0d cycles after its transfer",
+                       what, core.loads_retired, core.stores_retired, l2.latency_count, l2.latency_worst));
+        next_report = cycle + longint'(report_every);
+      end
+    end
+  endtask
+
+  // A credit delay of 0 returns each request and writeback credit in the cycle after it is spent.
+  function automatic void set_invalidation_knobs(bit on, int downgrade_percent, bit storm);
+    l2.fill_latency = on ? 6 : 8;
+    l2.beat_gap_min = 0;
+    l2.beat_gap_max = 0;
+    l2.req_credit_delay = on ? 0 : 1;
+    l2.wb_credit_delay = on ? 0 : 1;
+    l2.chase_fills = on;
+    l2.chase_downgrade_percent = downgrade_percent;
+    l2.storm = storm;
+    l2.inv_bound_strict = on;
+  endfunction
+
+  // Every chase kind must have met both request kinds, or the run proves less than it claims.
+  function automatic void check_chase_cover(string what);
+    string names [2] = '{"GetS", "GetM"};
+    note($sformatf("%s: chased GetS fills with %0d invalidates and %0d downgrades, GetM fills with %0d and %0d, %0d chases waited for a credit",
+                   what, l2.chase_count[0][0], l2.chase_count[0][1], l2.chase_count[1][0], l2.chase_count[1][1],
+                   l2.chases_delayed));
+    for (int request = 0; request < 2; request++)
+      for (int kind = 0; kind < 2; kind++)
+        if (l2.chase_count[request][kind] == 0)
+          fail($sformatf("%s sent no %s right behind a %s fill", what, l2.kind_name(2'(kind)), names[request]));
+  endfunction
+
+  localparam int BOUND_PAGE = 200;
+
+  // One window of the bound. Two wrong-path loads miss on lines A and B of tag bank 1 and are flushed,
+  // so no load comes back to either line, and the L2 invalidates each right behind its fill. Their
+  // protection runs out about 60 cycles after the loads issue. Around that time in bank 0 two misses
+  // claim dirty victims of a full set and install their fills, while a store drains and releases the
+  // loads that it blocked. Those replay one per cycle and make seven loads of one granule on pipe 1
+  // lose their tag reads, so the cache tracks them and holds new row operations of bank 0 back. The
+  // store's drain and the misses move over the window from round to round.
+  task automatic bound_window(int round, int drain_at, int miss_at, logic [1:0] second_kind);
+    logic [63:0] set_lines[$];
+    logic [63:0] warm_lines[$];
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] blocked;
+    logic [63:0] tracked;
+    longint start;
+    operation_t op;
+    int offset;
+    int page;
+    int index;
+
+    // pick fresh lines for this round
+    offset = 128 * (round % 16);
+    page = BOUND_PAGE + 16 * ((round / 16) % 4);
+    for (int k = 0; k < 6; k++)
+      set_lines.push_back(va_at(page + 2 * k, offset));
+    first = va_at(page + 1, offset + 64);
+    second = va_at(page + 3, offset + 64);
+    blocked = va_at(page + 5, offset + 2048);
+    tracked = va_at(page + 7, offset + 2048);
+    l2.chase_lines[line_of(first)] = INV_INVALIDATE;
+    l2.chase_lines[line_of(second)] = second_kind;
+
+    // fill one set of bank 0 with dirty lines
+    for (int k = 0; k < 4; k++)
+      warm_lines.push_back(set_lines[k]);
+    warm_lines.push_back(blocked);
+    warm_lines.push_back(tracked);
+    warm(warm_lines);
+    for (int k = 0; k < 4; k++)
+      void'(store(set_lines[k] + 64'(16 * (k % 3)), SIZE_8, random_data()));
+    wait_quiet("dirty set");
+
+    // 16-byte loads wait for the 8-byte store to drain, which its late data holds back
+    start = cycle + 40;
+    op = new_store(blocked, SIZE_8, random_data());
+    op.issue_at = start - 30;
+    op.data_at = start + longint'(drain_at);
+    void'(core.push(op));
+    for (int k = 0; k < 20; k++)
+      void'(load(blocked, SIZE_16, 0, k % 2, start - 20 + longint'(k / 2)));
+
+    // lose tag reads on pipe 1 while the released loads replay
+    for (int k = 0; k < 7; k++)
+      void'(load(tracked + 64'(16), SIZE_8, 0, 1, start + longint'(drain_at + 2 + 3 * k)));
+
+    // miss twice on the dirty set
+    void'(load(set_lines[4], SIZE_8, 0, 0, start + longint'(miss_at)));
+    void'(load(set_lines[5], SIZE_8, 0, 1, start + longint'(miss_at)));
+
+    // Allocate the wrong-path pair last, so that its flush removes nothing else.
+    while (cycle < start - 3 && errors == 0)
+      step();
+    for (int k = 0; k < 2; k++) begin
+      index = load(k == 0 ? first : second, SIZE_8, 0, 0, start + longint'(k));
+      core.program_ops[index].wrong_path = 1;
+      core.program_ops[index].flush_delay = 16;
+    end
+    wait_quiet("invalidation_bound window");
+    l2.chase_lines.delete();
+  endtask
+
+  // Ten pages with two lines each put five lines on each of four sets, so loads keep missing. Every fill
+  // is invalidated or downgraded right behind the credit of its last beat, a few loads are flushed after
+  // their misses, and another core writes the lines in 2% of the cycles.
+  task automatic chased_mix(int rounds);
+    logic [63:0] pool[$];
+    for (int page = 0; page < 10; page++)
+      for (int line = 0; line < 2; line++)
+        pool.push_back(va_at(page, 64 * line));
+    for (int round = 0; round < rounds && errors == 0; round++) begin
+      fork
+        missing_traffic(pool, 500, 5, 15);
+        other_core_writes(pool, "invalidation_bound", 3000);
+      join
+      wait_quiet("invalidation_bound");
+      note($sformatf("invalidation_bound: mix round %0d of %0d done, %0d invalidations measured, worst credit %0d cycles after the transfer in cycle %0d",
+                     round + 1, rounds, l2.latency_count, l2.latency_worst, l2.latency_worst_cycle));
+    end
+  endtask
+
+  // Every invalidation credit must come within 64 cycles of its transfer, while the L2 takes each request
+  // 6 cycles after it arrives, sends the beats of a fill back to back and returns every request and
+  // writeback credit in the next cycle.
+  task automatic test_invalidation_bound();
+    int round;
+
+    for (int page = 0; page < 64; page++)
+      map_page(VPN_BASE + 52'(BOUND_PAGE + page), default_ppn(VPN_BASE + 52'(BOUND_PAGE + page)));
+    set_invalidation_knobs(1, 30, 0);
+    l2.clear_statistics();
+
+    note("invalidation_bound: two invalidations behind fills whose loads were flushed, against claims, installs and a tracked load in bank 0");
+    round = 0;
+    for (int drain_at = 50; drain_at <= 62 && errors == 0; drain_at += 2) begin
+      for (int miss_at = 32; miss_at < 40 && errors == 0; miss_at++) begin
+        bound_window(round, drain_at, miss_at, round % 2 == 0 ? INV_INVALIDATE : INV_DOWNGRADE);
+        round++;
+      end
+      note($sformatf("invalidation_bound: %0d windows done, store data %0d cycles after the pair, worst credit %0d cycles after the transfer",
+                     round, drain_at, l2.latency_worst));
+    end
+    if (errors == 0 && l2.latency_held < round)
+      fail($sformatf("invalidation_bound: only %0d chased invalidations in %0d windows waited 32 cycles or more for a protected line",
+                     l2.latency_held, round));
+
+    note("invalidation_bound: every fill chased by an invalidate or downgrade, five lines on each of four sets, another core's writes");
+    chased_mix(2);
+    note($sformatf("invalidation_bound: %0d invalidations measured, %0d chases waited 32 cycles or more, worst credit of an invalidate %0d and of a downgrade %0d cycles after the transfer",
+                   l2.latency_count, l2.latency_held, l2.latency_kind_worst[0], l2.latency_kind_worst[1]));
+    if (errors == 0)
+      check_chase_cover("invalidation_bound");
+    set_invalidation_knobs(0, 0, 0);
+  endtask
+
+  function automatic int percent(longint part, longint whole);
+    return whole > 0 ? int'(100 * part / whole) : 0;
+  endfunction
+
+  // name the oldest operation of a batch that has not finished, or the drain that has not happened
+  function automatic void report_stuck(string what, longint start, int limit);
+    foreach (core.window[i]) begin
+      int op;
+      op = core.window[i];
+      if (!core.status[op].completed) begin
+        fail($sformatf("%s: expected every miss to complete within %0d cycles of the batch's start in cycle %0d, but %s %0d (va %h) allocated in cycle %0d %s",
+                       what, limit, start, core.program_ops[op].is_store ? "store" : "load", op, core.status[op].va,
+                       core.status[op].alloc_cycle,
+                       core.status[op].issued ? $sformatf("and issued in cycle %0d has no result", core.status[op].issue_cycle)
+                                              : "was never issued"));
+        return;
+      end
+    end
+    if (core.window.size() > 0)
+      fail($sformatf("%s: every operation of the batch from cycle %0d returned, but %0d did not retire within %0d cycles",
+                     what, start, core.window.size(), limit));
+    else
+      fail($sformatf("%s: every operation of the batch from cycle %0d retired, but the store queue did not drain within %0d cycles",
+                     what, start, limit));
+  endfunction
+
+  // The L2 keeps both invalidation credits in use whenever it can and chases every fill, so every line
+  // that comes in is taken away again. Each batch of loads and stores must still return every load and
+  // drain every store within STORM_BATCH_LIMIT cycles. A batch takes about 2,000 to 5,500 cycles,
+  // because each store waits for its own GetM, so the limit leaves room and still catches a hang.
+  localparam int STORM_BATCHES = 8;
+  localparam int STORM_BATCH_OPERATIONS = 48;
+  localparam int STORM_BATCH_LIMIT = 12000;
+
+  task automatic test_invalidation_storm();
+    logic [63:0] pool[$];
+    int fills;
+    longint returned;
+    longint slowest;
+
+    for (int page = 20; page < 30; page++)
+      for (int line = 0; line < 3; line++)
+        pool.push_back(va_at(page, 256 + 64 * line));
+    set_invalidation_knobs(1, 50, 1);
+    l2.clear_statistics();
+    fills = l2.count_fills;
+    returned = core.loads_returned;
+    slowest = 0;
+    note($sformatf("invalidation_storm: both invalidation credits kept in use and every fill chased, %0d batches of %0d loads and stores to 30 lines, each to finish within %0d cycles",
+                   STORM_BATCHES, STORM_BATCH_OPERATIONS, STORM_BATCH_LIMIT));
+    for (int batch = 0; batch < STORM_BATCHES && errors == 0; batch++) begin
+      longint start;
+      start = cycle;
+      missing_traffic(pool, STORM_BATCH_OPERATIONS, 0, 25);
+      while (!(core.finished() && rob_sq_empty) && errors == 0) begin
+        step();
+        if (cycle - start > STORM_BATCH_LIMIT) begin
+          report_stuck("invalidation_storm", start, STORM_BATCH_LIMIT);
+          break;
+        end
+      end
+      if (cycle - start > slowest)
+        slowest = cycle - start;
+      if (batch % 2 == 1)
+        note($sformatf("invalidation_storm: %0d batches done, %0d fills, %0d invalidations from the storm, some invalidation outstanding in %0d%% of the cycles and two in %0d%%, worst credit %0d cycles after its transfer",
+                       batch + 1, l2.count_fills - fills, l2.storm_sent, percent(l2.storm_busy_cycles, l2.storm_cycles),
+                       percent(l2.storm_full_cycles, l2.storm_cycles), l2.latency_worst));
+    end
+    set_invalidation_knobs(0, 0, 0);
+    wait_quiet("invalidation_storm");
+    note($sformatf("invalidation_storm: %0d misses completed (%0d GetM), %0d loads returned, slowest batch %0d cycles, %0d invalidations from the storm",
+                   l2.count_fills - fills, l2.count_getm, core.loads_returned - returned, slowest, l2.storm_sent));
+    if (errors == 0)
+      check_chase_cover("invalidation_storm");
+  endtask
+
   // bank conflicts and a spin loop on the drain's bank
 
   // Lines of tag bank 0 for a stream of invalidations, four to a set so that every set is full.
@@ -2758,6 +3023,37 @@ module lsu_tb;
     check_counters("after scan mode");
   endtask
 
+  function automatic void split_names(string list, ref string names[$]);
+    int first;
+    first = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "forwarding": test_forwarding();
+      "store_load_race": test_store_load_race();
+      "miss_refill": test_miss_refill();
+      "invalidation": test_invalidation();
+      "invalidation_bound": test_invalidation_bound();
+      "invalidation_storm": test_invalidation_storm();
+      "bank_conflicts": test_bank_conflicts();
+      "faults": test_faults();
+      "flush": test_flush();
+      "ring": test_ring();
+      "resets": test_resets();
+      "random": test_random();
+      "replacement": test_replacement();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
     core_active = 0;
     init_done = 0;
@@ -2765,6 +3061,7 @@ module lsu_tb;
     low_edges = 0;
     release_edge = 0;
     first_error = 0;
+    test_start = 0;
     counters_exact = 0;
     expected_blocked = 0;
     expected_false = 0;
@@ -2790,23 +3087,19 @@ module lsu_tb;
     while (!init_done)
       step();
 
-    case (test_name)
-      "workload": test_workload();
-      "forwarding": test_forwarding();
-      "store_load_race": test_store_load_race();
-      "miss_refill": test_miss_refill();
-      "invalidation": test_invalidation();
-      "bank_conflicts": test_bank_conflicts();
-      "faults": test_faults();
-      "flush": test_flush();
-      "ring": test_ring();
-      "resets": test_resets();
-      "random": test_random();
-      "replacement": test_replacement();
-      default: fail({"unknown test ", test_name});
-    endcase
-    if (errors == 0)
-      finish_checks();
+    // run the tests of a comma-separated list in turn, each with its own end checks and cycle limit
+    split_names(test_name, test_names);
+    foreach (test_names[i]) begin
+      if (errors > 0)
+        break;
+      if (i > 0) begin
+        test_start = cycle;
+        note($sformatf("test %s", test_names[i]));
+      end
+      run_test(test_names[i]);
+      if (errors == 0)
+        finish_checks();
+    end
     verdict();
   end
 

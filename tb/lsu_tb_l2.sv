@@ -61,6 +61,7 @@ module lsu_tb_l2
     longint sent;
     int ordinal;
     external_t operation;
+    bit chased;
   } invalidation_t;
 
   // knobs
@@ -81,6 +82,18 @@ module lsu_tb_l2
   bit chase_gets = 0;
   logic [LINE_W-1:0] chase_line = '0;
   int chases = 0;
+
+  // Invalidate or downgrade the line of every fill in the first cycle after the credit of its last beat.
+  // When chase_lines lists any lines, only their fills are chased, each with the kind listed.
+  bit chase_fills = 0;
+  int chase_downgrade_percent = 0;
+  logic [1:0] chase_lines [logic [LINE_W-1:0]];
+
+  // Keep both invalidation credits in use with invalidations of held lines, sparing one for a due chase.
+  bit storm = 0;
+
+  // Measure every invalidation credit from its transfer, whatever the writeback credits did.
+  bit inv_bound_strict = 0;
 
   // directory of this cache, as the inclusive L2 records it
   logic [1:0] directory [logic [LINE_W-1:0]];
@@ -133,6 +146,17 @@ module lsu_tb_l2
   logic [LINE_W-1:0] inv_credit_line[$];
   longint last_wb_hold;
 
+  // chases waiting for the credit of their fill's last beat, with the request kind of the fill and the
+  // first cycle in which they could have gone
+  external_t chase_due[$];
+  logic [1:0] chase_request[$];
+  longint chase_allowed[$];
+
+  // transfers and credits, paired in order and then by the acknowledgements
+  longint transfer_cycles[$];
+  logic [LINE_W-1:0] transfer_lines[$];
+  longint credit_cycles[$];
+
   // next-cycle outputs
   bit next_req_credit;
   bit next_wb_credit;
@@ -154,6 +178,18 @@ module lsu_tb_l2
   int count_clean;
   int count_inv_data;
   int count_inv_ack;
+  int count_getm;
+  int chase_count [2][2];
+  int chases_delayed;
+  int storm_sent;
+  longint storm_cycles;
+  longint storm_busy_cycles;
+  longint storm_full_cycles;
+  int latency_count;
+  int latency_worst;
+  longint latency_worst_cycle;
+  int latency_held;
+  int latency_kind_worst [2];
 
   initial begin
     reset_state();
@@ -163,6 +199,7 @@ module lsu_tb_l2
     count_clean = 0;
     count_inv_data = 0;
     count_inv_ack = 0;
+    clear_statistics();
     req_credit = 0;
     wb_credit = 0;
     fill_valid = 0;
@@ -212,6 +249,12 @@ module lsu_tb_l2
     inv_hold_start.delete();
     inv_credit_line.delete();
     last_wb_hold = -1000;
+    chase_due.delete();
+    chase_request.delete();
+    chase_allowed.delete();
+    transfer_cycles.delete();
+    transfer_lines.delete();
+    credit_cycles.delete();
     next_req_credit = 0;
     next_wb_credit = 0;
     next_fill_valid = 0;
@@ -224,6 +267,28 @@ module lsu_tb_l2
     next_inv_valid = 0;
     next_inv_kind = '0;
     next_inv_addr = '0;
+  endfunction
+
+  function automatic void clear_statistics();
+    count_getm = 0;
+    for (int r = 0; r < 2; r++)
+      for (int k = 0; k < 2; k++)
+        chase_count[r][k] = 0;
+    chases_delayed = 0;
+    storm_sent = 0;
+    storm_cycles = 0;
+    storm_busy_cycles = 0;
+    storm_full_cycles = 0;
+    latency_count = 0;
+    latency_worst = 0;
+    latency_worst_cycle = 0;
+    latency_held = 0;
+    latency_kind_worst[0] = 0;
+    latency_kind_worst[1] = 0;
+  endfunction
+
+  function automatic string kind_name(logic [1:0] kind);
+    return kind == INV_DOWNGRADE ? "downgrade" : "invalidate";
   endfunction
 
   function automatic logic [1:0] state_of(logic [LINE_W-1:0] line);
@@ -259,7 +324,8 @@ module lsu_tb_l2
   endfunction
 
   function automatic bit idle();
-    return requests.size() == 0 && !fill_active && externals.size() == 0 && pending.size() == 0 && !wb_open;
+    return requests.size() == 0 && !fill_active && externals.size() == 0 && pending.size() == 0 && !wb_open
+           && chase_due.size() == 0;
   endfunction
 
   function automatic int random_between(int low, int high);
@@ -416,6 +482,7 @@ module lsu_tb_l2
       if (lsu_wb_credits <= 0)
         fail("l2_wb beat sent without a writeback credit");
       lsu_wb_credits--;
+      wb_full_planned = 0;
       wb_credit_due.push_back(cycle + longint'(wb_credit_delay));
       if (!wb_open) begin
         wb_open = 1;
@@ -429,6 +496,8 @@ module lsu_tb_l2
           acknowledgements.push_back(pending[pending_index(wb_addr)].sent);
           acknowledged_lines.push_back(wb_addr);
         end
+        if ((wb_kind == WB_INV_DATA || wb_kind == WB_INV_ACK) && pending_index(wb_addr) >= 0)
+          measure_credit(pending[pending_index(wb_addr)]);
       end else if (wb_kind != wb_open_kind || wb_addr != wb_open_line)
         fail($sformatf("writeback beat of kind %0d line %h inside a message of kind %0d line %h",
                        wb_kind, wb_addr, wb_open_kind, wb_open_line));
@@ -456,6 +525,8 @@ module lsu_tb_l2
       state = state_of(req_addr);
       if (req_kind != REQ_GETS && req_kind != REQ_GETM)
         fail($sformatf("l2_req_kind %0d", req_kind));
+      if (req_kind == REQ_GETM)
+        count_getm++;
       if (mshr_busy[req_mshr])
         fail($sformatf("request on MSHR %0d, which still waits for its fill", req_mshr));
       if (busy_line(req_addr))
@@ -504,6 +575,7 @@ module lsu_tb_l2
       inv_credits++;
       if (inv_credits_back > inv_sent)
         fail("more invalidation credits returned than invalidations sent");
+      pair_credit();
     end
 
     // expect each invalidation credit within 64 cycles while l2_wb has credit and no fill of its line runs
@@ -522,6 +594,58 @@ module lsu_tb_l2
         inv_hold_start[0] = cycle;
       end
     end
+
+    // The bound measured from the transfer holds only while l2_wb has credit, so that must not lapse.
+    if (inv_bound_strict && (hold_wb_credit || lsu_wb_credits <= 0))
+      fail("test error: l2_wb ran out of credit while invalidation credits are measured from their transfers");
+    if (storm) begin
+      storm_cycles++;
+      if (inv_credits < INV_CREDITS)
+        storm_busy_cycles++;
+      if (inv_credits == 0)
+        storm_full_cycles++;
+    end
+  endfunction
+
+  // Credits carry no name, so the k-th credit pairs with the k-th transfer. When the k-th credit comes
+  // more than 64 cycles after the k-th transfer, one of the first k invalidations has waited that long.
+  function automatic void pair_credit();
+    longint sent;
+    logic [LINE_W-1:0] line;
+    credit_cycles.push_back(cycle);
+    if (transfer_cycles.size() == 0)
+      return;
+    sent = transfer_cycles.pop_front();
+    line = transfer_lines.pop_front();
+    if (inv_bound_strict && cycle - sent > 64)
+      fail($sformatf("invalidation credit in cycle %0d, %0d cycles after the transfer in cycle %0d (line %h or a later one), expected at most 64",
+                     cycle, cycle - sent, sent, line));
+  endfunction
+
+  // Invalidations run one at a time, so acknowledgements leave in the order of the credits and name the line.
+  function automatic void measure_credit(invalidation_t invalidation);
+    longint credit;
+    int latency;
+    if (credit_cycles.size() == 0) begin
+      fail($sformatf("acknowledgement of line %h before any invalidation credit", invalidation.line));
+      return;
+    end
+    credit = credit_cycles.pop_front();
+    latency = int'(credit - invalidation.sent);
+    trace($sformatf("l2 invalidation of line %h sent in cycle %0d, credit in cycle %0d", invalidation.line,
+                    invalidation.sent, credit));
+    latency_count++;
+    if (invalidation.chased && latency >= 32)
+      latency_held++;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+      latency_worst_cycle = invalidation.sent;
+    end
+    if (latency > latency_kind_worst[invalidation.kind[0]])
+      latency_kind_worst[invalidation.kind[0]] = latency;
+    if (inv_bound_strict && latency > 64)
+      fail($sformatf("%s of line %h sent in cycle %0d: credit in cycle %0d, %0d cycles after the transfer, expected at most 64",
+                     kind_name(invalidation.kind), invalidation.line, invalidation.sent, credit, latency));
   endfunction
 
   // The L2 reads its copy of the line when it takes the request, as a real L2 would, so a request
@@ -612,6 +736,21 @@ module lsu_tb_l2
         trace($sformatf("l2 chases the fill of line %h with another core's write", chase_line));
         external_store({chase_line, 2'd3, 4'd0}, 8, value, 0, now);
       end
+      if (fill_next_beat == 3 && chase_fills && (chase_lines.size() == 0 || chase_lines.exists(fill_request.line))) begin
+        external_t operation;
+        if (chase_lines.size() > 0)
+          operation.kind = chase_lines[fill_request.line] == INV_DOWNGRADE ? EXT_READ : EXT_CLAIM;
+        else
+          operation.kind = random_between(1, 100) <= chase_downgrade_percent ? EXT_READ : EXT_CLAIM;
+        operation.pa = {fill_request.line, 6'd0};
+        operation.bytes = 0;
+        operation.data = '0;
+        operation.tag = 0;
+        operation.earliest = now;
+        chase_due.push_back(operation);
+        chase_request.push_back(fill_request.kind);
+        chase_allowed.push_back(-1);
+      end
       if (fill_next_beat == 3) begin
         fill_active = 0;
         last_beat_credit[fill_request.line] = fill_beats_sent;
@@ -621,6 +760,8 @@ module lsu_tb_l2
       fill_next_beat++;
       fill_next_cycle = now + 1 + longint'(random_between(beat_gap_min, beat_gap_max));
     end
+
+    send_chase(now);
 
     // apply other cores' accesses in order, invalidating only lines that this cache holds
     while (externals.size() > 0 && externals[0].earliest <= now) begin
@@ -642,27 +783,88 @@ module lsu_tb_l2
         void'(externals.pop_front());
         continue;
       end
-      if (inv_credits > 0 && !next_inv_valid) begin
-        invalidation_t invalidation;
-        invalidation.line = line;
-        invalidation.kind = externals[0].kind == EXT_READ ? INV_DOWNGRADE : INV_INVALIDATE;
-        invalidation.sent = now;
-        invalidation.ordinal = inv_sent;
-        invalidation.operation = externals.pop_front();
-        pending.push_back(invalidation);
-        inv_credits--;
-        inv_sent++;
-        inv_sent_cycle.push_back(now);
-        inv_hold_start.push_back(now);
-        inv_credit_line.push_back(line);
-        line_events[line].push_back(now);
-        trace($sformatf("l2 invalidation kind %0d line %h", invalidation.kind, line));
-        next_inv_valid = 1;
-        next_inv_kind = invalidation.kind;
-        next_inv_addr = line;
-      end
+      if (inv_credits > 0 && !next_inv_valid)
+        send_invalidation(externals.pop_front(), now, 0);
       break;
     end
+
+    if (storm)
+      storm_invalidation(now);
+  endfunction
+
+  function automatic void send_invalidation(external_t operation, longint now, bit chased);
+    invalidation_t invalidation;
+    logic [LINE_W-1:0] line;
+    line = operation.pa[47:6];
+    invalidation.line = line;
+    invalidation.kind = operation.kind == EXT_READ ? INV_DOWNGRADE : INV_INVALIDATE;
+    invalidation.sent = now;
+    invalidation.ordinal = inv_sent;
+    invalidation.operation = operation;
+    invalidation.chased = chased;
+    pending.push_back(invalidation);
+    inv_credits--;
+    inv_sent++;
+    inv_sent_cycle.push_back(now);
+    inv_hold_start.push_back(now);
+    inv_credit_line.push_back(line);
+    transfer_cycles.push_back(now);
+    transfer_lines.push_back(line);
+    line_events[line].push_back(now);
+    trace($sformatf("l2 invalidation kind %0d line %h", invalidation.kind, line));
+    next_inv_valid = 1;
+    next_inv_kind = invalidation.kind;
+    next_inv_addr = line;
+  endfunction
+
+  // Send the oldest chase once its fill's last credit is back, dropping it if the line has gone.
+  function automatic void send_chase(longint now);
+    logic [LINE_W-1:0] line;
+    if (chase_due.size() == 0)
+      return;
+    line = chase_due[0].pa[47:6];
+    if (fill_open(line) || pending_index(line) >= 0)
+      return;
+    if (!holds(line) || (chase_due[0].kind == EXT_READ && state_of(line) == STATE_S)) begin
+      void'(chase_due.pop_front());
+      void'(chase_request.pop_front());
+      void'(chase_allowed.pop_front());
+      return;
+    end
+    if (chase_allowed[0] < 0)
+      chase_allowed[0] = now;
+    if (inv_credits == 0 || next_inv_valid)
+      return;
+    if (now > chase_allowed[0])
+      chases_delayed++;
+    chase_count[chase_request[0] == REQ_GETM][chase_due[0].kind == EXT_READ]++;
+    trace($sformatf("l2 chases the fill of line %h", line));
+    void'(chase_request.pop_front());
+    void'(chase_allowed.pop_front());
+    send_invalidation(chase_due.pop_front(), now, 1);
+  endfunction
+
+  // invalidate or downgrade a held line that no fill or invalidation has open
+  function automatic void storm_invalidation(longint now);
+    logic [LINE_W-1:0] lines[$];
+    logic [LINE_W-1:0] line;
+    external_t operation;
+    if (next_inv_valid || inv_credits <= (chase_due.size() > 0 ? 1 : 0))
+      return;
+    foreach (directory[candidate])
+      if (directory[candidate] != STATE_I && !fill_open(candidate) && pending_index(candidate) < 0)
+        lines.push_back(candidate);
+    if (lines.size() == 0)
+      return;
+    line = lines[random_between(0, lines.size() - 1)];
+    operation.kind = state_of(line) != STATE_S && random_between(0, 1) == 1 ? EXT_READ : EXT_CLAIM;
+    operation.pa = {line, 6'd0};
+    operation.bytes = 0;
+    operation.data = '0;
+    operation.tag = 0;
+    operation.earliest = now;
+    storm_sent++;
+    send_invalidation(operation, now, 0);
   endfunction
 
   always @(negedge clk) begin
