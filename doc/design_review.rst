@@ -108,7 +108,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        one tag bank, every credit within 64 cycles of its transfer); ``test=invalidation_storm``
        (both invalidation credits in use and every fill invalidated, every miss
        completes)
-     - passes at PENDING
+     - passes at 6c9f84d
    * - R8
      - high
      - A store misses in the DTLB. With no wait state and only a physical page
