@@ -68,7 +68,7 @@
       "+test=miss_refill",
       "+test=replacement",
       "+test=invalidation",
-      "+test=invalidation_bound,invalidation_storm",
+      "+test=invalidation_bound,invalidation_storm,invalidation_flood",
       "+test=bank_conflicts",
       "+test=faults",
       "+test=flush,ring",

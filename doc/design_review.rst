@@ -15,7 +15,7 @@ the finding passed.
 
 The testbench runs are ``test=workload``, ``test=forwarding``,
 ``test=store_load_race``, ``test=miss_refill``, ``test=replacement``, ``test=invalidation``,
-``test=invalidation_bound``, ``test=invalidation_storm``,
+``test=invalidation_bound``, ``test=invalidation_storm``, ``test=invalidation_flood``,
 ``test=bank_conflicts``, ``test=faults``, ``test=flush``, ``test=ring``,
 ``test=resets`` and ``test=random``.
 
@@ -106,9 +106,10 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        invalidations right behind fills whose loads do not come back, while
        claims and installs of other misses, a drain and a tracked load share
        one tag bank, every credit within 64 cycles of its transfer); ``test=invalidation_storm``
-       (both invalidation credits in use and every fill invalidated, every miss
-       completes)
-     - passes at 6c9f84d
+       (every fill invalidated right behind it, every miss completes);
+       ``test=invalidation_flood`` (both invalidation credits in use in most
+       cycles, every miss returns within 200 cycles)
+     - passes at PENDING
    * - R8
      - high
      - A store misses in the DTLB. With no wait state and only a physical page

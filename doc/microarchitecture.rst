@@ -374,15 +374,17 @@ reports a miss from the old row.
 
 The miss unit issues one row operation at a time. A ready invalidation goes first,
 then an install, then a claim, except that after an invalidation a waiting install
-or claim takes the next turn, so misses progress while the L2 keeps both
-invalidations outstanding. The two queued invalidations are taken in arrival
-order, but one that waits for a protected line (below) lets the other pass. An
-invalidation is urgent once it has waited for a protected line or for 12 cycles.
-While one is urgent, no install or claim starts, and one that the tag bank has not
-yet granted is withdrawn and picked again later. The sequencer is therefore free
-when the protection ends, and the credit comes within the 64 cycles that
-`Interface <interface.html>`__ allows. Claims are taken in turn, starting from
-the MSHR after the last one claimed. The LSU rules of the protocol models take
+or claim takes the next turn, waiting for the writeback buffer if it must, so
+misses progress while the L2 keeps both invalidations outstanding. The two queued
+invalidations are taken in arrival order, but one that waits for a protected line
+(below) lets the other pass. While an invalidation waits for a protected line, no
+install or claim starts, and once that line is free the invalidation takes every
+turn until it is taken. An install or claim that the tag bank has not yet granted
+is withdrawn and picked again later when an invalidation waits for a protected
+line or has waited 12 cycles. The sequencer is therefore free when the protection
+ends, and the credit comes within the 64 cycles that `Interface <interface.html>`__
+allows. Claims are taken in turn, starting from the MSHR after the last one
+claimed. The LSU rules of the protocol models take
 claims ahead of invalidations and invalidations in arrival order.
 
 A claim sets its way to I. An MSHR holds its way from the claim until the end of its

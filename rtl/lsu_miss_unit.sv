@@ -154,7 +154,10 @@ module lsu_miss_unit
   logic              pick_install;
   logic              pick_inv;
   logic              pick_claim;
-  logic              other_pending;
+  logic              other_waiting;
+  logic              other_turn;
+  logic              inv_held_any;
+  logic              inv_old_any;
   logic              eviction_sending;
   logic              op_withdraw;
   logic [1:0]        claim_mshr;
@@ -223,7 +226,6 @@ module lsu_miss_unit
   logic [1:0]             inv_held;
   logic [1:0]             inv_protected;
   logic [1:0]             inv_ready;
-  logic [1:0]             inv_urgent;
   logic                   inv_arrive_entry;
   logic                   inv_pick_entry;
   logic                   inv_last;
@@ -429,10 +431,11 @@ module lsu_miss_unit
 
   // pick the next row operation
   // A ready invalidation goes first, but after one invalidation a waiting install or claim takes the
-  // next turn, so that misses progress while the L2 keeps both invalidations outstanding. An urgent
-  // invalidation, one that has waited for a protected line or for 12 cycles, starts no turn for
-  // others and withdraws an install or claim that the tag bank has not yet granted. The sequencer is
-  // then free when the protection ends, which keeps every credit within 64 cycles of its transfer.
+  // next turn, even if it must wait for the writeback buffer, so that misses progress while the L2
+  // keeps both invalidations outstanding. An invalidation that waits or has waited for a protected
+  // line holds installs and claims back and takes every turn, so the sequencer is free when the
+  // protection ends. Such an invalidation, or one that has waited 12 cycles, withdraws an install or
+  // claim that the tag bank has not yet granted. Together these keep every credit within 64 cycles.
   // take claims in turn from the MSHR after the last one claimed
   // A fixed order would let a stream of misses in the low MSHRs hold a claim back indefinitely.
   always_comb begin
@@ -452,14 +455,16 @@ module lsu_miss_unit
     end
   end
 
-  assign other_pending = install_count != 3'd0 || (|claim_ready && wb_step == WB_EMPTY);
+  assign inv_held_any = |(inv_valid & (inv_protected | inv_held));
+  assign inv_old_any = |(inv_valid & {inv_age[1] == 4'd11, inv_age[0] == 4'd11});
+  assign other_waiting = install_count != 3'd0 || |claim_ready;
+  assign other_turn = inv_last && other_waiting && !inv_held_any;
   assign eviction_sending = (wb_step == WB_FILLING || wb_step == WB_SENDING) && !wb_kind[1];
-  assign pick_inv = op_step == OP_IDLE && |inv_ready && !eviction_sending
-    && (!inv_last || !other_pending || |inv_urgent);
-  assign pick_install = op_step == OP_IDLE && !pick_inv && install_count != 3'd0 && !(|inv_urgent);
+  assign pick_inv = op_step == OP_IDLE && |inv_ready && !eviction_sending && !other_turn;
+  assign pick_install = op_step == OP_IDLE && !pick_inv && install_count != 3'd0 && !inv_held_any;
   assign pick_claim = op_step == OP_IDLE && !pick_inv && install_count == 3'd0 && |claim_ready
-    && wb_step == WB_EMPTY && !(|inv_urgent);
-  assign op_withdraw = op_step == OP_REQUEST && op_kind_q[1] && !op_grant && |inv_urgent;
+    && wb_step == WB_EMPTY && !inv_held_any;
+  assign op_withdraw = op_step == OP_REQUEST && op_kind_q[1] && !op_grant && (inv_held_any || inv_old_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -804,7 +809,6 @@ module lsu_miss_unit
         end
       end
       inv_ready[e] = inv_valid[e] && !inv_protected[e];
-      inv_urgent[e] = inv_valid[e] && (inv_protected[e] || inv_held[e] || inv_age[e] == 4'd11);
     end
   end
 

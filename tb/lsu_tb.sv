@@ -2027,6 +2027,158 @@ module lsu_tb;
       check_chase_cover("invalidation_storm");
   endtask
 
+  // The L2 sends a new invalidation in the first cycle after each credit, of a line that came in long
+  // enough ago to be unprotected, so the next invalidation is ready whenever one ends, and four misses to
+  // new lines install their fills meanwhile. After every invalidation a waiting install or claim takes the next
+  // turn, so each install waits for at most one invalidation and the installs ahead of it, about 12
+  // cycles apiece. A load then returns within some 150 cycles of entering: four claims of about 5 cycles,
+  // FLOOD_FILL_LATENCY, four such turns behind the fills, and the replay after its install.
+  localparam int FLOOD_PAGE = 300;
+  localparam int FLOOD_WARM_PAGES = 6;
+  localparam int FLOOD_ROUNDS = 20;
+  localparam int FLOOD_ROUND_MISSES = 4;
+  localparam int FLOOD_SETTLE = 100;
+  localparam int FLOOD_FILL_LATENCY = 48;
+  localparam int FLOOD_MISS_LIMIT = 200;
+  localparam int FLOOD_BUSY_PERCENT = 80;
+  localparam int FLOOD_FULL_PERCENT = 60;
+
+  // one round of misses under the flood
+  task automatic flood_round(int round, ref int returned, ref longint worst, ref int worst_op, ref longint window_busy,
+                             ref longint window_full, ref longint window_cycles, ref int lowest_share);
+    int flight[$];
+    longint entered [int];
+    longint busy_start;
+    longint full_start;
+    longint cycles_start;
+    int share;
+
+    // miss on both tag banks while the flood runs
+    busy_start = l2.storm_busy_cycles;
+    full_start = l2.storm_full_cycles;
+    cycles_start = l2.storm_cycles;
+    for (int k = 0; k < FLOOD_ROUND_MISSES; k++) begin
+      int op;
+      int index;
+      index = FLOOD_ROUND_MISSES * round + k;
+      op = load(va_at(FLOOD_PAGE + FLOOD_WARM_PAGES + index % 2, 64 * (index / 2)), SIZE_8);
+      flight.push_back(op);
+      entered[op] = cycle;
+    end
+
+    // wait for every load and time out slow ones
+    while (flight.size() > 0 && errors == 0) begin
+      step();
+      for (int i = flight.size() - 1; i >= 0; i--) begin
+        int op;
+        longint latency;
+        op = flight[i];
+        if (core.status[op].completed) begin
+          latency = core.status[op].complete_cycle - entered[op];
+          if (latency > worst) begin
+            worst = latency;
+            worst_op = op;
+          end
+          if (latency > FLOOD_MISS_LIMIT)
+            fail($sformatf("invalidation_flood: load %0d (va %h) returned %0d cycles after it entered, expected at most %0d",
+                           op, core.status[op].va, latency, FLOOD_MISS_LIMIT));
+          flight.delete(i);
+          returned++;
+        end else if (cycle - entered[op] > FLOOD_MISS_LIMIT) begin
+          fail($sformatf("invalidation_flood: round %0d, load %0d (va %h) entered in cycle %0d and %s, with an invalidation outstanding in %0d%% of the cycles since the flood resumed",
+                         round, op, core.status[op].va, entered[op],
+                         core.status[op].issued ? $sformatf("issued in cycle %0d has no result after %0d cycles", core.status[op].issue_cycle, FLOOD_MISS_LIMIT)
+                                                : $sformatf("was not issued within %0d cycles", FLOOD_MISS_LIMIT),
+                         percent(l2.storm_busy_cycles - busy_start, l2.storm_cycles - cycles_start)));
+          flight.delete(i);
+        end
+      end
+    end
+
+    // The bound means little unless the flood really ran while the fills came in.
+    share = percent(l2.storm_busy_cycles - busy_start, l2.storm_cycles - cycles_start);
+    if (errors == 0 && share < FLOOD_BUSY_PERCENT)
+      fail($sformatf("invalidation_flood: round %0d, an invalidation outstanding in only %0d%% of the cycles from the flood's resumption until the last load returned, expected at least %0d%%, so the test proves less than it claims",
+                     round, share, FLOOD_BUSY_PERCENT));
+    if (share < lowest_share)
+      lowest_share = share;
+    window_busy += l2.storm_busy_cycles - busy_start;
+    window_full += l2.storm_full_cycles - full_start;
+    window_cycles += l2.storm_cycles - cycles_start;
+  endtask
+
+  task automatic test_invalidation_flood();
+    longint worst;
+    int worst_op;
+    longint window_busy;
+    longint window_full;
+    longint window_cycles;
+    int lowest_share;
+    int returned;
+    int fills;
+
+    // map pages of its own
+    for (int page = 0; page < FLOOD_WARM_PAGES + 2; page++)
+      map_page(VPN_BASE + 52'(FLOOD_PAGE + page), default_ppn(VPN_BASE + 52'(FLOOD_PAGE + page)));
+
+    // fill three ways of every set, in E and S
+    note($sformatf("invalidation_flood: warm-up, %0d lines over every set of both tag banks", 64 * FLOOD_WARM_PAGES));
+    fills = l2.count_fills;
+    for (int page = 0; page < FLOOD_WARM_PAGES; page++) begin
+      logic [63:0] lines[$];
+      for (int line = 0; line < 64; line++)
+        lines.push_back(va_at(FLOOD_PAGE + page, 64 * line));
+      l2.gets_grant = (page / 2) % 2 == 0 ? STATE_E : STATE_S;
+      warm(lines);
+    end
+    l2.gets_grant = STATE_E;
+    note($sformatf("invalidation_flood: %0d fills in the warm-up", l2.count_fills - fills));
+
+    // flood with both kinds, strict credit bound
+    set_invalidation_knobs(1, 0, 1);
+    l2.chase_fills = 0;
+    l2.storm_credits = INV_CREDITS;
+    l2.fill_latency = FLOOD_FILL_LATENCY;
+    l2.storm_settle = FLOOD_SETTLE;
+    l2.clear_statistics();
+    l2.storm = 1;
+    note($sformatf("invalidation_flood: %0d rounds of %0d misses whose fills arrive into the flood, each load to return within %0d cycles",
+                   FLOOD_ROUNDS, FLOOD_ROUND_MISSES, FLOOD_MISS_LIMIT));
+
+    worst = 0;
+    worst_op = -1;
+    returned = 0;
+    window_busy = 0;
+    window_full = 0;
+    window_cycles = 0;
+    lowest_share = 100;
+    for (int round = 0; round < FLOOD_ROUNDS && errors == 0; round++) begin
+      flood_round(round, returned, worst, worst_op, window_busy, window_full, window_cycles, lowest_share);
+      if (round % 5 == 4)
+        note($sformatf("invalidation_flood: %0d of %0d rounds done, worst load %0d cycles, an invalidation outstanding in %0d%% of the flood's cycles, %0d invalidations sent, worst credit %0d cycles after its transfer",
+                       round + 1, FLOOD_ROUNDS, worst, percent(window_busy, window_cycles), l2.storm_sent, l2.latency_worst));
+    end
+
+    // stop the flood and let the last acknowledgements settle
+    l2.storm = 0;
+    wait_quiet("invalidation_flood");
+    note($sformatf("invalidation_flood: %0d of %0d misses returned, worst load %0d cycles (load %0d), an invalidation outstanding in %0d%% of %0d flood cycles and in at least %0d%% of any round's, two in %0d%%",
+                   returned, FLOOD_ROUNDS * FLOOD_ROUND_MISSES, worst, worst_op, percent(window_busy, window_cycles), window_cycles,
+                   lowest_share, percent(window_full, window_cycles)));
+    note($sformatf("invalidation_flood: %0d invalidates and %0d downgrades from the flood, %0d credits measured, worst %0d cycles after its transfer",
+                   l2.storm_kind_sent[0], l2.storm_kind_sent[1], l2.latency_count, l2.latency_worst));
+
+    // require both kinds and both credits mostly in use
+    if (errors == 0 && (l2.storm_kind_sent[0] == 0 || l2.storm_kind_sent[1] == 0))
+      fail("invalidation_flood: the flood did not send both invalidation kinds");
+    if (errors == 0 && percent(window_full, window_cycles) < FLOOD_FULL_PERCENT)
+      fail($sformatf("invalidation_flood: two invalidations outstanding in only %0d%% of the flood's cycles, expected at least %0d%%, so the test proves less than it claims",
+                     percent(window_full, window_cycles), FLOOD_FULL_PERCENT));
+    set_invalidation_knobs(0, 0, 0);
+    l2.storm_credits = INV_CREDITS;
+    l2.storm_settle = 0;
+  endtask
+
   // bank conflicts and a spin loop on the drain's bank
 
   // Lines of tag bank 0 for a stream of invalidations, four to a set so that every set is full.
@@ -3043,6 +3195,7 @@ module lsu_tb;
       "invalidation": test_invalidation();
       "invalidation_bound": test_invalidation_bound();
       "invalidation_storm": test_invalidation_storm();
+      "invalidation_flood": test_invalidation_flood();
       "bank_conflicts": test_bank_conflicts();
       "faults": test_faults();
       "flush": test_flush();

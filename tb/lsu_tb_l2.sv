@@ -92,12 +92,18 @@ module lsu_tb_l2
   // Keep both invalidation credits in use with invalidations of held lines, sparing one for a due chase.
   bit storm = 0;
 
+  // Keep at most storm_credits of them in use, and spare lines filled in the last storm_settle cycles,
+  // so that no storm invalidation waits for a protected line.
+  int storm_credits = INV_CREDITS;
+  int storm_settle = 0;
+
   // Measure every invalidation credit from its transfer, whatever the writeback credits did.
   bit inv_bound_strict = 0;
 
   // directory of this cache, as the inclusive L2 records it
   logic [1:0] directory [logic [LINE_W-1:0]];
   longint last_beat_credit [logic [LINE_W-1:0]];
+  longint last_fill [logic [LINE_W-1:0]];
   longint evicted [logic [LINE_W-1:0]];
 
   // every eviction, invalidation and upgrade of a line, for explaining violation reports
@@ -182,6 +188,7 @@ module lsu_tb_l2
   int chase_count [2][2];
   int chases_delayed;
   int storm_sent;
+  int storm_kind_sent [2];
   longint storm_cycles;
   longint storm_busy_cycles;
   longint storm_full_cycles;
@@ -218,6 +225,7 @@ module lsu_tb_l2
   function automatic void reset_state();
     directory.delete();
     last_beat_credit.delete();
+    last_fill.delete();
     requests.delete();
     for (int m = 0; m < 4; m++) begin
       mshr_busy[m] = 0;
@@ -276,6 +284,8 @@ module lsu_tb_l2
         chase_count[r][k] = 0;
     chases_delayed = 0;
     storm_sent = 0;
+    storm_kind_sent[0] = 0;
+    storm_kind_sent[1] = 0;
     storm_cycles = 0;
     storm_busy_cycles = 0;
     storm_full_cycles = 0;
@@ -754,6 +764,7 @@ module lsu_tb_l2
       if (fill_next_beat == 3) begin
         fill_active = 0;
         last_beat_credit[fill_request.line] = fill_beats_sent;
+        last_fill[fill_request.line] = now;
         mshr_busy[fill_request.mshr] = 0;
         count_fills++;
       end
@@ -849,10 +860,11 @@ module lsu_tb_l2
     logic [LINE_W-1:0] lines[$];
     logic [LINE_W-1:0] line;
     external_t operation;
-    if (next_inv_valid || inv_credits <= (chase_due.size() > 0 ? 1 : 0))
+    if (next_inv_valid || inv_credits <= INV_CREDITS - storm_credits + (chase_due.size() > 0 ? 1 : 0))
       return;
     foreach (directory[candidate])
-      if (directory[candidate] != STATE_I && !fill_open(candidate) && pending_index(candidate) < 0)
+      if (directory[candidate] != STATE_I && !fill_open(candidate) && pending_index(candidate) < 0
+          && !(last_fill.exists(candidate) && now - last_fill[candidate] < longint'(storm_settle)))
         lines.push_back(candidate);
     if (lines.size() == 0)
       return;
@@ -864,6 +876,7 @@ module lsu_tb_l2
     operation.tag = 0;
     operation.earliest = now;
     storm_sent++;
+    storm_kind_sent[operation.kind == EXT_READ]++;
     send_invalidation(operation, now, 0);
   endfunction
 
