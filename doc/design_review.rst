@@ -109,7 +109,7 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        (every fill invalidated right behind it, every miss completes);
        ``test=invalidation_flood`` (both invalidation credits in use in most
        cycles, every miss returns within 200 cycles)
-     - passes at PENDING
+     - passes at c4c9939
    * - R8
      - high
      - A store misses in the DTLB. With no wait state and only a physical page
