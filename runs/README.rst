@@ -161,6 +161,12 @@ one pass.
 | `twelfth_route`_ ECO   | ``signoff`` at      | +2.0     | 0         | +4.6   |          |     | 12,094    |
 | round 1, 850 MHz       | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `thirteenth_route`_    | GDS, ``signoff``    | -14.4    | -28.2     | +0.7   | 0        | 0   | 12,131    |
+| RTL 3c0ae2a, 820 MHz   | FAIL (slack)        |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `thirteenth_route`_    | ``signoff`` at      | +2.1     | 0         | +0.7   |          |     | 12,131    |
+| ECO round 1, 850 MHz   | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
@@ -190,7 +196,9 @@ shift mode at SS). (6) The post-route stage and everything after it, run
 on the tenth route's routed database with effa508's hold sessions, then
 repeated by ``make signoff`` on a clean checkout of effa508; hold at FF
 in shift mode, from ``signoff``. The twelfth route is ``make signoff`` on a clean
-checkout of b0492b8, release 1.1, which repeats (6); hold as in (6).
+checkout of b0492b8, release 1.1, which repeats (6); hold as in (6). The
+thirteenth route lays out the miss unit of 205ac01 on release 1.1's outline
+and pins, with ``signoff``'s figures and hold at FF.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -226,3 +234,4 @@ checkout of b0492b8, release 1.1, which repeats (6); hold as in (6).
 .. _tenth_route: tenth_route.rst
 .. _eleventh_route: eleventh_route.rst
 .. _twelfth_route: twelfth_route.rst
+.. _thirteenth_route: thirteenth_route.rst

@@ -20,7 +20,9 @@ run records in `runs/`.
 
 ## Targets and results
 
-The RTL is frozen at c8e5dd5. Rows that name `signoff` come from one
+The table is release 1.1's, whose RTL is c8e5dd5. The RTL of main differs
+in the miss unit (205ac01 and c4c9939, below) and has no layout yet. Rows
+that name `signoff` come from one
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b0492b8, the
 release 1.1 commit, with an empty `build/` (the twelfth route,
 `runs/twelfth_route.rst`): the 820 MHz database and its sign-off, then ECO
@@ -56,7 +58,21 @@ estimates.
 
 ## Status
 
-**The 820 MHz revision is signed off**: `signoff run signoff/lsu.toml`
+**Main is not signed off.** Since release 1.1 the miss unit takes its
+row operations in a new order, so that every invalidation credit comes
+within 64 cycles of its transfer (205ac01, `test=invalidation_bound`),
+while installs and claims keep their turns under a flood of invalidations
+(c4c9939, `test=invalidation_flood`, and `test=invalidation_storm`).
+`make signoff` now also runs the four-state check, and the floorplan keeps
+release 1.1's outline and pins for a changed netlist (`flow/pins.tsv`).
+The thirteenth route laid out the RTL of 3c0ae2a (the first of the two
+changes) on that outline (`runs/thirteenth_route.rst`): `signoff` failed
+at 820 MHz on setup only (-14.4 ps, 3 endpoints from the flush index into
+the load queue's order-clear event register), and its 850 MHz round ended
+OPEN on the pending sdc item alone (setup +2.1 ps, hold +0.7 ps). The RTL of
+c4c9939 has not been laid out.
+
+**Release 1.1 is signed off at 820 MHz**: `signoff run signoff/lsu.toml`
 ends `SIGNOFF PASS lsu: 28 passed` on the twelfth route, from `make signoff`
 on a clean checkout of b0492b8 (release 1.1), with the locked limits
 compared. The own
@@ -64,7 +80,7 @@ checks (floorplan, utilization, outline, pins, macros, SLVT share, signal
 layers, scan chains), their self-tests, the scan shift simulation through
 all 16 chains and the four-state check pass on the same database.
 
-The 850 MHz revision ends `SIGNOFF OPEN lsu_850: 28 passed; open: sdc`:
+Release 1.1's 850 MHz revision ends `SIGNOFF OPEN lsu_850: 28 passed; open: sdc`:
 every check passes (setup, hold, frozen, ir, clocks, equiv and goals among
 them) but one item that `signoff/pending` lists. The locked limits hold
 the core clock's setup uncertainty at 36.6 ps, 3% of the 820 MHz period,
@@ -73,8 +89,10 @@ period, 35.3 ps at 850 MHz, which `constraints/lsu_func_850.sdc` keeps.
 The limit misstates the specification for this configuration, so the item
 stays pending rather than the constraint being changed to pass it.
 
-- RTL freeze is declared at c8e5dd5. The design is one flat level, so the
-  sign-off's own timing is the flat timing.
+- RTL freeze is declared at c8e5dd5; the miss unit changed after it for
+  the invalidation credit bound and for progress under invalidations. The
+  design is one flat level, so the sign-off's own timing is the flat
+  timing.
 - The 820 MHz database comes from the flow as committed: timing-driven
   placement, the clock trees with scan reorder and hold repair, the rail
   stacks under the tag banks (`runs/rail_stacks.rst`), a global route with
@@ -86,12 +104,14 @@ stays pending rather than the constraint being changed to pass it.
   kept whole. Its first run on this database (the eighth route) failed
   frozen and slack, since the hold sessions had swapped the core tree's
   root to SLVT; the ninth route is the run after the fix.
-- The mutants check catches 29 of the 30 mutants of its draw. The
-  survivor holds event counter 0's clock gate open in cycles with no
+- On c4c9939 the mutants check catches 29 of the 30 mutants of its draw
+  (20 of 20 in control logic). The survivor holds event counter 0's clock gate open in cycles with no
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
 **Release 1.1** is b0492b8, the commit whose README first declared it.
+The releases below keep their RTL and figures; main's later changes are
+not in them.
 Its RTL (c8e5dd5), flow, ECO round, constraints and sign-off
 configurations are those of effa508, whose post-route hold sessions keep
 8 ps at every corner and slow the register that launches a path still
@@ -119,6 +139,10 @@ revisions. Its views and release runs are recorded there.
 
 Open:
 
+- A layout and sign-off of main's RTL (c4c9939) at both revisions.
+- The 820 MHz setup miss of the thirteenth route: the post-route stage
+  did not see the three failing endpoints under its margin, and the cause
+  is not known.
 - The 850 MHz sdc item above (`signoff/pending`).
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
@@ -141,16 +165,17 @@ package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 | Command | What it does |
 |---|---|
 | `make test` | the CI: lock, bench, coverage and mutants, the flow through scan stitching with its constraint and chain checks and the early sign-off, the floorplan check, the self-tests of the floorplan, four-state and ECO touch checks, and the check of the 850 MHz constraints |
-| `make bench` | the bench's twelve runs through `signoff` |
+| `make bench` | the bench's twelve runs (fourteen tests) through `signoff` |
 | `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
 | `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder, balancing and hold repair in both modes, global route with repair and detailed routing, repair by Vt swap on sign-off's extracted parasitics (port skew, slew and setup at SS, hold at every corner in both modes), fill and the final database (of the post-route stage's database, or of the detailed route with `FINISH_INPUT=5_2_route`), and the GDS |
 | `make clock-skew` | the core clock's arrivals at every register on the tree database |
 | `make views` | the hand-off views of both revisions' final databases (GDS, LEF, Liberty, netlist, SPEF and SDC at SS, TT and FF) with their read-back checks, in `build/views/820` and `build/views/850`; `make views-820` and `make views-850` build one |
 | `make -f eco/eco.mk eco-round` | an 850 MHz ECO round by Vt swap on the final database, with its touch count, SLVT share and equivalence checks |
-| `make signoff` | everything to the GDS, then the own checks (utilization, outline, pins, macros, SLVT share, signal layers, scan chains), the scan shift simulation, their self-tests and the full sign-off at 820 MHz; then the ECO round, its GDS and the full sign-off at 850 MHz |
+| `make signoff` | everything to the GDS, then the own checks (utilization, outline, pins, macros, SLVT share, signal layers, scan chains), the scan shift simulation, the four-state check, their self-tests and the full sign-off at 820 MHz; then the ECO round, its GDS and the full sign-off at 850 MHz |
 | `make route-trial` | a trial global route with the usage of the watched regions |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
+| `make pin-table` | the outline and pin table (`flow/pins.tsv`) that the floorplan replays, written from a floorplan database (`PINS_SOURCE_DB`) |
 
 Build output goes to `build/`.
 
