@@ -181,9 +181,9 @@ $(POST_ROUTE_LIBERTY)/done: $(POST_ROUTE_SEQ_LIBS) $(FLOW_DIR)/clock_gate_libert
 # Repair setup and slew at SS in functional mode, then hold at each of
 # sign-off's corners in each mode, one corner and one mode a session as
 # sign-off times them, and functional hold at FF once more at the end.
-POST_ROUTE_RUN = POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics POST_ROUTE_LIBERTY_DIR=$(POST_ROUTE_LIBERTY) \
-	POST_ROUTE_CRITICAL=$(FLOW_RESULTS)/5_3_setup_critical.txt \
-	POST_ROUTE_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_OPENROAD)
+POST_ROUTE_ENV = POST_ROUTE_SPEF_DIR=$(POST_ROUTE_SIGNOFF)/parasitics POST_ROUTE_LIBERTY_DIR=$(POST_ROUTE_LIBERTY) \
+	POST_ROUTE_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+POST_ROUTE_RUN = $(POST_ROUTE_ENV) POST_ROUTE_CRITICAL=$(FLOW_RESULTS)/5_3_setup_critical.txt $(FLOW_OPENROAD)
 POST_ROUTE_INPUTS = $(POST_ROUTE_SIGNOFF)/parasitics/SS.spef $(POST_ROUTE_LIBERTY)/done \
 	$(FLOW_DIR)/post_route_common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
@@ -191,22 +191,36 @@ $(FLOW_RESULTS)/5_3_post_route_setup.odb: $(FLOW_RESULTS)/$(POST_ROUTE_START).od
 	POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SDC=$(SDC_FILE) \
 	  $(POST_ROUTE_RUN) -log $(FLOW_LOGS)/5_3_post_route.log $(FLOW_DIR)/post_route.tcl
 
-# $(call post_route_hold,INPUT,CORNER,MODE,OUTPUT,LOG) runs one hold
-# session.
+# $(call post_route_hold,INPUT,CORNER,MODE,OUTPUT,LOG[,SETUP]) runs one
+# hold session. The SS functional session, the first after the hold
+# sessions at FF, repairs setup again (SETUP set), since those sessions
+# may have moved a register's clock earlier by a clock buffer swap; it
+# lists the cells that setup then needs, and the later sessions leave
+# those at their flavour too.
 POST_ROUTE_SDC_func = $(SDC_FILE)
 POST_ROUTE_SDC_shift = $(SHIFT_SDC_FILE)
 define post_route_hold
 $(FLOW_RESULTS)/$(4).odb: $(FLOW_RESULTS)/$(1).odb $(FLOW_DIR)/post_route_hold.tcl $(POST_ROUTE_INPUTS)
 	POST_ROUTE_INPUT=$$< POST_ROUTE_OUTPUT=$$@ POST_ROUTE_CORNER=$(2) POST_ROUTE_SDC=$$(POST_ROUTE_SDC_$(3)) \
+	  POST_ROUTE_SETUP_REPAIR=$(if $(6),1,0) POST_ROUTE_CRITICAL_OUT=$(FLOW_RESULTS)/$(4)_critical.txt \
 	  $$(POST_ROUTE_RUN) -log $(FLOW_LOGS)/$(5).log $(FLOW_DIR)/post_route_hold.tcl
+endef
+# sessions after the SS functional one, which also keep the cells that
+# it lists
+POST_ROUTE_LATE_CRITICAL = "$(FLOW_RESULTS)/5_3_setup_critical.txt $(FLOW_RESULTS)/5_3_hold_slow_func_critical.txt"
+define post_route_hold_late
+$(FLOW_RESULTS)/$(4).odb: $(FLOW_RESULTS)/$(1).odb $(FLOW_DIR)/post_route_hold.tcl $(POST_ROUTE_INPUTS)
+	POST_ROUTE_INPUT=$$< POST_ROUTE_OUTPUT=$$@ POST_ROUTE_CORNER=$(2) POST_ROUTE_SDC=$$(POST_ROUTE_SDC_$(3)) \
+	  POST_ROUTE_SETUP_REPAIR=0 $$(POST_ROUTE_ENV) POST_ROUTE_CRITICAL=$$(POST_ROUTE_LATE_CRITICAL) \
+	  $$(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(5).log $(FLOW_DIR)/post_route_hold.tcl
 endef
 $(eval $(call post_route_hold,5_3_post_route_setup,fast,func,5_3_hold_fast_func,5_3_hold_fast_func))
 $(eval $(call post_route_hold,5_3_hold_fast_func,fast,shift,5_3_hold_fast_shift,5_3_hold_fast_shift))
-$(eval $(call post_route_hold,5_3_hold_fast_shift,slow,func,5_3_hold_slow_func,5_3_hold_slow_func))
-$(eval $(call post_route_hold,5_3_hold_slow_func,slow,shift,5_3_hold_slow_shift,5_3_hold_slow_shift))
-$(eval $(call post_route_hold,5_3_hold_slow_shift,typical,func,5_3_hold_typical_func,5_3_hold_typical_func))
-$(eval $(call post_route_hold,5_3_hold_typical_func,typical,shift,5_3_hold_typical_shift,5_3_hold_typical_shift))
-$(eval $(call post_route_hold,5_3_hold_typical_shift,fast,func,5_3_post_route,5_3_hold_fast_func_again))
+$(eval $(call post_route_hold,5_3_hold_fast_shift,slow,func,5_3_hold_slow_func,5_3_hold_slow_func,setup))
+$(eval $(call post_route_hold_late,5_3_hold_slow_func,slow,shift,5_3_hold_slow_shift,5_3_hold_slow_shift))
+$(eval $(call post_route_hold_late,5_3_hold_slow_shift,typical,func,5_3_hold_typical_func,5_3_hold_typical_func))
+$(eval $(call post_route_hold_late,5_3_hold_typical_func,typical,shift,5_3_hold_typical_shift,5_3_hold_typical_shift))
+$(eval $(call post_route_hold_late,5_3_hold_typical_shift,fast,func,5_3_post_route,5_3_hold_fast_func_again))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINISH_INPUT).odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_final.log $(FLOW_DIR)/finish.tcl

@@ -6,12 +6,16 @@ set block [ord::get_db_block]
 report_stage "start"
 set start [record_cells $block]
 
-set stream [open $::env(POST_ROUTE_CRITICAL)]
+# POST_ROUTE_CRITICAL names one or more lists, each of which must be
+# there.
 set critical [dict create]
-foreach name [split [read -nonewline $stream] \n] {
-  dict set critical $name 1
+foreach file $::env(POST_ROUTE_CRITICAL) {
+  set stream [open $file]
+  foreach name [split [read -nonewline $stream] \n] {
+    dict set critical $name 1
+  }
+  close $stream
 }
-close $stream
 say "[dict size $critical] cells stay at their flavour for setup at SS"
 
 # Name the logic cells on a path's data arc, from the endpoint back to
@@ -170,6 +174,23 @@ if {[llength $misses] && $::env(POST_ROUTE_CLOCK_LEVELS) > 0} {
 foreach path [lrange [failing_paths min $margin] 0 49] {
   lassign $path slack pins
   say [format "left under the margin: %s at %.1f ps" [get_full_name [lindex $pins 0]] $slack]
+}
+
+# The SS functional session repairs setup once more. A clock buffer swap
+# in an earlier session at FF moves every register below the buffer
+# earlier at SS too, which shortens setup at those registers and moves
+# the mean arrival that the port budgets count from: on the thirteenth
+# route three port paths into registers under such a swap missed setup
+# by up to 14.4 ps at sign-off. The cells that setup needs after this
+# are listed for the later sessions.
+if {[info exists ::env(POST_ROUTE_SETUP_REPAIR)] && $::env(POST_ROUTE_SETUP_REPAIR)} {
+  if {$::env(POST_ROUTE_CORNER) ne "slow"} {
+    utl::error FLW 79 "setup repair runs only in a session at SS"
+  }
+  report_stage "before the setup repair"
+  repair_setup_by_swap $::env(POST_ROUTE_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 20
+  report_stage "after the setup repair"
+  write_setup_critical $::env(POST_ROUTE_SETUP_RESERVE) $::env(POST_ROUTE_CRITICAL_OUT)
 }
 
 count_swaps $block $start "the $::env(POST_ROUTE_CORNER) session"
