@@ -100,9 +100,43 @@ keeps release 1.1's figures. ``make views-820`` built this database's
 views and read them back with every check passing (01:12 to 01:35); they
 were not kept.
 
+Cause of the setup miss
+-----------------------
+
+Read afterwards from this route's logs (``5_3_*.log``). The SS session
+that opens the post-route stage ended with no setup endpoint under 5 ps.
+The FF shift-mode hold session that follows it had one endpoint left at
+-2.3 ps after slowing its data cells and launching registers, and its
+clock buffer step swapped the six buffers above that register to SLVT,
+from the root of the register tree down::
+
+    post_route_hold: 1 endpoints miss hold; 6 clock buffers above their registers swapped to SLVT: clkbuf_leaf_4_core_clk_regs wire15421 clkbuf_3_1_0_core_clk_regs clkbuf_2_0_0_core_clk_regs clkbuf_1_0_0_core_clk_regs clkbuf_0_core_clk_regs
+
+The first five lie above the failing register as well (sign-off's path
+runs ``clkbuf_0_core_clk_regs``, ``clkbuf_1_0_0``, ``clkbuf_2_0_0``,
+``clkbuf_3_1_0``, ``wire15421``, then ``clkbuf_leaf_8_core_clk_regs``), and
+the root clocks every register of the register tree. Its clock came earlier at SS too, against a port budget that
+counts from the mean arrival. The SS functional hold session, next in
+line, saw the miss but repaired only hold::
+
+    post_route_hold: start, 3 setup and 1 hold endpoints fail
+    worst slack max -12.8
+
+The session above that reported no path to the failing pin had been
+started with ``ASAP7_USE_VT`` in the environment, which the flow's
+``config.mk`` overrides, so it read no SLVT Liberty and left every path
+through an SLVT cell untimed; that session's result does not stand.
+
+The mend (3e5acce) has the SS functional hold session repair setup by Vt
+swap as well, after its hold work, and list the cells that setup then
+needs, which the later sessions keep at their flavour. Replayed on this
+route's ``5_3_hold_fast_shift.odb`` with the SLVT Liberty loaded, the
+session reads -12.8 ps at the start and ends at +5.0 ps with 16 cells
+swapped to SLVT (11 from LVT, 5 from RVT). The later sessions of the
+stage and the sign-off were not replayed on this database.
+
 Not done
 --------
 
 No database of c4c9939 was built, so the current RTL has no layout, no
-sign-off and no 850 MHz round. The 820 MHz setup miss above has no fix
-yet, and its cause in the post-route stage is not known.
+sign-off and no 850 MHz round on this route.

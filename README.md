@@ -140,9 +140,12 @@ revisions. Its views and release runs are recorded there.
 Open:
 
 - A layout and sign-off of main's RTL (c4c9939) at both revisions.
-- The 820 MHz setup miss of the thirteenth route: the post-route stage
-  did not see the three failing endpoints under its margin, and the cause
-  is not known.
+- The 820 MHz setup miss of the thirteenth route: an FF hold session had
+  swapped the register tree's root buffers to SLVT, which moved those
+  registers' clocks earlier at SS, and the SS hold session that followed
+  saw the miss but repaired only hold. Since 3e5acce that session repairs
+  setup too (`runs/thirteenth_route.rst`, replayed on that route's
+  database: -12.8 to +5.0 ps); no route has run with the mend yet.
 - The 850 MHz sdc item above (`signoff/pending`).
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
@@ -167,7 +170,7 @@ package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 | `make test` | the CI: lock, bench, coverage and mutants, the flow through scan stitching with its constraint and chain checks and the early sign-off, the floorplan check, the self-tests of the floorplan, four-state and ECO touch checks, and the check of the 850 MHz constraints |
 | `make bench` | the bench's twelve runs (fifteen tests) through `signoff` |
 | `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
-| `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder, balancing and hold repair in both modes, global route with repair and detailed routing, repair by Vt swap on sign-off's extracted parasitics (port skew, slew and setup at SS, hold at every corner in both modes), fill and the final database (of the post-route stage's database, or of the detailed route with `FINISH_INPUT=5_2_route`), and the GDS |
+| `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder, balancing and hold repair in both modes, global route with repair and detailed routing, repair by Vt swap on sign-off's extracted parasitics (port skew, slew and setup at SS, hold at every corner in both modes, setup at SS once more after the FF sessions), fill and the final database (of the post-route stage's database, or of the detailed route with `FINISH_INPUT=5_2_route`), and the GDS |
 | `make clock-skew` | the core clock's arrivals at every register on the tree database |
 | `make views` | the hand-off views of both revisions' final databases (GDS, LEF, Liberty, netlist, SPEF and SDC at SS, TT and FF) with their read-back checks, in `build/views/820` and `build/views/850`; `make views-820` and `make views-850` build one |
 | `make -f eco/eco.mk eco-round` | an 850 MHz ECO round by Vt swap on the final database, with its touch count, SLVT share and equivalence checks |
