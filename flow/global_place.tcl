@@ -38,8 +38,13 @@ global_placement {*}$options
 
 # Move each port buffer beside its pin, so that the weak outside driver
 # and the outside load see a short wire. Wire length placement leaves
-# these two-pin nets anywhere along their path. Buffers whose pin lies
-# over a macro stay where they are.
+# these two-pin nets anywhere along their path. A buffer whose spot
+# beside the pin falls in a macro's halo goes to the nearest side of
+# that halo instead, where that is nearer than the placer's spot. The
+# fourteenth route left two such buffers where
+# the placer had put them, 106 um from their pins at the corner of data
+# bank 0, and the 20 fF port wire cost those inputs 70 ps at SS
+# (runs/fourteenth_route.rst).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
@@ -50,7 +55,41 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# Return the spot nearest to x y for a cell of the given size that lies
+# in the core and outside every keep-out: x y itself, or x y moved just
+# past one side of the keep-out that it falls in. Nothing if none is
+# free.
+proc blocked_by {x y width height keepouts} {
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+      return $keepout
+    }
+  }
+  return ""
+}
+proc free_spot {x y width height keepouts core} {
+  set keepout [blocked_by $x $y $width $height $keepouts]
+  if {$keepout eq ""} {
+    return [list $x $y]
+  }
+  lassign $keepout x0 y0 x1 y1
+  set best ""
+  set best_distance 0
+  foreach {cx cy} [list [expr {$x0 - $width}] $y $x1 $y $x [expr {$y0 - $height}] $x $y1] {
+    if {$cx < [$core xMin] || $cy < [$core yMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax]} continue
+    if {[blocked_by $cx $cy $width $height $keepouts] ne ""} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $cx $cy]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set moved 0
+set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -62,18 +101,18 @@ foreach bterm [$block getBTerms] {
   set master [$buffer getMaster]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  set blocked 0
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    if {$x + [$master getWidth] > $x0 && $x < $x1 && $y + [$master getHeight] > $y0 && $y < $y1} {
-      set blocked 1
-    }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set spot [free_spot $x $y $width $height $keepouts $core]
+  lassign [$buffer getLocation] placed_x placed_y
+  if {$spot eq "" || abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y) >= abs($placed_x - $x) + abs($placed_y - $y)} {
+    incr kept
+    continue
   }
-  if {$blocked} continue
-  $buffer setLocation $x $y
+  $buffer setLocation {*}$spot
   incr moved
 }
-puts "global_place: $moved port buffers moved beside their pins"
+puts "global_place: $moved port buffers moved beside their pins, $kept left where placed"
 
 # repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement

@@ -55,6 +55,19 @@ if {[catch {global_route -congestion_report_file $congestion -congestion_report_
 
 # timing on the router's parasitics, before repair
 estimate_parasitics -global_routing
+
+# Read the constraints again on the router's parasitics, so that the port
+# budgets count from the register nearest the mean clock arrival on the
+# routed wires, as sign-off's do on the final ones. Read on the placement
+# estimate only, the fourteenth route's budgets counted from a register
+# of the miss unit's writeback data, whose clock came about 80 ps later
+# at SS on the router's wires than on the estimate: the repair chased a
+# setup miss of -100 ps on port paths, and did not see a hold miss from
+# a scan input into that register's own branch, which sign-off then
+# failed by 20.7 ps at FF (runs/fourteenth_route.rst).
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 puts "global_route: before repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -167,6 +167,12 @@ one pass.
 | `thirteenth_route`_    | ``signoff`` at      | +2.1     | 0         | +0.7   |          |     | 12,131    |
 | ECO round 1, 850 MHz   | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourteenth_route`_    | GDS, ``signoff``    | +4.4     | 0         | -20.7  | 0        | 0   | 12,200    |
+| RTL c4c9939, 820 MHz   | FAIL (slack, clocks)|          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fourteenth_route`_    | ``signoff`` at      | -15.8    | -18.5     | -20.7  |          |     | 12,200    |
+| ECO round 1, 850 MHz   | 850 MHz, FAIL       |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
@@ -198,7 +204,8 @@ repeated by ``make signoff`` on a clean checkout of effa508; hold at FF
 in shift mode, from ``signoff``. The twelfth route is ``make signoff`` on a clean
 checkout of b0492b8, release 1.1, which repeats (6); hold as in (6). The
 thirteenth route lays out the miss unit of 205ac01 on release 1.1's outline
-and pins, with ``signoff``'s figures and hold at FF.
+and pins, with ``signoff``'s figures and hold at FF. The fourteenth route lays out main's RTL (c4c9939) with the flow of
+3e5acce, with ``signoff``'s figures and hold at FF in shift mode.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -235,3 +242,4 @@ and pins, with ``signoff``'s figures and hold at FF.
 .. _eleventh_route: eleventh_route.rst
 .. _twelfth_route: twelfth_route.rst
 .. _thirteenth_route: thirteenth_route.rst
+.. _fourteenth_route: fourteenth_route.rst

@@ -67,10 +67,19 @@ while installs and claims keep their turns under a flood of invalidations
 release 1.1's outline and pins for a changed netlist (`flow/pins.tsv`).
 The thirteenth route laid out the RTL of 3c0ae2a (the first of the two
 changes) on that outline (`runs/thirteenth_route.rst`): `signoff` failed
-at 820 MHz on setup only (-14.4 ps, 3 endpoints from the flush index into
-the load queue's order-clear event register), and its 850 MHz round ended
-OPEN on the pending sdc item alone (setup +2.1 ps, hold +0.7 ps). The RTL of
-c4c9939 has not been laid out.
+at 820 MHz on setup only (-14.4 ps), since an FF hold session had moved
+the register tree's clock earlier; 3e5acce mends that. The fourteenth
+route laid out main's RTL (c4c9939) with the flow of 3e5acce
+(`runs/fourteenth_route.rst`): setup at 820 MHz now passes (+4.4 ps), but
+`signoff` fails on one hold endpoint (`scan_in[11]` into the miss unit's
+writeback data, -20.7 ps at FF) and on the port register skew at FF
+(62.1 ps against 61.0), both from the writeback data's clock branch,
+whose routed wire across data banks 5 and 6 makes it late. Its 850 MHz round
+fails on those and on setup (-15.8 ps) at an input whose buffer stands
+106 um from its pin. The global route stage now reads the constraints
+again on the router's wires, which lets its hold repair see that miss
+(judged at global route only), and the placement step moves such input
+buffers beside the macro's halo; no route has run with either.
 
 **Release 1.1 is signed off at 820 MHz**: `signoff run signoff/lsu.toml`
 ends `SIGNOFF PASS lsu: 28 passed` on the twelfth route, from `make signoff`
@@ -139,13 +148,17 @@ revisions. Its views and release runs are recorded there.
 
 Open:
 
-- A layout and sign-off of main's RTL (c4c9939) at both revisions.
-- The 820 MHz setup miss of the thirteenth route: an FF hold session had
-  swapped the register tree's root buffers to SLVT, which moved those
-  registers' clocks earlier at SS, and the SS hold session that followed
-  saw the miss but repaired only hold. Since 3e5acce that session repairs
-  setup too (`runs/thirteenth_route.rst`, replayed on that route's
-  database: -12.8 to +5.0 ps); no route has run with the mend yet.
+- A sign-off of main's RTL (c4c9939) at both revisions: the fourteenth
+  route fails (`runs/fourteenth_route.rst`).
+- The writeback data's clock branch: one net of its tree feeds 16 leaf
+  buffers on both sides of data banks 5 and 6 over 224 um of wire, so its
+  registers arrive 62.1 ps after the mean at FF (limit 61.0 ps at
+  820 MHz, 58.8 ps at 850 MHz). The tree stage has no mend for it yet.
+- The FF clock buffer step of the post-route hold sessions can swap a
+  tree's root buffers to SLVT for a single endpoint, which moves thousands
+  of registers; the SS session's setup repair (3e5acce) now catches the
+  setup side of that, which worked on the fourteenth route (-15.5 to
+  +4.5 ps in the session).
 - The 850 MHz sdc item above (`signoff/pending`).
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
