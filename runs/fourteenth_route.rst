@@ -113,7 +113,7 @@ came late by the same amount.
 
 The mend of the second part: the global route stage reads the constraints
 again on the router's parasitics, before its repair (``flow/global_route.tcl``,
-the commit after 3e5acce). Replayed on this route's ``4_cts.odb`` with
+761ad31). Replayed on this route's ``4_cts.odb`` with
 that change, at the flow's eight threads::
 
     global_route: before repair
@@ -167,7 +167,7 @@ beside the pin falls in data bank 0's halo, so the global placement step
 left those buffers where the placer had put them, at y 105 um, from the
 first placement on. The placement step now moves such a buffer to the
 nearest side of the halo when that is nearer than the placer's spot
-(``flow/global_place.tcl``).
+(``flow/global_place.tcl``, 761ad31).
 Replayed on this route's ``3_1_scan.odb`` at eight threads, the step
 moved 1,936 port buffers beside their pins and left none (1,904 and 32 on
 this route); both buffers stand at (47.3, 2.2) um, and the stage's own

@@ -76,7 +76,7 @@ writeback data, -20.7 ps at FF) and on the port register skew at FF
 (62.1 ps against 61.0), both from the writeback data's clock branch,
 whose routed wire across data banks 5 and 6 makes it late. Its 850 MHz round
 fails on those and on setup (-15.8 ps) at an input whose buffer stands
-106 um from its pin. The global route stage now reads the constraints
+106 um from its pin. The global route stage now reads the constraints (761ad31)
 again on the router's wires, which lets its hold repair see that miss
 (judged at global route only), and the placement step moves such input
 buffers beside the macro's halo; no route has run with either.
