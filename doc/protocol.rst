@@ -81,9 +81,9 @@ These rules were needed for the models to pass. The RTL must follow them.
 #. Every eviction sends a message: a dirty eviction (kind 0) from M, a clean
    eviction (kind 1) from S or E.
 #. ``l2_wb`` carries one message at a time, in the order in which the messages were
-   created. An invalidation is taken from ``l2_inv`` only while the writeback buffer
-   has no unsent beat, and the writeback buffer does not start while an
-   acknowledgement waits.
+   created. An invalidation is taken from ``l2_inv`` only while no eviction has an
+   unsent beat, and it reads its row only with the writeback buffer empty. The
+   writeback buffer does not start while an acknowledgement waits.
 #. The writeback buffer is released only after its last beat has been sent and the
    ``l2_wb`` credit counter is back at its reset value (8). A miss to the line in the
    buffer waits until then, so the L2 has applied the eviction before the request.
@@ -224,7 +224,8 @@ The message model has two MSHRs instead of four, two beats per fill and data
 writeback instead of four, credits of 1 to 2 instead of 2 to 8, and one reset per
 run. A request credit of 2 gave 8.4 million states and 4.5 minutes, too close to
 the time limit. The other core is a single abstract agent, and the L2 applies each
-message in the cycle it takes it.
+message in the cycle it takes it. The message model takes an invalidation only
+while no message, acknowledgements included, has an unsent beat.
 
 The pipeline model has one granule per line, so a refill is one beat and a victim
 read one read. A version with two granules passed 19 million states without

@@ -104,8 +104,8 @@ min = 1.99
 figure = "bench_load_to_use_cycles"
 max = 6
 
-# outline fixed at RTL freeze, 56% starting utilization at 1.3 to 1:
-# die 245.700 x 189.810 um
+# outline of the signed-off database, kept for later netlists, from 56% starting
+# utilization at 1.3 to 1: die 245.538 x 190.080 um
 [[goal]]
 figure = "die_area_um2"
 max = 46680
