@@ -175,6 +175,7 @@ module lsu_tb;
   longint expected_blocked;
   longint expected_false;
   logic [31:0] last_counts [4];
+  int     retire_limit = 4000;
 
   lsu dut (.*);
 
@@ -361,8 +362,8 @@ module lsu_tb;
 
     if (core.window.size() == 0)
       core.last_retire = cycle;
-    if (cycle - core.last_retire > 4000) begin
-      fail("no retirement for 4000 cycles");
+    if (cycle - core.last_retire > retire_limit) begin
+      fail($sformatf("no retirement for %0d cycles", retire_limit));
       core.last_retire = cycle;
     end
     if (cycle - test_start > CYCLE_LIMIT)
@@ -2179,6 +2180,339 @@ module lsu_tb;
     l2.storm_settle = 0;
   endtask
 
+  // oldest waiters under a chased miss stream
+
+  // The L2 takes every request in the next cycle, sends the beats back to back, returns request and
+  // writeback credits at once and invalidates every line right behind the credit of its last beat, so
+  // MSHRs free and fill again in quick turns and nearly every store drains through a GetM. Loads that
+  // return behind an older miss are flagged by those invalidations and issued again, which keeps the
+  // miss unit busy with young misses. Every load must return within PROGRESS_LIMIT cycles of its issue
+  // and every retired store drain within PROGRESS_LIMIT cycles of its retirement, far above what the
+  // oldest waiter needs once it is served.
+  localparam int PROGRESS_PAGE = 400;
+  localparam int PROGRESS_PAGES = 12;
+  localparam int PROGRESS_STREAMS = 8;
+  localparam int PROGRESS_OPERATIONS = 600;
+  localparam int PROGRESS_STORE_PERCENT = 30;
+  localparam int PROGRESS_SEED = 13;
+  localparam int PROGRESS_LIMIT = 4000;
+  localparam int PROGRESS_REPORT = 4000;
+  localparam int PROGRESS_BUSY_PERCENT = 40;
+  localparam int PROGRESS_GETM_PERCENT = 50;
+
+  // The flagged loads churn, so a stream retires only a few hundred operations in tens of thousands of
+  // cycles. Each stream therefore stops allocating after PROGRESS_WINDOW cycles, lets what it has
+  // allocated finish and drops the rest of its program.
+  localparam int PROGRESS_WINDOW = 16000;
+
+  typedef struct {
+    longint cycles;
+    longint busy;
+    longint full;
+    int retired;
+    int getm;
+    int fills;
+    int false_waits;
+    longint worst_load;
+    int worst_load_op;
+    longint worst_drain;
+    int worst_drain_op;
+  } progress_t;
+
+  // first GetM for a line in a window of cycles, or -1
+  function automatic longint getm_between(longint sent [logic [LINE_W-1:0]][$], logic [LINE_W-1:0] line, longint from,
+                                          longint to);
+    if (!sent.exists(line))
+      return -1;
+    foreach (sent[line][i])
+      if (sent[line][i] >= from && sent[line][i] <= to)
+        return sent[line][i];
+    return -1;
+  endfunction
+
+  function automatic int progress_retired(int ops[$]);
+    int count;
+    count = 0;
+    foreach (ops[i])
+      if (core.status[ops[i]].retired)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int progress_returned(int ops[$]);
+    int count;
+    count = 0;
+    foreach (ops[i])
+      if (!core.program_ops[ops[i]].is_store && core.status[ops[i]].completed)
+        count++;
+    return count;
+  endfunction
+
+  task automatic progress_stream(int stream, ref progress_t total);
+    int ops[$];
+    int stores[$];
+    longint getm_sent [logic [LINE_W-1:0]][$];
+    longint issue_seen [int];
+    int fills_at_issue [int];
+    int fills_at_retire[$];
+    longint drained_at[$];
+    int retired_before;
+    int next_retired;
+    int next_drained;
+    int fills;
+    int getm;
+    int false_waits;
+    int loads;
+    int sweep;
+    longint cycles;
+    longint busy;
+    longint full;
+    longint worst_load;
+    longint worst_drain;
+
+    // build the stream from its own seed
+    void'($urandom(PROGRESS_SEED + stream));
+    sweep = 64 * int'($urandom() % PROGRESS_PAGES);
+    for (int i = 0; i < PROGRESS_OPERATIONS; i++) begin
+      int page;
+      int line;
+      logic [63:0] va;
+      if ($urandom() % 2 == 0) begin
+        page = (sweep / 64) % PROGRESS_PAGES;
+        line = sweep % 64;
+        sweep++;
+      end else begin
+        page = int'($urandom() % PROGRESS_PAGES);
+        line = int'($urandom() % 8);
+      end
+      va = va_at(PROGRESS_PAGE + page, 64 * line + 8 * int'($urandom() % 8));
+      if ($urandom() % 100 < PROGRESS_STORE_PERCENT) begin
+        ops.push_back(store(va, SIZE_8, random_data()));
+        stores.push_back(ops[$]);
+      end else
+        ops.push_back(load(va, SIZE_8));
+    end
+
+    fills = l2.count_fills;
+    getm = l2.count_getm;
+    retired_before = retired_stores.size();
+    next_retired = 0;
+    next_drained = 0;
+    cycles = 0;
+    busy = 0;
+    full = 0;
+    while (!(core.finished() && rob_sq_empty) && errors == 0) begin
+      step();
+
+      // count invalidation credits in use
+      cycles++;
+      if (l2.inv_credits < INV_CREDITS)
+        busy++;
+      if (l2.inv_credits == 0)
+        full++;
+
+      // note each GetM as it goes out
+      if (l2_req_valid && l2_req_kind == REQ_GETM)
+        getm_sent[l2_req_addr].push_back(cycle);
+
+      // close the window
+      if (cycles == PROGRESS_WINDOW)
+        core.dispatch_hold = 1;
+      if (core.dispatch_hold && core.window.size() == 0 && rob_sq_empty) begin
+        for (int op = core.next_dispatch; op < core.program_ops.size(); op++)
+          core.status[op].skipped = 1;
+        core.next_dispatch = core.program_ops.size();
+        core.dispatch_hold = 0;
+      end
+
+      // report the stream's progress
+      if (cycles % PROGRESS_REPORT == 0)
+        note($sformatf("mshr_progress: stream %0d, %0d cycles in, %0d of %0d operations retired, %0d fills, an invalidation outstanding in %0d%% of the cycles",
+                       stream, cycles, progress_retired(ops), ops.size(), l2.count_fills - fills, percent(busy, cycles)));
+
+      // bound every load from its issue
+      foreach (core.window[i]) begin
+        int op;
+        longint issued;
+        op = core.window[i];
+        if (core.program_ops[op].is_store || !core.status[op].issued || core.status[op].completed)
+          continue;
+        issued = core.status[op].issue_cycle;
+        if (!issue_seen.exists(op) || issue_seen[op] != issued) begin
+          issue_seen[op] = issued;
+          fills_at_issue[op] = l2.count_fills;
+        end
+        if (cycle - issued > PROGRESS_LIMIT) begin
+          fail($sformatf("mshr_progress: stream %0d, load %0d (va %h, line %h) issued in cycle %0d has not returned after %0d cycles, while %0d fills came for other misses and %0d loads of the stream returned; expected every load within %0d cycles of its issue",
+                         stream, op, core.status[op].va, core.status[op].pa[47:6], issued, cycle - issued,
+                         l2.count_fills - fills_at_issue[op], progress_returned(ops), PROGRESS_LIMIT));
+          break;
+        end
+      end
+
+      // A drain shows at the ports only when its line leaves the cache or the queue empties, which the
+      // model keeps as drained_floor. Every line here is invalidated right behind its fill, so that lags
+      // the drain itself by a few cycles.
+      while (next_retired < stores.size() && core.status[stores[next_retired]].retired) begin
+        fills_at_retire.push_back(l2.count_fills);
+        next_retired++;
+      end
+      while (next_drained < next_retired && drained_floor > retired_before + next_drained) begin
+        drained_at.push_back(cycle);
+        next_drained++;
+      end
+      if (next_drained < next_retired && errors == 0) begin
+        int op;
+        longint retired;
+        longint sent;
+        op = stores[next_drained];
+        retired = core.status[op].retire_cycle;
+        if (cycle - retired > PROGRESS_LIMIT) begin
+          sent = getm_between(getm_sent, core.status[op].pa[47:6], retired, cycle);
+          fail($sformatf("mshr_progress: stream %0d, store %0d (va %h, line %h) retired in cycle %0d has not drained after %0d cycles, %s, and %0d fills came for other misses meanwhile; expected every retired store to drain within %0d cycles of its retirement",
+                         stream, op, core.status[op].va, core.status[op].pa[47:6], retired, cycle - retired,
+                         sent < 0 ? "no GetM has gone out for its line" : $sformatf("its GetM went out in cycle %0d", sent),
+                         l2.count_fills - fills_at_retire[next_drained], PROGRESS_LIMIT));
+        end
+      end
+    end
+    if (errors > 0)
+      return;
+    while (next_drained < next_retired) begin
+      drained_at.push_back(cycle);
+      next_drained++;
+    end
+
+    // find the slowest load and drain
+    worst_load = 0;
+    worst_drain = 0;
+    loads = 0;
+    foreach (ops[i]) begin
+      int op;
+      longint latency;
+      op = ops[i];
+      if (core.program_ops[op].is_store || !core.status[op].retired)
+        continue;
+      loads++;
+      latency = core.status[op].complete_cycle - core.status[op].issue_cycle;
+      if (latency > worst_load)
+        worst_load = latency;
+      if (latency > total.worst_load) begin
+        total.worst_load = latency;
+        total.worst_load_op = op;
+      end
+    end
+    for (int k = 0; k < next_retired; k++) begin
+      longint latency;
+      latency = drained_at[k] - core.status[stores[k]].retire_cycle;
+      if (latency > worst_drain)
+        worst_drain = latency;
+      if (latency > total.worst_drain) begin
+        total.worst_drain = latency;
+        total.worst_drain_op = stores[k];
+      end
+    end
+
+    // Count loads whose youngest older store on the page offset is on another page and sent its GetM
+    // only after the load's last issue, so the load met a false partial match and waited for that drain.
+    false_waits = 0;
+    foreach (ops[i]) begin
+      int load_op;
+      int store_op;
+      int k;
+      longint sent;
+      load_op = ops[i];
+      if (core.program_ops[load_op].is_store || !core.status[load_op].retired)
+        continue;
+      store_op = -1;
+      for (int j = i - 1; j >= 0 && store_op < 0; j--)
+        if (core.program_ops[ops[j]].is_store && core.status[ops[j]].va[11:3] == core.status[load_op].va[11:3])
+          store_op = ops[j];
+      if (store_op < 0 || core.status[store_op].pa[47:12] == core.status[load_op].pa[47:12])
+        continue;
+      k = 0;
+      while (stores[k] != store_op)
+        k++;
+      sent = getm_between(getm_sent, core.status[store_op].pa[47:6], core.status[store_op].retire_cycle, drained_at[k]);
+      if (sent > core.status[load_op].issue_cycle)
+        false_waits++;
+    end
+
+    fills = l2.count_fills - fills;
+    getm = l2.count_getm - getm;
+    total.cycles += cycles;
+    total.busy += busy;
+    total.full += full;
+    total.retired += loads + next_retired;
+    total.fills += fills;
+    total.getm += getm;
+    total.false_waits += false_waits;
+    note($sformatf("mshr_progress: stream %0d done in %0d cycles, %0d loads and %0d stores retired, %0d fills (%0d GetM), an invalidation outstanding in %0d%% of the cycles and two in %0d%%, slowest load %0d cycles, slowest drain %0d cycles, %0d loads waited for a GetM drain after a false partial match",
+                   stream, cycles, loads, next_retired, fills, getm, percent(busy, cycles), percent(full, cycles),
+                   worst_load, worst_drain, false_waits));
+
+    // A stream whose stores mostly hit proves nothing about the head store's GetM.
+    if (percent(getm, next_retired) < PROGRESS_GETM_PERCENT)
+      fail($sformatf("mshr_progress: stream %0d drained only %0d of %0d retired stores through a GetM, expected at least %0d%%, so the test proves less than it claims",
+                     stream, getm, next_retired, PROGRESS_GETM_PERCENT));
+  endtask
+
+  task automatic test_mshr_progress();
+    progress_t total;
+    logic [31:0] counts [4];
+    logic [31:0] false_before;
+    int completion_limit;
+    int retirement_limit;
+
+    // map pages of its own, every lookup a hit
+    for (int page = 0; page < PROGRESS_PAGES; page++)
+      map_page(VPN_BASE + 52'(PROGRESS_PAGE + page), default_ppn(VPN_BASE + 52'(PROGRESS_PAGE + page)));
+
+    // chase every fill with an invalidate, fastest L2
+    set_invalidation_knobs(1, 0, 0);
+    l2.fill_latency = 1;
+    l2.inv_bound_strict = 0;
+    l2.clear_statistics();
+
+    // Raise the bench's own timeouts, so that this test's bound names the waiter first.
+    completion_limit = core.completion_limit;
+    retirement_limit = retire_limit;
+    core.completion_limit = 2 * PROGRESS_LIMIT;
+    retire_limit = 2 * PROGRESS_LIMIT;
+
+    ring.read_counters(counts);
+    false_before = counts[2];
+    total = '{default: 0};
+    total.worst_load_op = -1;
+    total.worst_drain_op = -1;
+    note($sformatf("mshr_progress: %0d streams of %0d loads and stores (%0d%% stores) to %0d pages, each allocated for %0d cycles, every fill invalidated behind its last beat, each load to return within %0d cycles of its issue and each retired store to drain within %0d cycles",
+                   PROGRESS_STREAMS, PROGRESS_OPERATIONS, PROGRESS_STORE_PERCENT, PROGRESS_PAGES, PROGRESS_WINDOW,
+                   PROGRESS_LIMIT, PROGRESS_LIMIT));
+    for (int stream = 0; stream < PROGRESS_STREAMS && errors == 0; stream++) begin
+      test_start = cycle;
+      progress_stream(stream, total);
+    end
+    if (errors > 0)
+      return;
+
+    // require the input that the bound is about
+    ring.read_counters(counts);
+    note($sformatf("mshr_progress: %0d operations retired, %0d fills (%0d GetM), an invalidation outstanding in %0d%% of %0d cycles and two in %0d%%, %0d loads waited for a GetM drain after a false partial match, FALSE_PARTIAL counted %0d",
+                   total.retired, total.fills, total.getm, percent(total.busy, total.cycles), total.cycles,
+                   percent(total.full, total.cycles), total.false_waits, counts[2] - false_before));
+    note($sformatf("mshr_progress: slowest load %0d cycles (load %0d), slowest drain %0d cycles (store %0d)",
+                   total.worst_load, total.worst_load_op, total.worst_drain, total.worst_drain_op));
+    if (percent(total.busy, total.cycles) < PROGRESS_BUSY_PERCENT)
+      fail($sformatf("mshr_progress: an invalidation outstanding in only %0d%% of the cycles, expected at least %0d%%, so the test proves less than it claims",
+                     percent(total.busy, total.cycles), PROGRESS_BUSY_PERCENT));
+    if (total.false_waits == 0 || counts[2] == false_before)
+      fail("mshr_progress: no load waited for a GetM drain after a false partial match, so the test proves less than it claims");
+
+    core.completion_limit = completion_limit;
+    retire_limit = retirement_limit;
+    set_invalidation_knobs(0, 0, 0);
+  endtask
+
   // bank conflicts and a spin loop on the drain's bank
 
   // Lines of tag bank 0 for a stream of invalidations, four to a set so that every set is full.
@@ -3196,6 +3530,7 @@ module lsu_tb;
       "invalidation_bound": test_invalidation_bound();
       "invalidation_storm": test_invalidation_storm();
       "invalidation_flood": test_invalidation_flood();
+      "mshr_progress": test_mshr_progress();
       "bank_conflicts": test_bank_conflicts();
       "faults": test_faults();
       "flush": test_flush();

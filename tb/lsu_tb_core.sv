@@ -144,6 +144,7 @@ module lsu_tb_core
   bit dispatch_hold;
   bit retire_hold;
   bit check_lq_ready;
+  int completion_limit = 3000;
 
   // the transfers presented in the current cycle
   int drive_load [2];
@@ -892,7 +893,7 @@ module lsu_tb_core
     foreach (window[i]) begin
       int op;
       op = window[i];
-      if (status[op].issued && !status[op].completed && cycle - status[op].issue_cycle > 3000) begin
+      if (status[op].issued && !status[op].completed && cycle - status[op].issue_cycle > completion_limit) begin
         fail($sformatf("%s %0d issued in cycle %0d never completed", program_ops[op].is_store ? "store" : "load",
                        op, status[op].issue_cycle));
         status[op].issue_cycle = cycle;
