@@ -299,10 +299,12 @@ For each pipe ``p``, ``lsu_cache`` ports:
    // miss requests, LS5
    input  logic [1:0]         miss_valid,
    input  logic [1:0][41:0]   miss_line,
+   input  logic [1:0][5:0]    miss_lq_index,      // load queue pointer of the missing load
+   input  logic [5:0]         lq_head,            // load queue head pointer, for the loads' age
    output logic [1:0][1:0]    miss_mshr,          // MSHR that will bring the line
    output logic [1:0]         miss_wait,          // no MSHR: wait for miss_event
    output logic [3:0]         mshr_done,          // pulse: that MSHR's line is installed
-   output logic               miss_event,         // pulse: an MSHR or the writeback buffer freed
+   output logic               miss_event,         // pulse: an MSHR, the writeback buffer or a reservation freed
    // searches by line into the load queue and pipes
    output logic               line_search_valid,  // invalidation or victim claim
    output logic [41:0]        line_search_line,
@@ -372,6 +374,19 @@ the cycle after its line read, so the data is out before the way changes. A load
 whose LS4 compare falls in a row write cycle of its row gets ``ls4_retry`` and never
 reports a miss from the old row.
 
+A miss to the line of a busy MSHR merges into it. Otherwise it takes a free MSHR,
+pipe 0's miss first, and pipe 1 takes the second free MSHR whenever pipe 0 may
+allocate. The drain's ownership request takes the first free MSHR once it has
+waited 16 cycles, and before that only in a cycle in which no load may allocate. A
+load that finds no MSHR free waits for ``miss_event``. The oldest such load holds a
+reservation, and while it is held only that load or an older one may allocate, so
+the younger misses that reach the miss unit while it is being replayed cannot take
+the freed MSHR. Age is the distance of the load queue pointer from ``lq_head``, so
+the pointer of a flushed load counts as young and the next waiting load takes the
+reservation over. The reservation ends when its load allocates or merges, or when a
+free MSHR has been kept for it for 32 cycles, because the load may have been flushed
+or may now hit. Its end pulses ``miss_event``, which replays the loads held back.
+
 The miss unit issues one row operation at a time. A ready invalidation goes first,
 then an install, then a claim, except that after an invalidation a waiting install
 or claim takes the next turn, waiting for the writeback buffer if it must, so
@@ -421,8 +436,8 @@ protection ends only when the drain's tag check hits the line's way, and never o
 load hit or after a time-out, because a retired store is never flushed. The drain's
 row hold then keeps the invalidation back until the store is written, so two cores
 that write one line take turns. ``miss_event`` pulses in the
-first cycle in which an MSHR is free again, and when the writeback buffer is
-released.
+first cycle in which an MSHR is free again, when the writeback buffer is
+released, and when a load's reservation ends.
 
 Drain
 -----

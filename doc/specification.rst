@@ -260,7 +260,9 @@ miss answer that meets the wake is not lost.
 
 Refill writes, invalidations, victim reads and claims, a drain that has started
 its row hold, and a drain whose head has waited 16 cycles take their banks ahead
-of loads, and a load that loses to them replays. The oldest waiting load cannot be
+of loads, and a load that loses to them replays. A freed MSHR goes to the drain's
+ownership request once it has waited 16 cycles, and otherwise to the oldest load
+that waits for one or an older load. The oldest waiting load therefore cannot be
 passed indefinitely, so every load, drain, refill and invalidation makes progress.
 
 Stores and forwarding

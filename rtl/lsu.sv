@@ -276,6 +276,7 @@ module lsu
   logic [1:0][127:0]         ls5_data;
   logic [1:0]                miss_valid;
   logic [1:0][LINE_W-1:0]    miss_line;
+  logic [1:0][LQ_PTR_W-1:0]  miss_lq_index;
   logic [1:0][1:0]           miss_mshr;
   logic [1:0]                miss_wait;
   logic [MSHRS-1:0]          mshr_done;
@@ -286,6 +287,7 @@ module lsu
   // load queue and load pipes
   logic [1:0]                    ld_ready;
   logic [LQ_PTR_W-1:0]           lq_tail;
+  logic [LQ_PTR_W-1:0]           lq_head;
   logic                          replay_valid;
   logic [LQ_PTR_W-1:0]           replay_lq_index;
   logic [VPN_W-1:0]              replay_page;
@@ -469,6 +471,7 @@ module lsu
       .ls5_data                   (ls5_data[pipe]),
       .miss_valid                 (miss_valid[pipe]),
       .miss_line                  (miss_line[pipe]),
+      .miss_lq_index              (miss_lq_index[pipe]),
       .miss_mshr                  (miss_mshr[pipe]),
       .miss_wait                  (miss_wait[pipe]),
       .mshr_done                  (mshr_done),
@@ -526,6 +529,7 @@ module lsu
     .event_order_clear          (event_order_clear),
     .ld_ready                   (ld_ready),
     .lq_tail                    (lq_tail),
+    .lq_head                    (lq_head),
     .replay_valid               (replay_valid),
     .replay_lq_index            (replay_lq_index),
     .replay_page                (replay_page),
@@ -709,6 +713,8 @@ module lsu
     .ls5_data          (ls5_data),
     .miss_valid        (miss_valid),
     .miss_line         (miss_line),
+    .miss_lq_index     (miss_lq_index),
+    .lq_head           (lq_head),
     .miss_mshr         (miss_mshr),
     .miss_wait         (miss_wait),
     .mshr_done         (mshr_done),

@@ -89,6 +89,7 @@ module lsu_load_pipe
   input  logic [127:0]            ls5_data,
   output logic                    miss_valid,
   output logic [LINE_W-1:0]       miss_line,
+  output logic [LQ_PTR_W-1:0]     miss_lq_index,
   input  logic [1:0]              miss_mshr,
   input  logic                    miss_wait,
   input  logic [MSHRS-1:0]        mshr_done,
@@ -704,6 +705,7 @@ module lsu_load_pipe
 
   assign miss_valid = ls5_live && ls5_missed;
   assign miss_line = {ls5_ppn, ls5_offset[11:6]};
+  assign miss_lq_index = ls5_lq_index;
 
   // align the granule and extend
   logic [127:0] aligned;

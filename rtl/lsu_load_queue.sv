@@ -23,6 +23,7 @@ module lsu_load_queue
   // issue slots of both pipes
   output logic [1:0]                       ld_ready,
   output logic [LQ_PTR_W-1:0]              lq_tail,
+  output logic [LQ_PTR_W-1:0]              lq_head,
 
   // replay into pipe 0, read in the cycle after the pick
   output logic                             replay_valid,
@@ -249,6 +250,7 @@ module lsu_load_queue
   end
 
   assign lq_tail = tail;
+  assign lq_head = head;
 
   // decode the head for the next cycle, so both picks start from flops
   // The second and third slots are rotations of the head slot, which keeps the late retire

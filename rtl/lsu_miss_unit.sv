@@ -10,6 +10,8 @@ module lsu_miss_unit
   // load misses, LS5
   input  logic [1:0]              miss_valid,
   input  logic [1:0][LINE_W-1:0]  miss_line,
+  input  logic [1:0][LQ_PTR_W-1:0] miss_lq_index,
+  input  logic [LQ_PTR_W-1:0]     lq_head,
   output logic [1:0][1:0]         miss_mshr,
   output logic [1:0]              miss_wait,
   output logic [MSHRS-1:0]        mshr_done,
@@ -144,6 +146,19 @@ module lsu_miss_unit
   logic                  own_served;
   logic                  own_hit;
   logic                  own_allocate;
+  logic [4:0]            own_wait;
+  logic                  own_first;
+
+  // reservation for the oldest waiting load
+  logic                  hold_valid;
+  logic [LQ_PTR_W-1:0]   hold_index;
+  logic [4:0]            hold_count;
+  logic                  hold_release;
+  logic [1:0]            hold_owner;
+  logic [1:0]            hold_older;
+  logic [1:0]            take;
+  logic                  hold_claim;
+  logic                  claim_pipe;
 
   // row operation sequencer
   logic [2:0]        op_step;
@@ -258,26 +273,38 @@ module lsu_miss_unit
     end
   end
 
+  // pick the misses that may allocate
+  // A freed MSHR goes first to a drain whose ownership request has waited 16 cycles, then to the
+  // oldest load that found none free, or to a load older than that one. Age is the distance from the
+  // load queue head, so a flushed or reused index counts as young.
+  for (genvar p = 0; p < 2; p++) begin : g_take
+    assign hold_owner[p] = miss_lq_index[p] == hold_index;
+    assign hold_older[p] = LQ_PTR_W'(miss_lq_index[p] - lq_head) < LQ_PTR_W'(hold_index - lq_head);
+    assign take[p] = miss_valid[p] && !own_first && (!hold_valid || hold_owner[p] || hold_older[p]);
+  end
+
+  assign own_first = own_valid && own_wait[4];
+
   // merge or allocate the two pipes' misses
   // Two misses in one cycle are to different lines, since both pipes reached LS4 on different tag banks.
-  // Pipe 1 takes the second free MSHR whenever pipe 0 has a miss, even one that merges, so the line
-  // that each MSHR loads is chosen without waiting for the line compares.
+  // Pipe 1 takes the second free MSHR whenever pipe 0 may allocate, even for a miss that merges, so the
+  // line that each MSHR loads is chosen without waiting for the line compares.
   assign pipe0_hit = |match[0];
-  assign pipe0_allocate = miss_valid[0] && !pipe0_hit && first_free_exists;
-  assign miss_wait[0] = miss_valid[0] && !pipe0_hit && !first_free_exists;
+  assign pipe0_allocate = take[0] && !pipe0_hit && first_free_exists;
+  assign miss_wait[0] = miss_valid[0] && !pipe0_hit && !(take[0] && first_free_exists);
   assign miss_mshr[0] = pipe0_hit ? {match[0][2] | match[0][3], match[0][1] | match[0][3]} : first_free;
 
   assign pipe1_hit = |match[1];
-  assign pipe1_free_exists = miss_valid[0] ? second_free_exists : first_free_exists;
-  assign pipe1_free = miss_valid[0] ? second_free : first_free;
-  assign pipe1_allocate = miss_valid[1] && !pipe1_hit && pipe1_free_exists;
-  assign miss_wait[1] = miss_valid[1] && !pipe1_hit && !pipe1_free_exists;
+  assign pipe1_free_exists = take[0] ? second_free_exists : first_free_exists;
+  assign pipe1_free = take[0] ? second_free : first_free;
+  assign pipe1_allocate = take[1] && !pipe1_hit && pipe1_free_exists;
+  assign miss_wait[1] = miss_valid[1] && !pipe1_hit && !(take[1] && pipe1_free_exists);
   assign miss_mshr[1] = pipe1_hit ? {match[1][2] | match[1][3], match[1][1] | match[1][3]} : pipe1_free;
 
-  // merge the drain's ownership request at once, allocate only in a cycle without load misses
+  // merge the drain's ownership request at once, allocate when no load may
   // A merge must not wait for a free cycle, because the MSHR stops matching when its install ends and
   // the drain would then allocate a GetM for a line that the cache already holds in E.
-  assign own_served = own_valid && !miss_valid[0] && !miss_valid[1];
+  assign own_served = own_valid && !take[0] && !take[1];
   assign own_hit = |own_match;
   assign own_accept = (own_valid && own_hit) || (own_served && first_free_exists);
   assign own_allocate = own_served && !own_hit && first_free_exists;
@@ -290,13 +317,53 @@ module lsu_miss_unit
         || (own_allocate && first_free == 2'(m));
       if (first_free != 2'(m)) begin
         allocate_line[m] = miss_line[1];
-      end else if (miss_valid[0]) begin
+      end else if (take[0]) begin
         allocate_line[m] = miss_line[0];
-      end else if (miss_valid[1]) begin
+      end else if (take[1]) begin
         allocate_line[m] = miss_line[1];
       end else begin
         allocate_line[m] = own_line;
       end
+    end
+  end
+
+  // count the drain's wait for an MSHR
+  always_ff @(posedge clk) begin
+    if (!rst_n || !own_valid || own_accept) begin
+      own_wait <= 5'd0;
+    end else if (!own_wait[4]) begin
+      own_wait <= own_wait + 5'd1;
+    end
+  end
+
+  // hold a reservation for the oldest load that found no MSHR
+  // The owner keeps it until it allocates or merges. A free MSHR kept for 32 cycles ends it, because the
+  // owner may have been flushed or may now hit, and the release wakes the loads that it held back.
+  assign claim_pipe = miss_wait[1] && (!miss_wait[0]
+    || LQ_PTR_W'(miss_lq_index[1] - lq_head) < LQ_PTR_W'(miss_lq_index[0] - lq_head));
+  assign hold_release = hold_valid
+    && ((miss_valid[0] && hold_owner[0] && !miss_wait[0])
+        || (miss_valid[1] && hold_owner[1] && !miss_wait[1])
+        || (first_free_exists && hold_count == 5'd31));
+
+  assign hold_claim = |miss_wait && (!hold_valid || hold_release || hold_owner[claim_pipe] || hold_older[claim_pipe]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_claim) begin
+      hold_valid <= 1'b1;
+    end else if (hold_release) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_claim) begin
+      hold_index <= miss_lq_index[claim_pipe];
+      hold_count <= 5'd0;
+    end else if (hold_valid && first_free_exists) begin
+      hold_count <= hold_count + 5'd1;
     end
   end
 
@@ -793,7 +860,7 @@ module lsu_miss_unit
     if (!rst_n) begin
       miss_event <= 1'b0;
     end else begin
-      miss_event <= |protect_end || wb_release;
+      miss_event <= |protect_end || wb_release || hold_release;
     end
   end
 

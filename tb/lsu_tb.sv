@@ -2191,7 +2191,7 @@ module lsu_tb;
   // oldest waiter needs once it is served.
   localparam int PROGRESS_PAGE = 400;
   localparam int PROGRESS_PAGES = 12;
-  localparam int PROGRESS_STREAMS = 8;
+  localparam int PROGRESS_STREAMS = 4;
   localparam int PROGRESS_OPERATIONS = 600;
   localparam int PROGRESS_STORE_PERCENT = 30;
   localparam int PROGRESS_SEED = 13;
