@@ -2513,6 +2513,175 @@ module lsu_tb;
     set_invalidation_knobs(0, 0, 0);
   endtask
 
+  // reservation of a load that comes back as a hit
+
+  // The owner of the reservation misses with every MSHR busy, is then held back by an older partial
+  // store, and returns as a hit once the store's GetM has brought its line. It stays unretired, so only
+  // the time-out of 32 cycles with a free MSHR can end its reservation and replay the younger misses.
+  localparam int RESERVE_PAGE = 480;
+  localparam int RESERVE_YOUNGER = 4;
+  localparam int RESERVE_LIMIT = 300;
+  localparam int RESERVE_RETIRE = 2000;
+  localparam longint UNSCHEDULED = 64'd1_000_000_000;
+
+  function automatic void schedule(int op, longint issue_at);
+    core.program_ops[op].issue_at = issue_at;
+  endfunction
+
+  task automatic test_reservation_release();
+    logic [63:0] line_va;
+    logic [63:0] held[$];
+    int older_store;
+    int owner;
+    int hit_load;
+    int younger[$];
+    int requests_before;
+    int getm_before;
+    int held_requests;
+    longint younger_issue;
+    longint first_return;
+    longint first_request;
+    longint worst;
+    int requests_before_younger;
+    int waited;
+
+    for (int page = 0; page < 3; page++)
+      map_page(VPN_BASE + 52'(RESERVE_PAGE + page), default_ppn(VPN_BASE + 52'(RESERVE_PAGE + page)));
+    line_va = va_at(RESERVE_PAGE, 0);
+    for (int k = 0; k < 4; k++)
+      held.push_back(va_at(RESERVE_PAGE + 1, 64 * (k + 1)));
+    l2.fill_latency = 8;
+    requests_before = l2.count_requests;
+    getm_before = l2.count_getm;
+
+    // build the program, most of it unscheduled
+    older_store = store(line_va, SIZE_4, random_data(), UNSCHEDULED);
+    owner = load(line_va, SIZE_8, 0, -1, UNSCHEDULED);
+    foreach (held[k]) begin
+      l2.fill_held[line_of(held[k])] = 1;
+      void'(load(held[k], SIZE_8));
+    end
+    hit_load = load(line_va + 64'(8), SIZE_8, 0, 0, UNSCHEDULED);
+    for (int k = 0; k < RESERVE_YOUNGER; k++)
+      younger.push_back(load(va_at(RESERVE_PAGE + 2, 64 * (k + 1)), SIZE_8, 0, k % 2, UNSCHEDULED));
+
+    // fill every MSHR with a held miss
+    note("reservation_release: four misses whose fills the L2 holds take every MSHR");
+    waited = 0;
+    while (l2.count_requests - requests_before < 4 && errors == 0 && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (l2.count_requests - requests_before != 4) begin
+      fail($sformatf("reservation_release: %0d requests for the four held misses, expected 4",
+                     l2.count_requests - requests_before));
+      return;
+    end
+
+    // miss with no MSHR free
+    note("reservation_release: a load misses with no MSHR free and takes the reservation");
+    schedule(owner, cycle + 2);
+    core.program_ops[owner].retire_at = cycle + RESERVE_RETIRE;
+    while (!core.status[owner].issued && errors == 0)
+      step();
+    step(12);
+    held_requests = l2.requests.size();
+    if (core.status[owner].completed || held_requests != 4) begin
+      fail($sformatf("reservation_release: load %0d should wait for an MSHR, but it %s with %0d requests waiting in the L2",
+                     owner, core.status[owner].completed ? "returned" : "waits", held_requests));
+      return;
+    end
+
+    // hold the owner back behind an older partial store
+    note("reservation_release: an older partial store to the line holds the waiting load back until it drains");
+    schedule(older_store, cycle + 2);
+    waited = 0;
+    while (!core.status[older_store].retired && errors == 0 && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (!core.status[older_store].retired) begin
+      fail("reservation_release: the older store did not retire");
+      return;
+    end
+    step(24);
+
+    // Release one held fill, so that the freed MSHR goes to the store's GetM and the owner's line comes in.
+    note($sformatf("reservation_release: load %0d waits, the store retired, one held fill released", owner));
+    l2.fill_held.delete(line_of(held[0]));
+    wait_completed(owner, 500);
+    if (errors > 0)
+      return;
+    note($sformatf("reservation_release: load %0d returned as a hit in cycle %0d, %0d cycles after its issue, and retires no earlier than cycle %0d",
+                   owner, core.status[owner].complete_cycle, core.status[owner].complete_cycle - core.status[owner].issue_cycle,
+                   core.program_ops[owner].retire_at));
+
+    // Issue an older hit on pipe 0 one cycle ahead of the younger misses, so that they meet the
+    // reservation right behind an older load.
+    held_requests = l2.requests.size();
+    requests_before_younger = l2.count_requests;
+    schedule(hit_load, cycle + 2);
+    foreach (younger[k])
+      schedule(younger[k], cycle + 3);
+    note($sformatf("reservation_release: %0d younger misses to other lines, with %0d fills still held",
+                   RESERVE_YOUNGER, held_requests));
+
+    // bound every younger miss, and let the held fills go once one returns
+    first_return = 0;
+    first_request = 0;
+    worst = 0;
+    while (errors == 0) begin
+      int returned;
+      step();
+      if (first_request == 0 && l2.count_requests > requests_before_younger)
+        first_request = cycle;
+      returned = 0;
+      foreach (younger[k]) begin
+        int op;
+        op = younger[k];
+        if (core.status[op].completed) begin
+          returned++;
+          if (core.status[op].complete_cycle - core.status[op].issue_cycle > worst)
+            worst = core.status[op].complete_cycle - core.status[op].issue_cycle;
+        end else if (core.status[op].issued && cycle - core.status[op].issue_cycle > RESERVE_LIMIT) begin
+          fail($sformatf("reservation_release: load %0d (va %h) issued in cycle %0d has not returned after %0d cycles, while load %0d, returned in cycle %0d, holds back its retirement; expected every younger miss within %0d cycles",
+                         op, core.status[op].va, core.status[op].issue_cycle, cycle - core.status[op].issue_cycle,
+                         owner, core.status[owner].complete_cycle, RESERVE_LIMIT));
+          break;
+        end
+      end
+      if (returned > 0 && first_return == 0) begin
+        first_return = cycle;
+        l2.fill_held.delete();
+        note($sformatf("reservation_release: first younger miss returned in cycle %0d, held fills released", cycle));
+      end
+      if (returned == RESERVE_YOUNGER)
+        break;
+    end
+    l2.fill_held.delete();
+    if (errors > 0)
+      return;
+    younger_issue = core.status[younger[0]].issue_cycle;
+    foreach (younger[k])
+      if (core.status[younger[k]].issue_cycle < younger_issue)
+        younger_issue = core.status[younger[k]].issue_cycle;
+    note($sformatf("reservation_release: %0d younger misses issued from cycle %0d returned within %0d cycles, the first request %0d cycles after their issue, load %0d still unretired",
+                   RESERVE_YOUNGER, younger_issue, worst, first_request - younger_issue, owner));
+
+    // require the input that the bound is about
+    if (core.status[owner].complete_cycle >= younger_issue)
+      fail($sformatf("reservation_release: load %0d returned in cycle %0d, not before the younger misses issued in cycle %0d",
+                     owner, core.status[owner].complete_cycle, younger_issue));
+    if (core.status[owner].retired)
+      fail($sformatf("reservation_release: load %0d retired before every younger miss had returned", owner));
+    if (held_requests != 3)
+      fail($sformatf("reservation_release: %0d fills held when the younger misses issued, expected 3, so not exactly one MSHR was free",
+                     held_requests));
+    if (l2.count_requests - requests_before != 5 + RESERVE_YOUNGER || l2.count_getm - getm_before != 1)
+      fail($sformatf("reservation_release: %0d requests (%0d GetM), expected %0d with one GetM, so the owner or a younger load did not get the line as intended",
+                     l2.count_requests - requests_before, l2.count_getm - getm_before, 5 + RESERVE_YOUNGER));
+  endtask
+
   // bank conflicts and a spin loop on the drain's bank
 
   // Lines of tag bank 0 for a stream of invalidations, four to a set so that every set is full.
@@ -3531,6 +3700,7 @@ module lsu_tb;
       "invalidation_storm": test_invalidation_storm();
       "invalidation_flood": test_invalidation_flood();
       "mshr_progress": test_mshr_progress();
+      "reservation_release": test_reservation_release();
       "bank_conflicts": test_bank_conflicts();
       "faults": test_faults();
       "flush": test_flush();

@@ -76,6 +76,9 @@ module lsu_tb_l2
   bit fills_out_of_order = 0;
   int random_seed = 1;
 
+  // The fills of these lines wait until the test removes them, while later fills pass them.
+  bit fill_held [logic [LINE_W-1:0]];
+
   // Another core writes granule 3 of the chased line right behind the last beat of every GetM fill
   // of it, and of every GetS fill while chase_gets is set.
   bit chase_on = 0;
@@ -685,6 +688,7 @@ module lsu_tb_l2
   // plan the outputs of the next cycle
   function automatic void plan();
     longint now;
+    int first;
     now = cycle + 1;
     next_req_credit = 0;
     next_wb_credit = 0;
@@ -716,10 +720,13 @@ module lsu_tb_l2
         requests[i] = take_request(requests[i]);
 
     // send fills one at a time, in request order unless told otherwise
-    if (!fill_active && requests.size() > 0 && requests[0].arrived + longint'(fill_latency) <= now) begin
+    first = 0;
+    while (first < requests.size() && fill_held.exists(requests[first].line))
+      first++;
+    if (!fill_active && first < requests.size() && requests[first].arrived + longint'(fill_latency) <= now) begin
       int ready[$];
       foreach (requests[i])
-        if (requests[i].taken)
+        if (requests[i].taken && !fill_held.exists(requests[i].line))
           ready.push_back(i);
       if (ready.size() > 0)
         start_fill(fills_out_of_order ? ready[random_between(0, ready.size() - 1)] : ready[0], now);
