@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=forwarding",
       "+test=store_load_race",
-      "+test=miss_refill,mshr_progress,reservation_release",
+      "+test=miss_refill,mshr_progress,reservation_release,reservation_order",
       "+test=replacement",
       "+test=invalidation",
       "+test=invalidation_bound,invalidation_storm,invalidation_flood",

@@ -2682,6 +2682,190 @@ module lsu_tb;
                      l2.count_requests - requests_before, l2.count_getm - getm_before, 5 + RESERVE_YOUNGER));
   endtask
 
+  // reservation against a younger miss right behind a younger hit
+
+  // While the oldest waiting load holds the reservation, a younger miss that reaches LS5 with an MSHR
+  // free must wait, also when a load younger than both passed LS5 on pipe 0 in the cycle before. Each
+  // pair issues such a hit on pipe 0 one cycle ahead of its miss on pipe 1, and the pairs cover the
+  // cycles from the release of one held fill past the waiting load's replay. The hits and the younger
+  // misses use lines of tag bank 0 and every other load lines of bank 1, so no younger load loses its
+  // tag read to a replay, an install or a claim. The MSHR frees about 18 cycles after the release and
+  // the replay follows 7 cycles later, so misses issued from 8 to 26 cycles after the release cover that
+  // window with margin on both sides.
+  localparam int ORDER_PAGE = 520;
+  localparam int ORDER_PAIRS = 10;
+  localparam int ORDER_LEAD = 7;
+  localparam int ORDER_SPACING = 2;
+  localparam int ORDER_LIMIT = 600;
+
+  longint first_request [logic [LINE_W-1:0]];
+
+  // step a cycle, noting the first request for each line
+  task automatic step_noting_requests();
+    step();
+    if (l2_req_valid && !first_request.exists(l2_req_addr))
+      first_request[l2_req_addr] = cycle;
+  endtask
+
+  function automatic bit all_completed(int ops[$]);
+    foreach (ops[i])
+      if (!core.status[ops[i]].completed)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic test_reservation_order();
+    logic [63:0] hit_lines[$];
+    logic [LINE_W-1:0] waiting_line;
+    logic [LINE_W-1:0] freed_line;
+    int held[$];
+    int younger[$];
+    int hits[$];
+    int everyone[$];
+    int waiting;
+    int requests_before;
+    int waited;
+    int in_window;
+    bit released_all;
+    longint request_latency;
+    longint release_cycle;
+    longint freeing_slot;
+    longint replay_slot;
+    string reached;
+
+    for (int page = 0; page < 3; page++)
+      map_page(VPN_BASE + 52'(ORDER_PAGE + page), default_ppn(VPN_BASE + 52'(ORDER_PAGE + page)));
+    l2.fill_latency = 8;
+    l2.beat_gap_min = 0;
+    l2.beat_gap_max = 0;
+    first_request.delete();
+
+    // bring in the lines of the hits
+    for (int i = 0; i < ORDER_PAIRS; i++)
+      hit_lines.push_back(va_at(ORDER_PAGE + 2, 128 * i));
+    note($sformatf("reservation_order: %0d lines brought in for the hits", ORDER_PAIRS));
+    warm(hit_lines);
+
+    // build the program, the waiting load and the pairs unscheduled
+    requests_before = l2.count_requests;
+    for (int k = 0; k < 4; k++) begin
+      logic [63:0] va;
+      va = va_at(ORDER_PAGE, 128 * k + 64);
+      l2.fill_held[line_of(va)] = 1;
+      held.push_back(load(va, SIZE_8));
+    end
+    waiting = load(va_at(ORDER_PAGE, 1024 + 64), SIZE_8, 0, -1, UNSCHEDULED);
+    waiting_line = line_of(va_at(ORDER_PAGE, 1024 + 64));
+    freed_line = core.status[held[0]].pa[47:6];
+    for (int i = 0; i < ORDER_PAIRS; i++) begin
+      younger.push_back(load(va_at(ORDER_PAGE + 1, 128 * i), SIZE_8, 0, 1, UNSCHEDULED));
+      hits.push_back(load(hit_lines[i] + 64'(8), SIZE_8, 0, 0, UNSCHEDULED));
+    end
+    everyone = held;
+    everyone.push_back(waiting);
+    foreach (younger[i])
+      everyone.push_back(younger[i]);
+    foreach (hits[i])
+      everyone.push_back(hits[i]);
+
+    // fill every MSHR with a held miss
+    note("reservation_order: four misses whose fills the L2 holds take every MSHR");
+    waited = 0;
+    while (l2.count_requests - requests_before < 4 && errors == 0 && waited < 200) begin
+      step_noting_requests();
+      waited++;
+    end
+    if (l2.count_requests - requests_before != 4) begin
+      fail($sformatf("reservation_order: %0d requests for the four held misses, expected 4",
+                     l2.count_requests - requests_before));
+      return;
+    end
+    request_latency = first_request[freed_line] - core.status[held[0]].issue_cycle;
+
+    // miss with no MSHR free
+    schedule(waiting, cycle + 2);
+    while (!core.status[waiting].issued && errors == 0)
+      step_noting_requests();
+    repeat (12)
+      step_noting_requests();
+    if (core.status[waiting].completed || first_request.exists(waiting_line) || l2.requests.size() != 4) begin
+      fail($sformatf("reservation_order: load %0d should wait for an MSHR, but it %s with %0d requests waiting in the L2",
+                     waiting, core.status[waiting].completed ? "returned" : first_request.exists(waiting_line) ? "sent a request" : "waits",
+                     l2.requests.size()));
+      return;
+    end
+    note($sformatf("reservation_order: load %0d missed in cycle %0d with every MSHR busy and holds the reservation",
+                   waiting, core.status[waiting].issue_cycle));
+
+    // release one held fill and send the pairs across the waiting load's replay
+    release_cycle = cycle;
+    l2.fill_held.delete(freed_line);
+    foreach (younger[i]) begin
+      schedule(hits[i], release_cycle + ORDER_LEAD + ORDER_SPACING * i);
+      schedule(younger[i], release_cycle + ORDER_LEAD + ORDER_SPACING * i + 1);
+    end
+    note($sformatf("reservation_order: fill of load %0d released in cycle %0d, %0d younger misses on pipe 1 from cycle %0d, each one cycle behind a still younger hit on pipe 0",
+                   held[0], release_cycle, ORDER_PAIRS, release_cycle + ORDER_LEAD + 1));
+
+    // let the other fills go once the waiting load has asked for its line
+    released_all = 0;
+    waited = 0;
+    while (!all_completed(everyone) && errors == 0) begin
+      step_noting_requests();
+      waited++;
+      if (!released_all && first_request.exists(waiting_line)) begin
+        released_all = 1;
+        l2.fill_held.delete();
+        note($sformatf("reservation_order: request of load %0d in cycle %0d, the other held fills released",
+                       waiting, first_request[waiting_line]));
+      end
+      foreach (younger[i])
+        if (!released_all && first_request.exists(core.status[younger[i]].pa[47:6])) begin
+          fail($sformatf("reservation_order: load %0d, issued in cycle %0d, sent the request for line %h in cycle %0d, before the older load %0d that holds the reservation; expected the freed MSHR to go to load %0d",
+                         younger[i], core.status[younger[i]].issue_cycle, core.status[younger[i]].pa[47:6],
+                         first_request[core.status[younger[i]].pa[47:6]], waiting, waiting));
+          break;
+        end
+      if (waited > ORDER_LIMIT) begin
+        fail($sformatf("reservation_order: loads still waiting %0d cycles after the release", ORDER_LIMIT));
+        break;
+      end
+    end
+    l2.fill_held.delete();
+    if (errors > 0)
+      return;
+
+    // Date the replay from the request latency of the first held miss, which found every MSHR free,
+    // and the freeing hit from its return. A younger miss counts once it issued at least two cycles
+    // behind that hit, so that the MSHR was free when it reached LS5.
+    freeing_slot = core.status[held[0]].complete_cycle - 6;
+    replay_slot = first_request[waiting_line] - request_latency;
+    in_window = 0;
+    reached = "";
+    foreach (younger[i]) begin
+      int miss;
+      int hit;
+      miss = younger[i];
+      hit = hits[i];
+      if (core.status[hit].issue_port == 0 && core.status[miss].issue_port == 1
+          && core.status[hit].issue_cycle + 1 == core.status[miss].issue_cycle
+          && core.status[hit].complete_cycle == core.status[hit].issue_cycle + 6
+          && core.status[miss].issue_cycle >= freeing_slot + 2 && core.status[miss].issue_cycle < replay_slot) begin
+        in_window++;
+        reached = {reached, $sformatf(" %0d", core.status[miss].issue_cycle)};
+      end
+    end
+    note($sformatf("reservation_order: load %0d returned as a hit in cycle %0d and freed its MSHR, so it reached LS5 with the loads issued in cycle %0d, and the replay of load %0d with those issued in cycle %0d",
+                   held[0], core.status[held[0]].complete_cycle, freeing_slot, waiting, replay_slot));
+    note($sformatf("reservation_order: %0d younger misses issued in cycles%s reached LS5 in between, each one cycle behind a younger hit on pipe 0, and none sent its request before load %0d",
+                   in_window, reached, waiting));
+
+    // require the input that the order is about
+    if (in_window == 0)
+      fail($sformatf("reservation_order: no younger miss reached LS5 behind a younger hit between the loads issued in cycles %0d and %0d, so the test proves less than it claims",
+                     freeing_slot + 2, replay_slot - 1));
+  endtask
+
   // bank conflicts and a spin loop on the drain's bank
 
   // Lines of tag bank 0 for a stream of invalidations, four to a set so that every set is full.
@@ -3701,6 +3885,7 @@ module lsu_tb;
       "invalidation_flood": test_invalidation_flood();
       "mshr_progress": test_mshr_progress();
       "reservation_release": test_reservation_release();
+      "reservation_order": test_reservation_order();
       "bank_conflicts": test_bank_conflicts();
       "faults": test_faults();
       "flush": test_flush();

@@ -181,7 +181,7 @@ package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 | Command | What it does |
 |---|---|
 | `make test` | the CI: lock, bench, coverage and mutants, the flow through scan stitching with its constraint and chain checks and the early sign-off, the floorplan check, the self-tests of the floorplan, four-state and ECO touch checks, and the check of the 850 MHz constraints |
-| `make bench` | the bench's twelve runs (seventeen tests) through `signoff` |
+| `make bench` | the bench's twelve runs (eighteen tests) through `signoff` |
 | `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
 | `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder, balancing and hold repair in both modes, global route with repair and detailed routing, repair by Vt swap on sign-off's extracted parasitics (port skew, slew and setup at SS, hold at every corner in both modes, setup at SS once more after the FF sessions), fill and the final database (of the post-route stage's database, or of the detailed route with `FINISH_INPUT=5_2_route`), and the GDS |
 | `make clock-skew` | the core clock's arrivals at every register on the tree database |
