@@ -173,6 +173,10 @@ one pass.
 | `fourteenth_route`_    | ``signoff`` at      | -15.8    | -18.5     | -20.7  |          |     | 12,200    |
 | ECO round 1, 850 MHz   | 850 MHz, FAIL       |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `fifteenth_route`_     | global route; the   | -13.5    | -39.6     | +9.7   | 0        |     |           |
+| RTL c70a812, 820 MHz   | detailed route was  |          |           |        |          |     |           |
+|                        | stopped             |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
@@ -206,6 +210,8 @@ checkout of b0492b8, release 1.1, which repeats (6); hold as in (6). The
 thirteenth route lays out the miss unit of 205ac01 on release 1.1's outline
 and pins, with ``signoff``'s figures and hold at FF. The fourteenth route lays out main's RTL (c4c9939) with the flow of
 3e5acce, with ``signoff``'s figures and hold at FF in shift mode.
+The fifteenth route lays out the RTL of c70a812 with the flow of 761ad31;
+its figures are the global route stage's own, with hold at FF.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -243,3 +249,4 @@ and pins, with ``signoff``'s figures and hold at FF. The fourteenth route lays o
 .. _twelfth_route: twelfth_route.rst
 .. _thirteenth_route: thirteenth_route.rst
 .. _fourteenth_route: fourteenth_route.rst
+.. _fifteenth_route: fifteenth_route.rst

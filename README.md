@@ -21,7 +21,8 @@ run records in `runs/`.
 ## Targets and results
 
 The table is release 1.1's, whose RTL is c8e5dd5. The RTL of main differs
-in the miss unit (205ac01 and c4c9939, below) and has no layout yet. Rows
+in the miss unit (205ac01, c4c9939 and c70a812, below) and has no signed-off
+layout yet. Rows
 that name `signoff` come from one
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b0492b8, the
 release 1.1 commit, with an empty `build/` (the twelfth route,
@@ -63,6 +64,11 @@ row operations in a new order, so that every invalidation credit comes
 within 64 cycles of its transfer (205ac01, `test=invalidation_bound`),
 while installs and claims keep their turns under a flood of invalidations
 (c4c9939, `test=invalidation_flood`, and `test=invalidation_storm`).
+A freed MSHR now goes to the drain's ownership request once it has waited
+16 cycles, and otherwise to the oldest load waiting for one or an older
+load, which holds a reservation until it allocates, merges or 32 cycles
+with a free MSHR pass (c70a812, `test=mshr_progress`,
+`test=reservation_release`, `test=reservation_order`).
 `make signoff` now also runs the four-state check, and the floorplan keeps
 release 1.1's outline and pins for a changed netlist (`flow/pins.tsv`).
 The thirteenth route laid out the RTL of 3c0ae2a (the first of the two
@@ -79,7 +85,11 @@ fails on those and on setup (-15.8 ps) at an input whose buffer stands
 106 um from its pin. The global route stage now reads the constraints (761ad31)
 again on the router's wires, which lets its hold repair see that miss
 (judged at global route only), and the placement step moves such input
-buffers beside the macro's halo; no route has run with either.
+buffers beside the macro's halo. The fifteenth route laid out main's RTL
+of c70a812 with that flow (`runs/fifteenth_route.rst`): placed at
+-26.3 ps, global route at -13.5 ps (TNS -39.6 ps), hold +9.7 ps at FF and
+no overflow, but it was stopped in its detailed routing, so neither
+revision of main has a sign-off figure.
 
 **Release 1.1 is signed off at 820 MHz**: `signoff run signoff/lsu.toml`
 ends `SIGNOFF PASS lsu: 28 passed` on the twelfth route, from `make signoff`
@@ -113,8 +123,8 @@ stays pending rather than the constraint being changed to pass it.
   kept whole. Its first run on this database (the eighth route) failed
   frozen and slack, since the hold sessions had swapped the core tree's
   root to SLVT; the ninth route is the run after the fix.
-- On c4c9939 the mutants check catches 29 of the 30 mutants of its draw
-  (20 of 20 in control logic). The survivor holds event counter 0's clock gate open in cycles with no
+- On f9bf6b0 the mutants check passes with one survivor in its draw (29
+  of 30 over all modules, every control mutant caught). The survivor holds event counter 0's clock gate open in cycles with no
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
@@ -148,12 +158,22 @@ revisions. Its views and release runs are recorded there.
 
 Open:
 
-- A sign-off of main's RTL (c4c9939) at both revisions: the fourteenth
-  route fails (`runs/fourteenth_route.rst`).
+- A sign-off of main's RTL at both revisions: the fourteenth route
+  (c4c9939) fails (`runs/fourteenth_route.rst`), and the fifteenth (c70a812)
+  stopped in detailed routing (`runs/fifteenth_route.rst`).
 - The writeback data's clock branch: one net of its tree feeds 16 leaf
   buffers on both sides of data banks 5 and 6 over 224 um of wire, so its
   registers arrive 62.1 ps after the mean at FF (limit 61.0 ps at
-  820 MHz, 58.8 ps at 850 MHz). The tree stage has no mend for it yet.
+  820 MHz, 58.8 ps at 850 MHz). The tree stage has no mend for it yet; a
+  split of the nets above the leaves did not bring that branch earlier at
+  the placement estimate and was not taken.
+- `test=mshr_progress` runs at `SQ_DEPTH` 12 only, the depth that the
+  bench and its reference model build; the starvation case at depth 24 is
+  not simulated. Its input keeps one invalidation outstanding in about 43%
+  of the cycles and two in none, since every line leaves the cache right
+  after its fill.
+- The bench's runs take about 45 s together on a loaded machine, over the
+  40 s that `signoff` advises for gatesim and mutants.
 - The FF clock buffer step of the post-route hold sessions can swap a
   tree's root buffers to SLVT for a single endpoint, which moves thousands
   of registers; the SS session's setup repair (3e5acce) now catches the
