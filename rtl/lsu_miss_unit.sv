@@ -110,7 +110,6 @@ module lsu_miss_unit
   localparam logic [1:0] WB_EMPTY = 2'd0;
   localparam logic [1:0] WB_FILLING = 2'd1;
   localparam logic [1:0] WB_SENDING = 2'd2;
-  localparam logic [1:0] WB_DRAINING = 2'd3;
 
   // MSHRs
   logic [MSHRS-1:0][2:0]        mshr_step;
@@ -222,6 +221,7 @@ module lsu_miss_unit
   logic [1:0]        wb_step;
   logic [1:0]        wb_kind;
   logic [LINE_W-1:0] wb_line;
+  logic [LINE_W-1:0] wb_sent_line;
   logic [3:0]        wb_granule_tags;
   logic [3:0][127:0] wb_data;
   logic [1:0]        wb_beat;
@@ -738,11 +738,12 @@ module lsu_miss_unit
 
   assign l2_fill_credit = fill_credit_q;
 
-  // send requests once the line has left the writeback buffer
+  // send requests once the L2 has applied the line's writeback
   always_comb begin
     request_mshr = 2'd0;
     for (int m = MSHRS - 1; m >= 0; m--) begin
-      request_ready[m] = mshr_step[m] == MSHR_REQUEST && !(wb_step != WB_EMPTY && wb_line == mshr_line[m]);
+      request_ready[m] = mshr_step[m] == MSHR_REQUEST && !(wb_step != WB_EMPTY && wb_line == mshr_line[m])
+        && !(wb_credits != 4'(WB_CREDITS) && wb_sent_line == mshr_line[m]);
       if (request_ready[m]) begin
         request_mshr = 2'(m);
       end
@@ -810,10 +811,12 @@ module lsu_miss_unit
     wb_data <= line_read_data;
   end
 
-  // send the buffer, then hold it until every writeback credit is back
-  assign wb_send = wb_step == WB_SENDING && wb_credits != 4'd0;
+  // send the buffer and release it after its last beat
+  // A message starts only with every writeback credit back, so the L2 has applied the one before. The
+  // next message can be read into the buffer while those credits return.
+  assign wb_send = wb_step == WB_SENDING && (wb_beat == 2'd0 ? wb_credits == 4'(WB_CREDITS) : wb_credits != 4'd0);
   assign wb_last = wb_kind[0] || wb_beat == 2'd3;
-  assign wb_release = wb_step == WB_DRAINING && wb_credits == 4'(WB_CREDITS);
+  assign wb_release = wb_send && wb_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -831,11 +834,6 @@ module lsu_miss_unit
             wb_step <= WB_SENDING;
           end
         end
-        WB_SENDING: begin
-          if (wb_send && wb_last) begin
-            wb_step <= WB_DRAINING;
-          end
-        end
         default: begin
           if (wb_release) begin
             wb_step <= WB_EMPTY;
@@ -845,6 +843,13 @@ module lsu_miss_unit
       if (wb_send) begin
         wb_beat <= wb_last ? 2'd0 : wb_beat + 2'd1;
       end
+    end
+  end
+
+  // keep the sent line until its credits are back
+  always_ff @(posedge clk) begin
+    if (wb_release) begin
+      wb_sent_line <= wb_line;
     end
   end
 

@@ -33,7 +33,7 @@ type
   OtherState: enum {OTHER_I, OTHER_S, OTHER_M};
   Waiting: enum {IDLE, FOR_SHARED, FOR_OWNED};
   MshrStatus: enum {FREE, ISSUE, SENT, FILLING, INSTALL};
-  BufferStatus: enum {EMPTY, SENDING, DRAINING};
+  BufferStatus: enum {EMPTY, SENDING};
 
   ReqMessage: record
     kind: ReqKind;
@@ -116,6 +116,8 @@ var
   mshrs: array [MshrId] of Mshr;
   wb_buffer: Outgoing;
   ack_sender: Outgoing;
+  wb_sent_valid: boolean;
+  wb_sent_line: Line;
   req_credits: Count;
   wb_credits: Count;
 
@@ -264,6 +266,15 @@ begin
   return false;
 end;
 
+-- A line stays behind its writeback until the L2 has returned every credit.
+function writeback_unapplied(line: Line): boolean;
+begin
+  if wb_buffer.status != EMPTY & wb_buffer.line = line then
+    return true;
+  end;
+  return wb_sent_valid & wb_credits != WB_CREDITS & wb_sent_line = line;
+end;
+
 function installs_pending(): Count;
 var count: Count;
 begin
@@ -335,6 +346,8 @@ begin
   end;
   clear_outgoing(wb_buffer);
   clear_outgoing(ack_sender);
+  wb_sent_valid := false;
+  undefine wb_sent_line;
   req_credits := 0;
   wb_credits := 0;
 end;
@@ -416,11 +429,11 @@ ruleset x: Line do
     latest[x] := cache[x].data;
   end;
 
-  -- A miss to a line still in the writeback buffer waits for the buffer to empty.
+  -- A miss to a line whose writeback the L2 has not yet applied waits.
   ruleset m: MshrId do
     rule "lsu load miss allocates GetS"
       lsu_ready & cache[x].state = I & !mshr_for(x) & mshrs[m].status = FREE
-      & !(wb_buffer.status != EMPTY & wb_buffer.line = x)
+      & !writeback_unapplied(x)
     ==>
     begin
       mshrs[m].status := ISSUE;
@@ -432,7 +445,7 @@ ruleset x: Line do
     -- An ownership request for a line held in S claims that line's own way.
     rule "lsu drain allocates GetM"
       lsu_ready & (cache[x].state = I | cache[x].state = S) & !mshr_for(x)
-      & mshrs[m].status = FREE & !(wb_buffer.status != EMPTY & wb_buffer.line = x)
+      & mshrs[m].status = FREE & !writeback_unapplied(x)
     ==>
     begin
       cache[x].state := I;
@@ -551,28 +564,26 @@ begin
   inv_returning := inv_returning + 1;
 end;
 
--- An acknowledgement already queued goes ahead of the writeback buffer.
+-- An acknowledgement already queued goes ahead of the writeback buffer. A message starts only with
+-- every l2_wb credit back, so the L2 has applied the one before, and the buffer is released after its
+-- last beat.
 rule "lsu sends a writeback beat"
-  lsu_ready & wb_buffer.status = SENDING & wb_credits > 0 & ack_sender.status = EMPTY
+  lsu_ready & wb_buffer.status = SENDING & ack_sender.status = EMPTY
+  & (wb_buffer.sent = 0 ? wb_credits = WB_CREDITS : wb_credits > 0)
 ==>
 begin
   push_wb(wb_buffer.kind, wb_buffer.line, wb_buffer.sent, wb_buffer.data);
   wb_buffer.sent := wb_buffer.sent + 1;
   if wb_buffer.sent = wb_beats(wb_buffer.kind) then
-    wb_buffer.status := DRAINING;
+    wb_sent_valid := true;
+    wb_sent_line := wb_buffer.line;
+    clear_outgoing(wb_buffer);
   end;
 end;
 
--- Hold the buffer until every l2_wb credit is back, so the L2 has applied the eviction.
-rule "lsu releases the writeback buffer"
-  lsu_ready & wb_buffer.status = DRAINING & wb_credits = WB_CREDITS
-==>
-begin
-  clear_outgoing(wb_buffer);
-end;
-
 rule "lsu sends an acknowledgement beat"
-  lsu_ready & ack_sender.status = SENDING & wb_credits > 0
+  lsu_ready & ack_sender.status = SENDING
+  & (ack_sender.sent = 0 ? wb_credits = WB_CREDITS : wb_credits > 0)
 ==>
 begin
   push_wb(ack_sender.kind, ack_sender.line, ack_sender.sent, ack_sender.data);
