@@ -68,7 +68,7 @@
       "+test=miss_refill,mshr_progress,reservation_release,reservation_order",
       "+test=replacement",
       "+test=invalidation",
-      "+test=invalidation_bound,invalidation_storm,invalidation_flood",
+      "+test=invalidation_bound,invalidation_storm,invalidation_flood,invalidation_credit_delay",
       "+test=bank_conflicts",
       "+test=faults",
       "+test=flush,ring",

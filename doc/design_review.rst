@@ -16,9 +16,9 @@ the finding passed.
 The testbench runs are ``test=workload``, ``test=forwarding``,
 ``test=store_load_race``, ``test=miss_refill``, ``test=replacement``, ``test=invalidation``,
 ``test=invalidation_bound``, ``test=invalidation_storm``, ``test=invalidation_flood``,
-``test=mshr_progress``, ``test=reservation_release``, ``test=reservation_order``,
-``test=bank_conflicts``, ``test=faults``, ``test=flush``, ``test=ring``, ``test=resets`` and
-``test=random``.
+``test=invalidation_credit_delay``, ``test=mshr_progress``, ``test=reservation_release``,
+``test=reservation_order``, ``test=bank_conflicts``, ``test=faults``, ``test=flush``,
+``test=ring``, ``test=resets`` and ``test=random``.
 
 .. list-table::
    :header-rows: 1

@@ -2180,6 +2180,130 @@ module lsu_tb;
     l2.storm_settle = 0;
   endtask
 
+  // invalidation credits behind late writeback credits
+
+  // The L2 applies every l2_wb beat before it returns the beat's credit, so each credit comes
+  // CREDIT_DELAY_WB cycles after its beat, and none is held back. Each window fills four sets with dirty
+  // lines and writes three other lines to M. Four loads then miss on the full sets, and the L2 sends an
+  // invalidate and a downgrade of two of the M lines, then an invalidate of the third as soon as a credit
+  // frees. The claims of the misses, each with a dirty eviction, and the installs of their fills take the
+  // turns between the invalidations, and every acknowledgement and eviction keeps the writeback buffer
+  // until its late credits are back. The invalidations move over the claims from window to window, and
+  // the fill latency decides whether installs wait among the claims.
+  localparam int CREDIT_DELAY_PAGE = 600;
+  localparam int CREDIT_DELAY_WB = 7;
+  localparam int CREDIT_DELAY_SETS = 4;
+  localparam int CREDIT_DELAY_SLOTS = 16;
+  localparam int CREDIT_DELAY_OFFSETS = 14;
+  localparam int CREDIT_DELAY_PAGES = 30;
+
+  // one window, with the invalidations inv_at cycles after the first miss
+  task automatic credit_delay_window(int window, int inv_at, int fill_latency);
+    logic [63:0] dirty_lines[$];
+    logic [63:0] missing[$];
+    logic [63:0] owned[$];
+    logic [63:0] warm_lines[$];
+    longint start;
+    bit resident;
+    int slot;
+    int page;
+    int dirty_before;
+    int data_before;
+
+    // pick this window's lines
+    slot = window % CREDIT_DELAY_SLOTS;
+    page = CREDIT_DELAY_PAGE + 10 * (window / CREDIT_DELAY_SLOTS);
+    for (int set = 0; set < CREDIT_DELAY_SETS; set++) begin
+      for (int way = 0; way < 4; way++)
+        dirty_lines.push_back(va_at(page + 2 * way, 64 * (CREDIT_DELAY_SETS * slot + set)));
+      missing.push_back(va_at(page + 8, 64 * (CREDIT_DELAY_SETS * slot + set)));
+    end
+    for (int k = 0; k < 3; k++)
+      owned.push_back(va_at(page + 1 + 2 * k, 64 * (CREDIT_DELAY_SETS * slot + k)));
+
+    // bring every line in and write it, so that the cache holds each in M
+    l2.fill_latency = 8;
+    warm_lines = dirty_lines;
+    foreach (owned[k])
+      warm_lines.push_back(owned[k]);
+    resident = 0;
+    for (int attempt = 0; attempt < 4 && !resident && errors == 0; attempt++) begin
+      warm(warm_lines);
+      foreach (warm_lines[k])
+        void'(store(warm_lines[k] + 64'(16 * (k % 4)), SIZE_8, random_data()));
+      wait_quiet("invalidation_credit_delay set-up");
+      resident = 1;
+      foreach (warm_lines[k])
+        if (!l2.holds(line_of(warm_lines[k])))
+          resident = 0;
+    end
+    if (!resident)
+      fail($sformatf("invalidation_credit_delay: window %0d could not make its %0d lines resident", window,
+                     warm_lines.size()));
+
+    // miss on the full sets and queue the three invalidations
+    l2.fill_latency = fill_latency;
+    dirty_before = l2.count_dirty;
+    data_before = l2.count_inv_data;
+    start = cycle + 12;
+    foreach (missing[set])
+      void'(load(missing[set], SIZE_8, 0, set % 2, start + longint'(set)));
+    l2.external_claim(line_of(owned[0]), start + longint'(inv_at));
+    l2.external_read(line_of(owned[1]), start + longint'(inv_at));
+    l2.external_claim(line_of(owned[2]), start + longint'(inv_at));
+
+    // After a late credit, let the acknowledgements name their lines, then name the window.
+    while (!(core.finished() && rob_sq_empty && l2.idle()) && errors == 0)
+      step();
+    if (errors > 0) begin
+      for (int k = 0; k < 30 && l2.pending.size() > 0; k++)
+        step();
+      note($sformatf("invalidation_credit_delay: the late credit fell in window %0d, misses from cycle %0d, invalidations from cycle %0d, fills %0d cycles after their requests, worst credit %0d cycles after its transfer",
+                     window, start, start + longint'(inv_at), fill_latency, l2.latency_worst));
+      return;
+    end
+    wait_quiet("invalidation_credit_delay window");
+
+    // The window proves nothing unless every claim evicted a dirty line and every invalidation hit M.
+    if (errors == 0 && (l2.count_dirty - dirty_before != CREDIT_DELAY_SETS || l2.count_inv_data - data_before != 3))
+      fail($sformatf("invalidation_credit_delay: window %0d sent %0d dirty evictions and %0d acknowledgements with data, expected %0d and 3",
+                     window, l2.count_dirty - dirty_before, l2.count_inv_data - data_before, CREDIT_DELAY_SETS));
+  endtask
+
+  task automatic test_invalidation_credit_delay();
+    int fill_latencies[3] = '{96, 48, 16};
+    int window;
+
+    // map pages of its own, ten for every CREDIT_DELAY_SLOTS windows
+    for (int page = 0; page < CREDIT_DELAY_PAGES; page++)
+      map_page(VPN_BASE + 52'(CREDIT_DELAY_PAGE + page), default_ppn(VPN_BASE + 52'(CREDIT_DELAY_PAGE + page)));
+
+    // late writeback credits, strict credit bound
+    set_invalidation_knobs(0, 0, 0);
+    l2.wb_credit_delay = CREDIT_DELAY_WB;
+    l2.inv_bound_strict = 1;
+    l2.clear_statistics();
+    note($sformatf("invalidation_credit_delay: l2_wb credits %0d cycles after their beats, an invalidate and a downgrade of M lines with a third invalidate behind them, against %0d misses that claim dirty victims",
+                   CREDIT_DELAY_WB, CREDIT_DELAY_SETS));
+
+    // move the invalidations over the claims, for each fill latency
+    window = 0;
+    foreach (fill_latencies[f]) begin
+      for (int k = 0; k < CREDIT_DELAY_OFFSETS && errors == 0; k++) begin
+        credit_delay_window(window, 2 * k + int'($urandom() % 2), fill_latencies[f]);
+        window++;
+      end
+      if (errors > 0)
+        break;
+      note($sformatf("invalidation_credit_delay: %0d windows done, the last %0d with fills %0d cycles after their requests, worst credit %0d cycles after its transfer",
+                     window, CREDIT_DELAY_OFFSETS, fill_latencies[f], l2.latency_worst));
+    end
+    if (errors == 0)
+      note($sformatf("invalidation_credit_delay: %0d windows with %0d dirty evictions, %0d invalidations measured, worst credit of an invalidate %0d and of a downgrade %0d cycles after the transfer",
+                     window, CREDIT_DELAY_SETS * window, l2.latency_count, l2.latency_kind_worst[0], l2.latency_kind_worst[1]));
+    set_invalidation_knobs(0, 0, 0);
+  endtask
+
   // oldest waiters under a chased miss stream
 
   // The L2 takes every request in the next cycle, sends the beats back to back, returns request and
@@ -3883,6 +4007,7 @@ module lsu_tb;
       "invalidation_bound": test_invalidation_bound();
       "invalidation_storm": test_invalidation_storm();
       "invalidation_flood": test_invalidation_flood();
+      "invalidation_credit_delay": test_invalidation_credit_delay();
       "mshr_progress": test_mshr_progress();
       "reservation_release": test_reservation_release();
       "reservation_order": test_reservation_order();
