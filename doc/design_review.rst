@@ -109,8 +109,11 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
        one tag bank, every credit within 64 cycles of its transfer); ``test=invalidation_storm``
        (every fill invalidated right behind it, every miss completes);
        ``test=invalidation_flood`` (both invalidation credits in use in most
-       cycles, every miss returns within 200 cycles)
-     - passes at c4c9939
+       cycles, every miss returns within 200 cycles);
+       ``test=invalidation_credit_delay`` (each ``l2_wb`` credit returned 7
+       cycles after its beat, two invalidations of M lines queued behind claims
+       with dirty victims, every credit within 64 cycles of its transfer)
+     - passes at 59a217a
    * - R8
      - high
      - A store misses in the DTLB. With no wait state and only a physical page
@@ -243,9 +246,9 @@ The testbench runs are ``test=workload``, ``test=forwarding``,
      - The LSU evicts clean X and misses on X again. The L2 handles the GetS
        before the clean eviction, which then clears its record of X, and X is
        never invalidated again while the cache holds it.
-     - The writeback buffer is released only when every ``l2_wb`` credit is back,
-       the L2 returns a credit only after applying its beat, and a miss to the
-       buffered line waits for the release.
+     - The L2 returns a credit only after applying its beat, and a request for
+       the line of the buffered or last sent message waits until every ``l2_wb``
+       credit is back.
      - ``test=miss_refill``, message model
      - passes at 90be9d5
    * - R18

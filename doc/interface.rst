@@ -754,16 +754,18 @@ The LSU guarantees the following.
 * The beats of one writeback message are sent in order with no other message
   between them, and they may have gaps.
 * Every replaced valid line is reported, a line in M by kind 0 and a line in S or
-  E by kind 1, so the L2 always knows which lines the cache holds. The writeback
-  buffer is released only when the eviction's beats are sent and every ``l2_wb``
-  credit has come back, and a miss to the line in the buffer waits for that.
+  E by kind 1, so the L2 always knows which lines the cache holds. A message
+  starts only when every ``l2_wb`` credit has come back, so the L2 has applied
+  the message before it, and a request for a line waits until the L2 has applied
+  that line's eviction, which is when every ``l2_wb`` credit is back.
 * Every invalidation gets exactly one acknowledgement, kind 2 when the line was in
   M and kind 3 otherwise. An M line that is downgraded goes to S after sending its
   data, and an E line goes to S without data. An invalidation is not taken while
   an eviction has beats left to send, so the acknowledgement never passes it. An
   acknowledgement already queued is sent before the next eviction.
 * It returns the credit of an invalidation when it takes the invalidation, within
-  64 cycles of the transfer provided the L2 keeps ``l2_wb`` credit available.
+  64 cycles of the transfer provided the L2 keeps ``l2_wb`` credit available and
+  returns each ``l2_wb`` credit within 8 cycles of its beat.
 
 The L2 must guarantee the following.
 
@@ -1066,7 +1068,7 @@ line is absent.
        and its copy into the writeback buffer
      - the victim counts as held from its claim until the L2 has applied its
        eviction, as a line in the writeback buffer does. A request for it waits
-       until the writeback buffer is released, so the load returns the evicted
+       until every ``l2_wb`` credit is back, so the load returns the evicted
        bytes. An invalidation of it is answered after the eviction has been
        sent, as kind 3.
    * - an invalidation of a line right behind the last fill beat of a miss

@@ -413,8 +413,8 @@ read out completely before the request is sent, so no fill beat can overwrite it
 The writeback buffer takes the victim's line address at the edge that ends the
 claim's row write, so from the first cycle in which the way reads I until the L2 has
 applied the eviction, the victim counts as a line in the buffer. A load or drain that
-then misses on the victim gets an MSHR whose claim and request wait for the buffer's
-release, and an invalidation of the victim waits for the empty buffer and is answered
+then misses on the victim gets an MSHR whose claim waits for the buffer's release
+and whose request waits until the L2 has applied the eviction, and an invalidation of the victim waits for the empty buffer and is answered
 with kind 3. A
 claim of a valid way, and an invalidation (not a downgrade) of a line in the row,
 search the load queue and the pipes by line in the cycle after their row write, or in
@@ -496,14 +496,18 @@ outstanding miss.
      - unchanged
 
 The writeback buffer holds one message, eviction or acknowledgement, and sends its
-beats in order. It is released only after its last beat has been sent and the
-``l2_wb`` credit counter is back at 8, so the L2 has applied the message. Claims
-start only with the buffer empty, and an invalidation reads its row only with the
-buffer empty. Messages therefore leave one at a time in the order in which they
-were created. An invalidation is taken from ``l2_inv``, with its credit returned,
-only when no eviction has beats left to send, and it may be taken while an
-acknowledgement is still being sent. A request for a line in the writeback buffer
-waits until the buffer is released.
+beats in order. A message sends its first beat only when the ``l2_wb`` credit
+counter is back at 8, so the L2 has applied the message before it. The buffer is
+released after its last beat, so the next message can be read into it while the L2
+returns the credits, and an L2 that returns each credit within 8 cycles of its beat
+adds little to the wait of a queued invalidation. Claims start only with the buffer
+empty, and an invalidation reads its row only with the buffer empty. Messages
+therefore leave one at a time in the order in which they were created. An
+invalidation is taken from ``l2_inv``, with its credit returned, only when no
+eviction has beats left to send, and it may be taken while an acknowledgement is
+still being sent. The buffer keeps the line of the message it
+sent last, and a request for that line or for the line in the buffer waits until the
+counter is back at 8.
 
 Fill credits are returned in beat order, each once its beat has been captured, except
 the credit of a fill's last beat, which waits for the install's row write.
