@@ -1268,6 +1268,7 @@ module lsu_tb;
     end
 
     dirty_victim_window(0);
+    miss_behind_eviction();
   endtask
 
   // The drain holds its row from its tag check to its row write, so the invalidation of its line
@@ -1464,6 +1465,64 @@ module lsu_tb;
       evictions += l2.count_dirty - dirty_before;
     end
     note($sformatf("%s: dirty_victim_window sent %0d dirty evictions in %0d rounds", run, evictions, rounds));
+    l2.wb_credit_delay = 1;
+  endtask
+
+  // The L2 applies each writeback beat only with its credit, here 7 cycles late. The old lines are
+  // loaded again 4 to 11 cycles after the miss that claims one of them, so the victim's new request
+  // comes as close behind its eviction as the pipeline allows and must still wait for every credit.
+  // The last rounds hold the credits, so that an early request is seen whatever the pipeline's latency.
+  task automatic miss_behind_eviction();
+    int first_page;
+    int dirty_before;
+    int clean_before;
+
+    note("miss_refill: miss_behind_eviction, a dirty or clean victim loaded again right behind its eviction");
+    first_page = 100;
+    for (int page = 0; page < 10; page += 2)
+      map_page(VPN_BASE + 52'(first_page + page), default_ppn(VPN_BASE + 52'(first_page + page)));
+    l2.wb_credit_delay = 7;
+    dirty_before = l2.count_dirty;
+    clean_before = l2.count_clean;
+    for (int round = 0; round < 20 && errors == 0; round++) begin
+      logic [63:0] old_lines[$];
+      longint issue;
+      bit hold;
+      int delay;
+      int offset;
+      hold = round >= 16;
+      delay = hold ? 12 : 4 + round / 2;
+      offset = 64 * (40 + round);
+      old_lines.delete();
+      for (int way = 0; way < 4; way++)
+        old_lines.push_back(va_at(first_page + 2 * way, offset));
+
+      // fill the set, dirty in even rounds
+      warm(old_lines);
+      if (round % 2 == 0)
+        foreach (old_lines[way])
+          void'(store(old_lines[way] + 64'(16 * way), SIZE_8, random_data()));
+      wait_quiet("victim set");
+
+      // miss in pipe 0, then load every old line again
+      issue = cycle + 12;
+      void'(load(va_at(first_page + 8, offset), SIZE_8, 0, 0, issue));
+      foreach (old_lines[way])
+        void'(load(old_lines[way] + 64'(8), SIZE_8, 0, (way + 1) % 2, issue + longint'(delay + (way + 1) / 2)));
+
+      // hold the credits well past the victim's miss
+      if (hold) begin
+        l2.hold_wb_credit = 1;
+        while (cycle < issue + 60 && errors == 0)
+          step();
+        l2.hold_wb_credit = 0;
+      end
+      wait_quiet("miss behind eviction");
+    end
+    note($sformatf("miss_refill: miss_behind_eviction sent %0d dirty and %0d clean evictions", l2.count_dirty - dirty_before,
+                   l2.count_clean - clean_before));
+    if (l2.count_dirty == dirty_before || l2.count_clean == clean_before)
+      fail("miss_behind_eviction needs both a dirty and a clean eviction");
     l2.wb_credit_delay = 1;
   endtask
 

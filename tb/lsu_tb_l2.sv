@@ -56,6 +56,16 @@ module lsu_tb_l2
   } external_t;
 
   typedef struct {
+    logic [1:0] kind;
+    logic [LINE_W-1:0] line;
+    logic [1:0] beat;
+    logic [127:0] data;
+    bit tag;
+    bit last;
+    longint arrived;
+  } writeback_beat_t;
+
+  typedef struct {
     logic [LINE_W-1:0] line;
     logic [1:0] kind;
     longint sent;
@@ -107,7 +117,6 @@ module lsu_tb_l2
   logic [1:0] directory [logic [LINE_W-1:0]];
   longint last_beat_credit [logic [LINE_W-1:0]];
   longint last_fill [logic [LINE_W-1:0]];
-  longint evicted [logic [LINE_W-1:0]];
 
   // every eviction, invalidation and upgrade of a line, for explaining violation reports
   longint line_events [logic [LINE_W-1:0]][$];
@@ -133,12 +142,13 @@ module lsu_tb_l2
   logic [511:0] wb_line_data;
   logic [3:0] wb_line_tags;
 
+  // A beat takes effect only in the cycle of its credit, the latest that the L2 may apply it, so that
+  // a request which overtakes an eviction is seen.
+  writeback_beat_t unapplied_beats[$];
+
   // credits as the LSU holds them
   int lsu_req_credits;
   int lsu_wb_credits;
-  longint wb_full_start;
-  longint wb_full_start_before;
-  bit wb_full_planned;
   longint req_credit_due[$];
   longint wb_credit_due[$];
 
@@ -226,6 +236,17 @@ module lsu_tb_l2
 
   // The L2 shares rst_n, so a core reset clears its records of this cache.
   function automatic void reset_state();
+    int complete_beats;
+
+    // apply the complete messages, and drop the beats of an open one
+    complete_beats = 0;
+    foreach (unapplied_beats[i])
+      if (unapplied_beats[i].last)
+        complete_beats = i + 1;
+    repeat (complete_beats)
+      apply_beat();
+    unapplied_beats.delete();
+
     directory.delete();
     last_beat_credit.delete();
     last_fill.delete();
@@ -244,9 +265,6 @@ module lsu_tb_l2
     wb_beats = 0;
     lsu_req_credits = REQ_CREDITS;
     lsu_wb_credits = WB_CREDITS;
-    wb_full_start = cycle;
-    wb_full_start_before = cycle;
-    wb_full_planned = 1;
     acknowledgements.delete();
     req_credit_due.delete();
     wb_credit_due.delete();
@@ -338,7 +356,7 @@ module lsu_tb_l2
 
   function automatic bit idle();
     return requests.size() == 0 && !fill_active && externals.size() == 0 && pending.size() == 0 && !wb_open
-           && chase_due.size() == 0;
+           && chase_due.size() == 0 && unapplied_beats.size() == 0;
   endfunction
 
   function automatic int random_between(int low, int high);
@@ -408,13 +426,11 @@ module lsu_tb_l2
       fail({what, ": ", problem});
   endfunction
 
-  function automatic void take_line(logic [LINE_W-1:0] line, string what);
+  function automatic void check_wb_line(logic [LINE_W-1:0] line, string what);
     string problem;
     problem = check_line(line, wb_line_data, wb_line_tags);
     if (problem != "")
       fail({what, ": ", problem});
-    for (int g = 0; g < 4; g++)
-      l2_write_granule({line, 2'(g)}, wb_line_data[128*g +: 128], wb_line_tags[g]);
   endfunction
 
   function automatic int pending_index(logic [LINE_W-1:0] line);
@@ -438,9 +454,7 @@ module lsu_tb_l2
         count_dirty++;
         if (state != STATE_E && state != STATE_M)
           fail($sformatf("dirty eviction of line %h, which the L2 records in state %0d", line, state));
-        take_line(line, $sformatf("dirty eviction of line %h", line));
-        directory[line] = STATE_I;
-        evicted[line] = cycle;
+        check_wb_line(line, $sformatf("dirty eviction of line %h", line));
         line_events[line].push_back(cycle);
       end
       WB_CLEAN: begin
@@ -448,8 +462,6 @@ module lsu_tb_l2
         if (state == STATE_I || state == STATE_M)
           fail($sformatf("clean eviction of line %h, which the L2 records in state %0d", line, state));
         check_l2_line(line, $sformatf("clean eviction of line %h", line));
-        directory[line] = STATE_I;
-        evicted[line] = cycle;
         line_events[line].push_back(cycle);
       end
       WB_INV_DATA, WB_INV_ACK: begin
@@ -464,27 +476,57 @@ module lsu_tb_l2
         if (wb_open_kind == WB_INV_DATA) begin
           if (state != STATE_E && state != STATE_M)
             fail($sformatf("acknowledgement with data for line %h in state %0d", line, state));
-          take_line(line, $sformatf("acknowledgement with data for line %h", line));
+          check_wb_line(line, $sformatf("acknowledgement with data for line %h", line));
         end else begin
           if (state == STATE_M)
             fail($sformatf("acknowledgement without data for line %h, which was granted M", line));
           check_l2_line(line, $sformatf("acknowledgement without data for line %h", line));
         end
-        // An upgrade already released the shared copy, and its fill sets the state.
-        if (busy_line(line))
-          ;
-        else if (pending[index].kind == INV_DOWNGRADE && state != STATE_I)
-          directory[line] = STATE_S;
-        else
-          directory[line] = STATE_I;
-        apply_external(pending[index].operation);
-        pending.delete(index);
       end
     endcase
   endfunction
 
+  // Write the oldest beat into the L2, and let its message take effect with the last beat.
+  function automatic void apply_beat();
+    writeback_beat_t beat;
+    int index;
+    beat = unapplied_beats.pop_front();
+    if (beat.kind == WB_DIRTY || beat.kind == WB_INV_DATA)
+      l2_write_granule({beat.line, beat.beat}, beat.data, beat.tag);
+    if (!beat.last)
+      return;
+    trace($sformatf("l2 applies writeback kind %0d line %h", beat.kind, beat.line));
+    if (beat.kind == WB_DIRTY || beat.kind == WB_CLEAN) begin
+      directory[beat.line] = STATE_I;
+      return;
+    end
+    index = pending_index(beat.line);
+    if (index < 0)
+      return;
+
+    // An upgrade already released the shared copy, and its fill sets the state.
+    if (busy_line(beat.line))
+      ;
+    else if (pending[index].kind == INV_DOWNGRADE && state_of(beat.line) != STATE_I)
+      directory[beat.line] = STATE_S;
+    else
+      directory[beat.line] = STATE_I;
+    apply_external(pending[index].operation);
+    pending.delete(index);
+  endfunction
+
+  // oldest beat of an eviction of the line that the L2 has taken and not yet applied, or -1
+  function automatic int unapplied_eviction(logic [LINE_W-1:0] line);
+    foreach (unapplied_beats[i])
+      if (unapplied_beats[i].line == line && (unapplied_beats[i].kind == WB_DIRTY || unapplied_beats[i].kind == WB_CLEAN))
+        return i;
+    return -1;
+  endfunction
+
   // sample the cycle that ends at this edge
   function automatic void sample();
+    writeback_beat_t beat;
+    int overtaken;
     if (!active)
       return;
 
@@ -495,9 +537,11 @@ module lsu_tb_l2
       if (lsu_wb_credits <= 0)
         fail("l2_wb beat sent without a writeback credit");
       lsu_wb_credits--;
-      wb_full_planned = 0;
       wb_credit_due.push_back(cycle + longint'(wb_credit_delay));
       if (!wb_open) begin
+        if (unapplied_beats.size() > 0)
+          fail($sformatf("l2_wb message kind %0d line %h starts before every credit of the message ahead of it is back",
+                         wb_kind, wb_addr));
         wb_open = 1;
         wb_open_kind = wb_kind;
         wb_open_line = wb_addr;
@@ -518,8 +562,18 @@ module lsu_tb_l2
         fail($sformatf("writeback beat %0d, expected %0d", wb_beat, wb_beats));
       wb_line_data[128*wb_beats +: 128] = wb_data;
       wb_line_tags[wb_beats] = wb_tag;
+
+      // hold the beat until its credit
+      beat.kind = wb_open_kind;
+      beat.line = wb_open_line;
+      beat.beat = 2'(wb_beats);
+      beat.data = wb_data;
+      beat.tag = wb_tag;
+      beat.last = wb_beats + 1 == ((wb_open_kind == WB_DIRTY || wb_open_kind == WB_INV_DATA) ? 4 : 1);
+      beat.arrived = cycle;
+      unapplied_beats.push_back(beat);
       wb_beats++;
-      if (wb_beats == ((wb_open_kind == WB_DIRTY || wb_open_kind == WB_INV_DATA) ? 4 : 1)) begin
+      if (beat.last) begin
         wb_open = 0;
         finish_writeback();
       end
@@ -544,14 +598,16 @@ module lsu_tb_l2
         fail($sformatf("request on MSHR %0d, which still waits for its fill", req_mshr));
       if (busy_line(req_addr))
         fail($sformatf("second request for line %h", req_addr));
+      overtaken = unapplied_eviction(req_addr);
       if (wb_open && wb_open_line == req_addr)
         fail($sformatf("request for line %h while its eviction is on l2_wb", req_addr));
-      if (evicted.exists(req_addr)
-          && (wb_full_start < cycle ? wb_full_start : wb_full_start_before) <= evicted[req_addr])
-        fail($sformatf("request for line %h before every l2_wb credit of its eviction came back", req_addr));
+      else if (overtaken >= 0)
+        fail($sformatf("%s for line %h overtakes its eviction (kind %0d), whose beat %0d from cycle %0d the L2 has not applied because its credit is not back",
+                       req_kind == REQ_GETM ? "GetM" : "GetS", req_addr, unapplied_beats[overtaken].kind,
+                       unapplied_beats[overtaken].beat, unapplied_beats[overtaken].arrived));
 
       // A request may overtake the acknowledgement of its line's invalidation, and then waits for it.
-      if (state != STATE_I && !(req_kind == REQ_GETM && state == STATE_S) && pending_index(req_addr) < 0)
+      if (state != STATE_I && !(req_kind == REQ_GETM && state == STATE_S) && pending_index(req_addr) < 0 && overtaken < 0)
         fail($sformatf("request kind %0d for line %h, which the cache holds in state %0d", req_kind, req_addr, state));
       if (req_kind == REQ_GETM && !store_waits(req_addr))
         fail($sformatf("GetM for line %h, which no retired store waits to drain into", req_addr));
@@ -571,6 +627,11 @@ module lsu_tb_l2
       mshr_busy[req_mshr] = 1;
       mshr_line[req_mshr] = req_addr;
     end
+
+    // Apply the beat at the end of its credit cycle, after that cycle's request, because the LSU's
+    // counter is back at 8 only in the next cycle.
+    if (wb_credit && unapplied_beats.size() > 0)
+      apply_beat();
 
     if (fill_credit) begin
       if (!init_done)
@@ -708,11 +769,6 @@ module lsu_tb_l2
       lsu_wb_credits++;
       next_wb_credit = 1;
     end
-    if (lsu_wb_credits == WB_CREDITS && !wb_full_planned) begin
-      wb_full_start_before = wb_full_start;
-      wb_full_start = now;
-    end
-    wb_full_planned = lsu_wb_credits == WB_CREDITS;
 
     // A request for a line whose invalidation is not yet acknowledged waits for the acknowledgement.
     foreach (requests[i])
