@@ -84,9 +84,12 @@ These rules were needed for the models to pass. The RTL must follow them.
    created. An invalidation is taken from ``l2_inv`` only while no eviction has an
    unsent beat, and it reads its row only with the writeback buffer empty. The
    writeback buffer does not start while an acknowledgement waits.
-#. The writeback buffer is released only after its last beat has been sent and the
-   ``l2_wb`` credit counter is back at its reset value (8). A miss to the line in the
-   buffer waits until then, so the L2 has applied the eviction before the request.
+#. A message sends its first beat only when the ``l2_wb`` credit counter is back at
+   its reset value (8), so the L2 has applied the message before it. The writeback
+   buffer is released after its last beat and may take the next message while the
+   credits return. A miss to a line in the buffer, or to the line of the last
+   message sent while credits are out, waits until the counter is back at 8, so the
+   L2 has applied the eviction before the request.
 #. An invalidation acts on the tag row as it stands and never waits for an MSHR. A
    line that is not in the row, including one in the writeback buffer or with an
    outstanding miss, is answered with kind 3.
@@ -210,6 +213,11 @@ repository.
      - An invalidation writes the line back and sets it to I, and the drain then
        writes into the invalid way (45,804 states).
      - ``drain_hold_vs_invalidation``
+   * - A request may leave for the line of the last message sent while its
+       ``l2_wb`` credits are out (LSU rule 4 cut to the buffer).
+     - The L2 takes a GetS from an LSU that it still records as holding the line,
+       because the eviction waits in its queue (19,008 states).
+     - ``test=miss_refill``
 
 A run without LSU rule 16 also passes, because the liveness check accepts a state
 from which a completion can be reached, and the repeated invalidation of a freshly
