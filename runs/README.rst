@@ -177,6 +177,10 @@ one pass.
 | RTL c70a812, 820 MHz   | detailed route was  |          |           |        |          |     |           |
 |                        | stopped             |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `sixteenth_route`_     | global route; the   | 0.0      | 0.0       | +4.8   | 0        |     |           |
+| RTL 59a217a, 820 MHz   | detailed route was  |          |           |        |          |     |           |
+|                        | stopped             |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
@@ -211,7 +215,9 @@ thirteenth route lays out the miss unit of 205ac01 on release 1.1's outline
 and pins, with ``signoff``'s figures and hold at FF. The fourteenth route lays out main's RTL (c4c9939) with the flow of
 3e5acce, with ``signoff``'s figures and hold at FF in shift mode.
 The fifteenth route lays out the RTL of c70a812 with the flow of 761ad31;
-its figures are the global route stage's own, with hold at FF.
+its figures are the global route stage's own, with hold at FF. The
+sixteenth route lays out the RTL of 59a217a with the same flow, with its
+figures taken the same way.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -250,3 +256,4 @@ its figures are the global route stage's own, with hold at FF.
 .. _thirteenth_route: thirteenth_route.rst
 .. _fourteenth_route: fourteenth_route.rst
 .. _fifteenth_route: fifteenth_route.rst
+.. _sixteenth_route: sixteenth_route.rst

@@ -21,8 +21,8 @@ run records in `runs/`.
 ## Targets and results
 
 The table is release 1.1's, whose RTL is c8e5dd5. The RTL of main differs
-in the miss unit (205ac01, c4c9939 and c70a812, below) and has no signed-off
-layout yet. Rows
+in the miss unit (205ac01, c4c9939, c70a812 and 59a217a, below) and has no
+signed-off layout yet. Rows
 that name `signoff` come from one
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b0492b8, the
 release 1.1 commit, with an empty `build/` (the twelfth route,
@@ -69,6 +69,14 @@ A freed MSHR now goes to the drain's ownership request once it has waited
 load, which holds a reservation until it allocates, merges or 32 cycles
 with a free MSHR pass (c70a812, `test=mshr_progress`,
 `test=reservation_release`, `test=reservation_order`).
+The writeback buffer is now released after its last beat, and the next
+message is read into it while the L2 returns the `l2_wb` credits; a
+message starts only with every credit back (59a217a). The credit bound
+then holds for an L2 that returns each `l2_wb` credit within 8 cycles of
+its beat, which the interface now states (`test=invalidation_credit_delay`,
+worst credit 47 cycles at 7 cycles of credit latency). The bench's L2
+applies each writeback beat only when it returns its credit and fails a
+request that overtakes an unapplied eviction (`test=miss_refill`).
 `make signoff` now also runs the four-state check, and the floorplan keeps
 release 1.1's outline and pins for a changed netlist (`flow/pins.tsv`).
 The thirteenth route laid out the RTL of 3c0ae2a (the first of the two
@@ -86,10 +94,13 @@ fails on those and on setup (-15.8 ps) at an input whose buffer stands
 again on the router's wires, which lets its hold repair see that miss
 (judged at global route only), and the placement step moves such input
 buffers beside the macro's halo. The fifteenth route laid out main's RTL
-of c70a812 with that flow (`runs/fifteenth_route.rst`): placed at
--26.3 ps, global route at -13.5 ps (TNS -39.6 ps), hold +9.7 ps at FF and
-no overflow, but it was stopped in its detailed routing, so neither
-revision of main has a sign-off figure.
+of c70a812 with that flow (`runs/fifteenth_route.rst`), and was stopped
+in its detailed routing. The sixteenth route lays out main's RTL of
+59a217a with the same flow (`runs/sixteenth_route.rst`): placed at
+-15.9 ps, global route with setup met (WNS 0.0 ps), hold +4.8 ps at FF
+and no overflow. It was stopped in the fourth pass of its detailed routing, with 2,801
+violations left after the third, so
+neither revision of main has a sign-off figure.
 
 **Release 1.1 is signed off at 820 MHz**: `signoff run signoff/lsu.toml`
 ends `SIGNOFF PASS lsu: 28 passed` on the twelfth route, from `make signoff`
@@ -123,8 +134,8 @@ stays pending rather than the constraint being changed to pass it.
   kept whole. Its first run on this database (the eighth route) failed
   frozen and slack, since the hold sessions had swapped the core tree's
   root to SLVT; the ninth route is the run after the fix.
-- On f9bf6b0 the mutants check passes with one survivor in its draw (29
-  of 30 over all modules, every control mutant caught). The survivor holds event counter 0's clock gate open in cycles with no
+- On 0cf4c24 the mutants check passes with one survivor in its draw (29
+  of 30 over all modules, every control mutant caught), as on f9bf6b0. The survivor holds event counter 0's clock gate open in cycles with no
   event; the counter then reloads its own value, so no port and no ring
   read can differ, and only the clock activity of its flops changes.
 
@@ -160,7 +171,18 @@ Open:
 
 - A sign-off of main's RTL at both revisions: the fourteenth route
   (c4c9939) fails (`runs/fourteenth_route.rst`), and the fifteenth (c70a812)
-  stopped in detailed routing (`runs/fifteenth_route.rst`).
+  and sixteenth (59a217a) stopped in detailed routing
+  (`runs/fifteenth_route.rst`, `runs/sixteenth_route.rst`). On the
+  sixteenth route, synthesis to the end of the global route took 2 h 40 min
+  and the first three passes of the detailed route 2 h 45 min, so one `make signoff` from a
+  clean checkout (about 7 h with both sign-offs) does not fit in one
+  working session; the next run has to continue that build folder from its
+  saved global route database.
+- The invalidation credit bound depends on the L2's `l2_wb` credit
+  latency: with each credit 12 cycles after its beat,
+  `test=invalidation_credit_delay` gives a credit 67 cycles after its
+  transfer (a scratch run with the latency forced, not committed). The
+  interface states the 8 cycles that the bound needs.
 - The writeback data's clock branch: one net of its tree feeds 16 leaf
   buffers on both sides of data banks 5 and 6 over 224 um of wire, so its
   registers arrive 62.1 ps after the mean at FF (limit 61.0 ps at
@@ -169,11 +191,12 @@ Open:
   the placement estimate and was not taken.
 - `test=mshr_progress` runs at `SQ_DEPTH` 12 only, the depth that the
   bench and its reference model build; the starvation case at depth 24 is
-  not simulated. Its input keeps one invalidation outstanding in about 43%
+  not simulated in the committed bench; a scratch build at 24 (not
+  committed) passed it on 59a217a, slowest load 1,935 cycles. Its input keeps one invalidation outstanding in about 43%
   of the cycles and two in none, since every line leaves the cache right
   after its fill.
-- The bench's runs take about 45 s together on a loaded machine, over the
-  40 s that `signoff` advises for gatesim and mutants.
+- The bench's runs take about 53 s together, over the 40 s that `signoff`
+  advises for gatesim and mutants.
 - The FF clock buffer step of the post-route hold sessions can swap a
   tree's root buffers to SLVT for a single endpoint, which moves thousands
   of registers; the SS session's setup repair (3e5acce) now catches the
@@ -201,7 +224,7 @@ package `libjemalloc2`) and, for `make model`, Rumur (Debian package `rumur`).
 | Command | What it does |
 |---|---|
 | `make test` | the CI: lock, bench, coverage and mutants, the flow through scan stitching with its constraint and chain checks and the early sign-off, the floorplan check, the self-tests of the floorplan, four-state and ECO touch checks, and the check of the 850 MHz constraints |
-| `make bench` | the bench's twelve runs (eighteen tests) through `signoff` |
+| `make bench` | the bench's twelve runs (nineteen tests) through `signoff` |
 | `make place` | synthesis, floorplan, macros, pins, power grid, taps, scan flop swap, timing-driven global placement, scan stitching, legalization and setup repair |
 | `make cts`, `make route`, `make post-route`, `make final`, `make gds` | the clock trees with scan reorder, balancing and hold repair in both modes, global route with repair and detailed routing, repair by Vt swap on sign-off's extracted parasitics (port skew, slew and setup at SS, hold at every corner in both modes, setup at SS once more after the FF sessions), fill and the final database (of the post-route stage's database, or of the detailed route with `FINISH_INPUT=5_2_route`), and the GDS |
 | `make clock-skew` | the core clock's arrivals at every register on the tree database |
