@@ -293,6 +293,38 @@ module lsu_tb;
     $finish;
   endfunction
 
+  // name the valid and credit outputs at 1
+  function automatic string high_outputs();
+    string names[$];
+    string text;
+    if (ldres0_valid)
+      names.push_back("ldres0_valid");
+    if (ldres1_valid)
+      names.push_back("ldres1_valid");
+    if (stres_valid)
+      names.push_back($sformatf("stres_valid (entry %0d)", stres_sq_index));
+    if (dtlb_req0_valid)
+      names.push_back("dtlb_req0_valid");
+    if (dtlb_req1_valid)
+      names.push_back("dtlb_req1_valid");
+    if (dtlb_req2_valid)
+      names.push_back("dtlb_req2_valid");
+    if (l2_req_valid)
+      names.push_back("l2_req_valid");
+    if (l2_wb_valid)
+      names.push_back("l2_wb_valid");
+    if (rob_violation_valid)
+      names.push_back("rob_violation_valid");
+    if (l2_fill_credit)
+      names.push_back("l2_fill_credit");
+    if (l2_inv_credit)
+      names.push_back("l2_inv_credit");
+    text = "";
+    foreach (names[i])
+      text = i == 0 ? names[i] : {text, ", ", names[i]};
+    return text;
+  endfunction
+
   // check the ports during reset and the tag clear
   function automatic void check_reset_outputs();
     longint since;
@@ -305,8 +337,10 @@ module lsu_tb;
     any_credit = l2_fill_credit | l2_inv_credit;
     since = cycle - release_edge;
     if (reset_acted && !init_done) begin
-      if (any_valid || any_credit)
-        fail("a valid or credit output is 1 during reset or the tag clear");
+      if ((any_valid || any_credit) && !core_active)
+        fail($sformatf("%s at 1 during reset", high_outputs()));
+      if ((any_valid || any_credit) && core_active)
+        fail($sformatf("%s at 1 in the tag clear, %0d cycles after the reset ended", high_outputs(), since));
       if (!rob_sq_empty)
         fail("rob_sq_empty is 0 during reset or the tag clear");
       if (any_ready && (!core_active || since < 64))
@@ -331,25 +365,32 @@ module lsu_tb;
     cycle++;
 
     // Scan mode holds the synchronized resets inactive, so rst_n acts only outside it.
+    // The agents keep their traffic going until the third edge with rst_n low, where the LSU's
+    // synchronized reset acts, because its ports take transfers until then. On leaving scan mode
+    // the reset acts an edge earlier, while no traffic runs.
     if (!rst_n && !scan_mode) begin
-      if (core_active) begin
-        core.core_reset();
-        l2.reset_state();
-        dtlb.reset_state();
-        rebase();
-        sq_full_cycles = 0;
-        order_clears = 0;
-        expected_blocked = 0;
-        expected_false = 0;
-      end
-      core_active = 0;
-      init_done = 0;
       low_edges++;
+      if (low_edges >= 3) begin
+        if (core_active) begin
+          core.core_reset();
+          l2.reset_state();
+          dtlb.reset_state();
+          rebase();
+          sq_full_cycles = 0;
+          order_clears = 0;
+          expected_blocked = 0;
+          expected_false = 0;
+        end
+        core_active = 0;
+        init_done = 0;
+      end
       if (low_edges >= 4)
         reset_acted = 1;
-    end else if (!core_active) begin
-      core_active = 1;
-      release_edge = cycle;
+    end else begin
+      if (!core_active) begin
+        core_active = 1;
+        release_edge = cycle;
+      end
       low_edges = 0;
     end
     if (cycle > 3)
@@ -3989,6 +4030,58 @@ module lsu_tb;
     l2.wb_credit_delay = 1;
   endtask
 
+  // The synchronized reset acts at the third edge after rst_n falls, and each round moves that edge one
+  // cycle further along a stream of stores issued in back-to-back cycles, each with its data one cycle
+  // later. Every store pipe stage and the store data write thus hold a store of the stream when the
+  // reset acts in some round, and the last rounds meet the first stores in each step of their drain.
+  // The last store lacks the store permission, because a store held through the reset from ST3 on
+  // reports only if its fault came from the address unit.
+  task automatic store_reset_mid_stream(logic [63:0] pool[$]);
+    localparam int STORES = 8;
+    localparam int ROUNDS = STORES + 10;
+    logic [63:0] lines[$];
+
+    note("resets: store_reset_mid_stream, a core reset in each cycle of a back-to-back store stream");
+    lines = '{pool[4], pool[5]};
+    for (int offset = 0; offset < ROUNDS && errors == 0; offset++) begin
+      int stores[$];
+      longint issue;
+
+      warm(lines);
+      issue = cycle + 8;
+      for (int i = 0; i < STORES; i++) begin
+        operation_t op;
+        op = new_store(lines[i % 2] + 64'(16 * (i / 2)), SIZE_8, random_data());
+        op.issue_at = issue + longint'(i);
+        op.data_at = issue + longint'(i) + 1;
+        if (i == STORES - 1)
+          op.cap_perms[PERM_STORE] = 0;
+        stores.push_back(core.push(op));
+      end
+
+      // drop rst_n so that the reset acts at edge issue + offset + 1
+      while (cycle < issue + longint'(offset) - 2 && errors == 0)
+        step();
+      note($sformatf("resets: offset %0d, the reset acts %0d cycles after the first store issues", offset, offset + 1));
+      rst_n = 0;
+      step(2);
+
+      // check the issue cycles up to the last edge before the reset acts
+      foreach (stores[i])
+        if (issue + longint'(i) <= cycle && core.status[stores[i]].issue_cycle != issue + longint'(i))
+          fail($sformatf("bench error: store %0d of the stream was not issued in cycle %0d", i, issue + longint'(i)));
+      step(2);
+      rst_n = 1;
+
+      // read every granule back in the first cycles the readies allow
+      foreach (stores[i])
+        void'(load(lines[i % 2] + 64'(16 * (i / 2)), SIZE_8));
+      while (!init_done && errors == 0)
+        step();
+      wait_quiet("after a reset in a store stream");
+    end
+  endtask
+
   // a reset of each domain alone in mid-traffic
 
   task automatic test_resets();
@@ -4041,6 +4134,7 @@ module lsu_tb;
     check_counters("after the ring reset");
 
     l2_reset_mid_traffic(pool);
+    store_reset_mid_stream(pool);
     scan_reset_hold(pool);
     check_counters("after scan mode");
   endtask
