@@ -9,15 +9,24 @@ set start [record_cells $block]
 # Repair setup at 850 MHz by Vt swap alone. A swap keeps the cell's
 # footprint and pins, so the frozen placement and every routed wire stay
 # as they are and the round needs no router.
-repair_setup_by_swap $::env(ECO_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 100
+repair_setup_by_swap $::env(ECO_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 40
 report_stage "after setup repair"
 
-# Swap the launching register, then the capturing one, of each path
+# Repair again on the ten worst paths into each endpoint still under the
+# margin. Where many registers feed one endpoint, as the store broadcast
+# into the load queue's violation index does, one path a round repairs
+# each of them in turn and outlasts the rounds.
+repair_setup_by_swap $::env(ECO_SETUP_MARGIN) $::env(POST_ROUTE_SWAP_GAIN) 60 10
+report_stage "after setup repair on ten paths an endpoint"
+
+# Swap the capturing register, then the launching one, of each path
 # that is still under the margin to SLVT. Such a path has no logic cell
 # left to swap, or gains little from each further one. At SS an LVT
-# register's clock-to-output is 10 to 14 ps longer, and its setup time
-# about 4 ps longer, than an SLVT one's. The hold sessions that follow
-# the round keep the register's flavour, since it is on the critical list.
+# register's setup time is about 4 ps longer, and its clock-to-output 10
+# to 14 ps longer, than an SLVT one's. The capturing register goes first
+# because its swap serves every path into it. The hold sessions that
+# follow the round keep the register's flavour, since it is on the
+# critical list.
 proc path_register {pins side} {
   set candidates [expr {$side eq "capture" ? [lrange $pins 0 0] : [lrange $pins 1 end]}]
   foreach pin $candidates {
@@ -35,7 +44,7 @@ proc path_register {pins side} {
   return ""
 }
 
-foreach side {launch capture} {
+foreach side {capture launch} {
   set paths [failing_paths max $::env(ECO_SETUP_MARGIN)]
   if {![llength $paths]} break
   set registers [dict create]

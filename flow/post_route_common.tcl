@@ -81,10 +81,13 @@ proc is_sequential {inst} {
 }
 
 # Read every path's slack and pins before any other timing query, which
-# frees the paths (OpenROAD stops with signal 11 on a freed one).
-proc failing_paths {side margin} {
+# frees the paths (OpenROAD stops with signal 11 on a freed one). With
+# more than one path an endpoint, each goes through other pins.
+proc failing_paths {side margin {per_endpoint 1}} {
   set paths {}
-  foreach path_end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  set unique [expr {$per_endpoint > 1 ? "-unique_paths_to_endpoint" : ""}]
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count $per_endpoint {*}$unique] {
     lappend paths [list [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]]
   }
   return $paths
@@ -208,10 +211,10 @@ proc path_cells {pins} {
   return $cells
 }
 
-proc repair_setup_by_swap {margin gain rounds} {
+proc repair_setup_by_swap {margin gain rounds {per_endpoint 1}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [failing_paths max $margin]
+    set paths [failing_paths max $margin $per_endpoint]
     if {![llength $paths]} break
     set plan [dict create]
     foreach path $paths {
@@ -231,7 +234,8 @@ proc repair_setup_by_swap {margin gain rounds} {
     foreach name [dict keys $plan] {
       incr swapped [swap_flavour [$block findInst $name] SL]
     }
-    say "round $round: [llength $paths] endpoints under $margin ps, $swapped cells swapped to SLVT"
+    set endpoints [lsort -unique [lmap path $paths {get_full_name [lindex $path 1 0]}]]
+    say "round $round: [llength $endpoints] endpoints under $margin ps, $swapped cells swapped to SLVT"
     if {$swapped == 0} break
   }
 }

@@ -15,10 +15,12 @@ size and pins, so every cell stays where it is, every routed wire stays valid,
 and the round needs neither legalization nor the router. It times one corner
 and one mode a session, as sign-off does: ``eco/round_1.tcl`` swaps the cells
 on each path that misses setup at 850 MHz at SS to SLVT, slowest first, for
-up to 100 rounds. A path that still misses then gets its launching register
-swapped to SLVT, and after that its capturing register, since at SS an LVT
-scan flop's clock-to-output is 10 to 14 ps longer and its setup time about
-4 ps longer than an SLVT one's. The round then lists each endpoint left
+up to 40 rounds on the worst path into each endpoint, then up to 60 more on
+the ten worst paths into each endpoint still under the margin. A path that
+still misses then gets its capturing register swapped to SLVT, and after
+that its launching register, since at SS an LVT scan flop's setup time is
+about 4 ps longer and its clock-to-output 10 to 14 ps longer than an SLVT
+one's. The round then lists each endpoint left
 under the margin with the number of logic cells on its path that are not
 yet SLVT. The flow's post-route hold session (``flow/post_route_hold.tcl``) then slows
 the cells on short paths by one flavour at FF, SS and TT in both modes and
