@@ -77,6 +77,10 @@ its beat, which the interface now states (`test=invalidation_credit_delay`,
 worst credit 47 cycles at 7 cycles of credit latency). The bench's L2
 applies each writeback beat only when it returns its credit and fails a
 request that overtakes an unapplied eviction (`test=miss_refill`).
+`test=resets` now moves a core reset over 18 consecutive cycles of a
+back-to-back store stream, so that every store pipe stage and the store
+data write hold a store when the reset acts, and names any output at 1
+during the reset or the tag clear (c2f40d2).
 `make signoff` now also runs the four-state check, and the floorplan keeps
 release 1.1's outline and pins for a changed netlist (`flow/pins.tsv`).
 The thirteenth route laid out the RTL of 3c0ae2a (the first of the two
@@ -195,6 +199,13 @@ Open:
   committed) passed it on 59a217a, slowest load 1,935 cycles. Its input keeps one invalidation outstanding in about 43%
   of the cycles and two in none, since every line leaves the cache right
   after its fill.
+- Known gaps of `test=resets`' store sweep: a spurious store result in the
+  cycle in which a store issued to the same store queue entry after the
+  reset reports its own cannot be told from that result; the scoreboard
+  accepts an ordering violation flag without an overlapping store within
+  96 cycles of an invalidation or eviction of the load's line, so a
+  spurious flag there passes; and no reset of the sweep meets the drain in
+  its ownership request or sleep steps.
 - The bench's runs take about 53 s together, over the 40 s that `signoff`
   advises for gatesim and mutants.
 - The FF clock buffer step of the post-route hold sessions can swap a
