@@ -181,13 +181,20 @@ one pass.
 | RTL 59a217a, 820 MHz   | detailed route was  |          |           |        |          |     |           |
 |                        | stopped             |          |           |        |          |     |           |
 +------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `seventeenth_route`_   | GDS, ``signoff``    | +3.7     | 0         | +0.6   | 0        | 0   | 12,238    |
+| main 85ba8dd, 820 MHz  | PASS                |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
+| `seventeenth_route`_   | ``signoff`` at      | +2.0     | 0         | +0.6   |          |     | 12,238    |
+| ECO round 1, 850 MHz   | 850 MHz, OPEN (sdc) |          |           |        |          |     |           |
++------------------------+---------------------+----------+-----------+--------+----------+-----+-----------+
 
 ``signoff.csv`` holds the main figures of the recorded ``signoff`` runs:
 for ``lsu``, the 820 MHz database; for ``lsu_850``, its ECO round. The
 ninth route wrote them, the tenth route (release 1.0) wrote them again
 unchanged, the eleventh route's clean checkout of effa508 renewed the
-hold slack, power and ECO share, and the twelfth route (release 1.1) wrote
-them again unchanged. ``signoff run CONFIG --record`` wrote them, and the ``record``
+hold slack, power and ECO share, the twelfth route (release 1.1) wrote
+them again unchanged, and the seventeenth route (main, 85ba8dd) wrote
+main's figures over them. ``signoff run CONFIG --record`` wrote them, and the ``record``
 check compares later runs with them.
 
 Area is standard-cell area without the 14,348 um2 of SRAMs. (1) 53,073
@@ -217,7 +224,9 @@ and pins, with ``signoff``'s figures and hold at FF. The fourteenth route lays o
 The fifteenth route lays out the RTL of c70a812 with the flow of 761ad31;
 its figures are the global route stage's own, with hold at FF. The
 sixteenth route lays out the RTL of 59a217a with the same flow, with its
-figures taken the same way.
+figures taken the same way. The seventeenth route is ``make signoff`` on
+a clean checkout of 85ba8dd (main's RTL of 59a217a), with ``signoff``'s
+figures and hold at FF in shift mode.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -257,3 +266,4 @@ figures taken the same way.
 .. _fourteenth_route: fourteenth_route.rst
 .. _fifteenth_route: fifteenth_route.rst
 .. _sixteenth_route: sixteenth_route.rst
+.. _seventeenth_route: seventeenth_route.rst

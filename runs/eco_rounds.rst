@@ -77,6 +77,9 @@ parasitics of the round's input, which a Vt swap leaves unchanged.
 |            | b0492b8 (release    | router (3)   |          |            |          |          |         | 0.443%  |
 |            | 1.1)                |              |          |            |          |          |         |         |
 +------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
+| 1          | seventeenth route,  | routed, no   | +2.0     | 0          | +4.4     | +0.6     | 502     | 502,    |
+|            | 85ba8dd (main)      | router (3)   |          |            |          |          |         | 0.586%  |
++------------+---------------------+--------------+----------+------------+----------+----------+---------+---------+
 
 The start row is `timing_850 <timing_850.rst>`_. (1) From the round's own
 session with both corners loaded, in which the nets that the round changed are
