@@ -8,58 +8,66 @@ It is built flat as one level, `lsu`, in ASAP7, with two `fakeram7_64x256` tag b
 and eight `fakeram_256x128` data banks, for 820 MHz at the slow corner and 850 MHz
 after a timing ECO.
 
-![Final layout of release 1.1](runs/ninth_route_final.png)
+![Final layout of main at 820 MHz](runs/seventeenth_route_final.png)
 
-The picture is the final 820 MHz database of release 1.1, drawn on the
-twelfth route (`runs/twelfth_route.rst`), the release's own rebuild (RTL of
-c8e5dd5, flow and ECO of effa508, unchanged at b0492b8), and byte for
-byte the picture of the ninth route (`runs/ninth_route.rst`) that the
-file keeps; cells coloured by unit, SRAMs in dark red. Its detailed route converged with no
-violation. The specification is in `doc/` (start at `doc/index.rst`), the
-run records in `runs/`.
+The picture is main's final 820 MHz database, drawn on the seventeenth
+route (`runs/seventeenth_route.rst`), the `make signoff` of a clean
+checkout of 85ba8dd; cells coloured by unit, SRAMs in dark red. Its
+detailed route converged with no violation. The specification is in
+`doc/` (start at `doc/index.rst`), the run records in `runs/`.
 
 ## Targets and results
 
-The table is release 1.1's, whose RTL is c8e5dd5. The RTL of main differs
-in the miss unit (205ac01, c4c9939, c70a812 and 59a217a, below) and has no
-signed-off layout yet. Rows
-that name `signoff` come from one
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of b0492b8, the
-release 1.1 commit, with an empty `build/` (the twelfth route,
-`runs/twelfth_route.rst`): the 820 MHz database and its sign-off, then ECO
-round 1 and the 850 MHz sign-off. Every figure repeats the clean checkout
-of effa508 on the eleventh route (`runs/eleventh_route.rst`), whose flow
-the release keeps. The other rows come from the flow's own reports and
-name their run and commit.
+The table is main's. Rows that name `signoff` come from one
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 85ba8dd with
+an empty `build/` (the seventeenth route, `runs/seventeenth_route.rst`):
+the 820 MHz database and its sign-off, then ECO round 1 and the 850 MHz
+sign-off. The commits after 85ba8dd change only documents and
+`runs/signoff.csv`. The other rows come from the flow's own reports and
+name their run and commit. Release 1.1's figures are in
+`runs/twelfth_route.rst`.
 
-| Target | Specification | 820 MHz revision (b0492b8) | 850 MHz revision (b0492b8) | Run |
+| Target | Specification | 820 MHz revision (85ba8dd) | 850 MHz revision (85ba8dd) | Run |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +5.1 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -36.4 ps on 388 endpoints before the round | `runs/twelfth_route.rst` |
-| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -30.7 ps placed (b0de0eb, `runs/fourth_route.rst`); -17.4 ps, TNS -23.9 ps at global route | | `runs/twelfth_route.rst` |
-| Hold at SS, TT and FF, both modes | no violation | met, +5.0 ps at the worst (FF, shift mode; +5.9 ps functional) | met, +4.6 ps at the worst (FF, shift mode; +5.9 ps functional) | `runs/twelfth_route.rst` |
-| ECO share | at most 4% of instances | | 376 of 84,824, 0.443% (Vt swaps only; own count) | `runs/twelfth_route.rst` |
-| Detailed-route violations | none | 0 after eight passes (2 h 05 min); `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/twelfth_route.rst` |
-| Overflow at global route | none | none on any layer | | `runs/twelfth_route.rst` |
-| Hold buffers (review R12) | 5,000 to 10,000 | 6,395 after the tree, 17 in shift mode and 393 at global route, 6,805 in all (5a5589a) | | `runs/fourth_clock_tree.rst` |
-| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a); `signoff` clock skew 71.9 ps routed | unchanged (clock tree frozen) | `runs/fourth_clock_tree.rst`, `runs/twelfth_route.rst` |
-| Port register skew | within 5% of the period of the mean at each corner | 47.7 ps (`signoff` clocks, limit 61.0 ps) | 47.7 ps (limit 58.8 ps) | `runs/twelfth_route.rst` |
-| Clock slew | at most 60 ps at TT | 49.4 ps | 49.4 ps | `runs/twelfth_route.rst` |
-| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 299.8 ps at SS) | met (`signoff` electrical) | `runs/twelfth_route.rst` |
-| Static IR drop per rail | at most 3% | 1.55% (10.9 mV), workload at 820 MHz | 1.61% (11.2 mV), workload at 850 MHz | `runs/twelfth_route.rst` |
-| Power on the workload at TT | | 66.72 mW | 67.97 mW | `runs/twelfth_route.rst` |
-| SLVT share of cells | at most 35% | 0.195% (165 of 84,814) | 0.637% (540 of 84,814) | `runs/twelfth_route.rst` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 820 MHz (1.2195 ns); 850 MHz (1.1765 ns) after ECO | met: setup +3.7 ps (`signoff` slack) | met: setup +2.0 ps (`signoff` slack), from -38.0 ps on 249 endpoints before the round | `runs/seventeenth_route.rst` |
+| Core clock placed and at global route | within 5% of 1.2195 ns before detailed routing | WNS -15.9 ps, TNS -29.7 ps placed; WNS 0.0 ps at global route | | `runs/seventeenth_route.rst` |
+| Hold at SS, TT and FF, both modes | no violation | met, +0.6 ps at the worst (FF, shift mode; +4.4 ps functional) | met, +0.6 ps at the worst (FF, shift mode; +4.4 ps functional) | `runs/seventeenth_route.rst` |
+| ECO share | at most 4% of instances | | 502 of 85,646, 0.586% (Vt swaps only; own count) | `runs/seventeenth_route.rst` |
+| Detailed-route violations | none | 0 after eight passes (1 h 45 min); `signoff` routing, drc and lvs pass | routing, drc and lvs pass | `runs/seventeenth_route.rst` |
+| Overflow at global route | none | none on any layer | | `runs/seventeenth_route.rst` |
+| Hold buffers (review R12) | 5,000 to 10,000 | 6,149 after the tree, 38 in shift mode and 335 at global route, 6,522 in all | | `runs/seventeenth_route.rst` |
+| Core tree skew | register arrivals within 122 ps at SS | 62.9 ps at SS at the tree (5a5589a, `runs/fourth_clock_tree.rst`); `signoff` clock skew 67.4 ps routed | unchanged (clock tree frozen) | `runs/seventeenth_route.rst` |
+| Port register skew | within 5% of the period of the mean at each corner | 39.3 ps (`signoff` clocks, limit 61.0 ps) | 39.3 ps (limit 58.8 ps) | `runs/seventeenth_route.rst` |
+| Clock slew | at most 60 ps at TT | 46.1 ps | 46.1 ps | `runs/seventeenth_route.rst` |
+| Data slew | at most the Liberty's 320 ps at every corner | met (`signoff` electrical; worst 297.6 ps at SS) | met (`signoff` electrical) | `runs/seventeenth_route.rst` |
+| Static IR drop per rail | at most 3% | 1.40% (9.8 mV), workload at 820 MHz | 1.45% (10.2 mV), workload at 850 MHz | `runs/seventeenth_route.rst` |
+| Power on the workload at TT | | 67.45 mW | 68.73 mW | `runs/seventeenth_route.rst` |
+| SLVT share of cells | at most 35% | 0.239% (205 of 85,636) | 0.824% (706 of 85,636) | `runs/seventeenth_route.rst` |
 | Loads per cycle, conflict-free stream | at least 1.99 | 2.000 (`signoff` bench) | 2.000 | bench `test=workload` |
 | Load-to-use on a hit or forward | at most 6 cycles | 6 (`signoff` bench) | 6 | bench `test=workload` |
-| Starting utilization | 56% | 55.98% (own floorplan check) | | `runs/twelfth_route.rst` |
+| Starting utilization | 56% | 56.26% (own floorplan check) | | `runs/seventeenth_route.rst` |
 | Outline | 1.3 : 1, die area at most 46,680 um2 | 46,671.9 um2, core aspect 1.299 (`signoff` figures, own floorplan check) | unchanged | `runs/signoff.csv` |
-| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 74,605 cells after synthesis at `SQ_DEPTH` 12; 84,814 routed with tree, hold and repair buffers | 84,814 | `runs/sixth_placement.rst`, `runs/twelfth_route.rst` |
+| Size | about 50,000 cells, `SQ_DEPTH` 12 to 24 | 75,396 cells after synthesis at `SQ_DEPTH` 12; 85,636 routed with tree, hold and repair buffers | 85,636 | `runs/sixth_placement.rst`, `runs/seventeenth_route.rst` |
 
 Figures on paths through the SRAMs rest on their typical-only views and are
 estimates.
 
 ## Status
 
-**Main is not signed off.** Since release 1.1 the miss unit takes its
+**Main is signed off at 820 MHz.** On the seventeenth route, `make
+signoff` on a clean checkout of 85ba8dd, `signoff run signoff/lsu.toml`
+ends `SIGNOFF PASS lsu: 27 passed`; its lock item read "not applicable",
+since that clone had no locked limits beside it when the run started, and
+`signoff lock` there ends `LOCK PASS`. The own checks, their self-tests,
+the scan shift simulation through all 16 chains and the four-state check
+pass on the same database. Its 850 MHz revision, ECO round 1 on that
+database, ends `SIGNOFF OPEN lsu_850: 28 passed; open: sdc`, the lock
+compared: every check passes (setup +2.0 ps, hold, frozen, ir, clocks,
+equiv and goals among them) but the one item that `signoff/pending` lists
+(below), so it is not signed off. `--record` renewed both rows of
+`runs/signoff.csv` from this route.
+
+Since release 1.1 the miss unit takes its
 row operations in a new order, so that every invalidation credit comes
 within 64 cycles of its transfer (205ac01, `test=invalidation_bound`),
 while installs and claims keep their turns under a flood of invalidations
@@ -83,28 +91,18 @@ data write hold a store when the reset acts, and names any output at 1
 during the reset or the tag clear (c2f40d2).
 `make signoff` now also runs the four-state check, and the floorplan keeps
 release 1.1's outline and pins for a changed netlist (`flow/pins.tsv`).
-The thirteenth route laid out the RTL of 3c0ae2a (the first of the two
-changes) on that outline (`runs/thirteenth_route.rst`): `signoff` failed
-at 820 MHz on setup only (-14.4 ps), since an FF hold session had moved
-the register tree's clock earlier; 3e5acce mends that. The fourteenth
-route laid out main's RTL (c4c9939) with the flow of 3e5acce
-(`runs/fourteenth_route.rst`): setup at 820 MHz now passes (+4.4 ps), but
-`signoff` fails on one hold endpoint (`scan_in[11]` into the miss unit's
-writeback data, -20.7 ps at FF) and on the port register skew at FF
-(62.1 ps against 61.0), both from the writeback data's clock branch,
-whose routed wire across data banks 5 and 6 makes it late. Its 850 MHz round
-fails on those and on setup (-15.8 ps) at an input whose buffer stands
-106 um from its pin. The global route stage now reads the constraints (761ad31)
-again on the router's wires, which lets its hold repair see that miss
-(judged at global route only), and the placement step moves such input
-buffers beside the macro's halo. The fifteenth route laid out main's RTL
-of c70a812 with that flow (`runs/fifteenth_route.rst`), and was stopped
-in its detailed routing. The sixteenth route lays out main's RTL of
-59a217a with the same flow (`runs/sixteenth_route.rst`): placed at
--15.9 ps, global route with setup met (WNS 0.0 ps), hold +4.8 ps at FF
-and no overflow. It was stopped in the fourth pass of its detailed routing, with 2,801
-violations left after the third, so
-neither revision of main has a sign-off figure.
+The global route stage reads the constraints again on the router's wires
+before its repair, and the placement step moves input buffers that a
+macro's halo kept from their pins beside the halo (761ad31), after the
+thirteenth and fourteenth routes (`runs/thirteenth_route.rst`,
+`runs/fourteenth_route.rst`) failed sign-off; the fifteenth and sixteenth
+routes were stopped in detailed routing. ECO round 1 now runs a second
+swap pass on the ten worst paths into each endpoint still under the
+margin, then swaps the capturing and launching registers of a path still
+missing to SLVT (74d49a5, 85ba8dd): on the seventeenth route its first
+pass alone, the whole loop before, ended its 40 rounds at -5.3 ps on two
+endpoints, and the second pass met them in 14 rounds with no register
+swapped.
 
 **Release 1.1 is signed off at 820 MHz**: `signoff run signoff/lsu.toml`
 ends `SIGNOFF PASS lsu: 28 passed` on the twelfth route, from `make signoff`
@@ -114,9 +112,9 @@ checks (floorplan, utilization, outline, pins, macros, SLVT share, signal
 layers, scan chains), their self-tests, the scan shift simulation through
 all 16 chains and the four-state check pass on the same database.
 
-Release 1.1's 850 MHz revision ends `SIGNOFF OPEN lsu_850: 28 passed; open: sdc`:
-every check passes (setup, hold, frozen, ir, clocks, equiv and goals among
-them) but one item that `signoff/pending` lists. The locked limits hold
+Release 1.1's 850 MHz revision ends `SIGNOFF OPEN lsu_850: 28 passed; open: sdc`
+as main's does: every check passes (setup, hold, frozen, ir, clocks, equiv
+and goals among them) but one item that `signoff/pending` lists. The locked limits hold
 the core clock's setup uncertainty at 36.6 ps, 3% of the 820 MHz period,
 in every configuration, while the specification (Targets) sets 3% of the
 period, 35.3 ps at 850 MHz, which `constraints/lsu_func_850.sdc` keeps.
@@ -150,10 +148,11 @@ Its RTL (c8e5dd5), flow, ECO round, constraints and sign-off
 configurations are those of effa508, whose post-route hold sessions keep
 8 ps at every corner and slow the register that launches a path still
 under it (`runs/eleventh_route.rst`); the commits after it add only the
-release's run record and documents. The figures above come from its own
+release's run record and documents. Its figures come from its own
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout (the twelfth
 route, `runs/twelfth_route.rst`), which repeated the eleventh route's clean
-checkout of effa508 and left `runs/signoff.csv` unchanged. The 820 MHz
+checkout of effa508 and left `runs/signoff.csv` as it was then; the
+seventeenth route has since written main's figures there. The 820 MHz
 revision is signed off. The 850 MHz revision is not signed off: it stays
 OPEN on the sdc item above.
 
@@ -173,26 +172,19 @@ revisions. Its views and release runs are recorded there.
 
 Open:
 
-- A sign-off of main's RTL at both revisions: the fourteenth route
-  (c4c9939) fails (`runs/fourteenth_route.rst`), and the fifteenth (c70a812)
-  and sixteenth (59a217a) stopped in detailed routing
-  (`runs/fifteenth_route.rst`, `runs/sixteenth_route.rst`). On the
-  sixteenth route, synthesis to the end of the global route took 2 h 40 min
-  and the first three passes of the detailed route 2 h 45 min, so one `make signoff` from a
-  clean checkout (about 7 h with both sign-offs) does not fit in one
-  working session; the next run has to continue that build folder from its
-  saved global route database.
 - The invalidation credit bound depends on the L2's `l2_wb` credit
   latency: with each credit 12 cycles after its beat,
   `test=invalidation_credit_delay` gives a credit 67 cycles after its
   transfer (a scratch run with the latency forced, not committed). The
   interface states the 8 cycles that the bound needs.
-- The writeback data's clock branch: one net of its tree feeds 16 leaf
-  buffers on both sides of data banks 5 and 6 over 224 um of wire, so its
-  registers arrive 62.1 ps after the mean at FF (limit 61.0 ps at
-  820 MHz, 58.8 ps at 850 MHz). The tree stage has no mend for it yet; a
-  split of the nets above the leaves did not bring that branch earlier at
-  the placement estimate and was not taken.
+- The writeback data's clock branch: on the fourteenth route one net of
+  its tree fed 16 leaf buffers on both sides of data banks 5 and 6 over
+  224 um of wire, so its registers arrived 62.1 ps after the mean at FF
+  (limit 61.0 ps at 820 MHz, 58.8 ps at 850 MHz). On the seventeenth route
+  the latest port register at FF is 37.2 ps after the mean, but the tree
+  stage still has no step that would mend such a branch; a split of the
+  nets above the leaves did not bring that branch earlier at the placement
+  estimate and was not taken.
 - `test=mshr_progress` runs at `SQ_DEPTH` 12 only, the depth that the
   bench and its reference model build; the starvation case at depth 24 is
   not simulated in the committed bench; a scratch build at 24 (not
@@ -212,14 +204,20 @@ Open:
   tree's root buffers to SLVT for a single endpoint, which moves thousands
   of registers; the SS session's setup repair (3e5acce) now catches the
   setup side of that, which worked on the fourteenth route (-15.5 to
-  +4.5 ps in the session).
+  +4.5 ps in the session) and on the seventeenth (-11.9 to +3.7 ps).
+- The post-route SS session's setup repair, like ECO round 1's first
+  pass, works on the worst path into each endpoint and stops after 20
+  rounds: on the seventeenth route it ended at -0.5 ps on one endpoint,
+  which the later SS session met.
 - The 850 MHz sdc item above (`signoff/pending`).
 - Review finding R28 (atomic operations between cores) is open with no fix.
   It needs new ports. See `doc/design_review.rst` for the others.
 - The tree stage (`flow/cts.tcl`) measures clock arrivals with a helper
   taken from the sign-off tool's own scripts.
-- Hold at FF is +5.0 ps at 820 MHz and +4.6 ps at 850 MHz, both on port
-  paths in shift mode. A chip-level effect on the block's clock or port
+- Hold at FF is +0.6 ps at 820 MHz and +0.6 ps at 850 MHz, on the port
+  path `scan_in[6]` to `u_store_queue/g_entry[5].data_q[75]` in shift
+  mode; the post-route FF shift session read it at +0.6 ps too, under its
+  8 ps margin, and left it there. A chip-level effect on the block's clock or port
   timing comes out of that margin (`doc/integration.rst`).
 
 ## Tools
